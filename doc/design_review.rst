@@ -1,0 +1,179 @@
+..
+   ---------------------------------------------------------------------------
+   design_review.rst : review findings on the plan and their cover
+   ---------------------------------------------------------------------------
+
+=======================
+Design review findings
+=======================
+
+The plan was reviewed against the statement of work before design work began,
+by reviewers who had no part in it and who worked concrete cases through it.
+A second round worked six further cases through the plan. Each finding below
+gives the failing case, its severity, the fix now in the specification, and
+the bench run (``+test=NAME`` in tb/brx_tb.sv) or project script that covers
+it. A run named here is listed with its result in runs/.
+
+1. First round
+==============
+
+The following table lists the first round's findings.
+
+.. list-table:: First-round findings
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - A lane reset clears the lane's Gray write pointer asynchronously, so
+       the core can see a pointer that was never written and read stale
+       entries. A 20 ns core reset ends before the lane side samples it.
+     - blocker
+     - Both sides' pointer logic is reset by either reset, through a reset
+       synchronizer in each clock. Each side keeps its port closed until it
+       sees the other side out of reset (spec 3.1).
+     - ``lane_reset``, ``core_reset`` (with a pulse shorter than a lane
+       period)
+   * - R2
+     - After a core reset the power sum subtracts samples written before the
+       reset and never recovers, flooding or starving detection.
+     - blocker
+     - Per-channel fill count. P subtracts only after 64 samples since the
+       restart, and nothing is declared before the history is full (spec
+       3.5).
+     - ``core_reset``, four-state reset run
+   * - R3
+     - Eight bursts of 256 symbols at four cycles took 8,192 of the 8,200
+       cycles, and the eighth burst's first samples were overwritten.
+     - major
+     - Only the symbols after the sync are demodulated, 6,400 cycles for
+       eight V/D bursts. A V/D burst spans 864 of 1,024 samples (spec 3.6).
+     - ``workload`` (``FIGURE clear_cycles``, eighth payload checked bit for
+       bit)
+   * - R4
+     - A burst whose last sample was the first of a ring word waited one
+       sample period for its partner.
+     - major
+     - Each sample is written to its half of the word at once with the bit
+       mask (spec 3.3).
+     - ``workload`` (bursts ending on an even index)
+   * - R5
+     - A poll response (S2*) was taken as a V/D burst.
+     - major
+     - The signs of both correlations separate the four classes (spec 3.5).
+     - ``classes_errors``
+   * - R6
+     - A marker after the window closed held its lane for a slot, so its
+       buffer overflowed and its channels ran a slot behind.
+     - major
+     - A window closes at release or after 50 us. A late marker passes
+       without holding. A full buffer drops words and the lane realigns at
+       its next marker (spec 3.2).
+     - ``markers`` (40 us skew, 60 us late, 55 us early, missing), 
+       ``overflow``
+   * - R7
+     - A marker on a clock without valid was lost or delayed by up to
+       5.9 us.
+     - major
+     - An entry is written for valid or marker (spec 3.1).
+     - Lane latency script, ``markers``
+   * - R8
+     - A control reset cleared the detection gain at a time unrelated to the
+       core clock, and a core reset could upset ``ctrl_irq``.
+     - major
+     - The core keeps a working copy loaded by ``COMMIT``. Boundary
+       registers assert and release reset on their own clock (spec 3.10).
+     - ``ctrl_reset``, ``core_reset``
+   * - R9
+     - The planned outline could not be 53% utilized.
+     - major
+     - The core is sized from the macros and the measured cells (section
+       7).
+     - Floorplan rule check on the placed layout
+   * - R10
+     - The queue macro rotated by R90 faced the die edge and turned its
+       supply pins parallel to the Metal5 straps.
+     - major
+     - The queue lies flat (MX) in the south-east corner, pins north.
+     - Floorplan rule check, signoff ``macros`` and ``grid``
+   * - R11
+     - A bench compressed 16 times overflowed the buffers at a legal 40 us
+       skew.
+     - major
+     - Skew, late, missing and overflow cases run at the air rate. The
+       highest sustained rate is stated (spec 1.1).
+     - ``markers``, ``overflow``
+   * - R12
+     - Rounded budgets fell below the limits (11.3 for 11.3035 ns).
+     - minor
+     - The SDC computes every budget from the period.
+     - ``signoff run --early`` in CI
+
+2. Second round
+===============
+
+The following table lists the second round's findings. Each held for the plan
+as it stood, and each fix is now in the specification.
+
+.. list-table:: Second-round findings
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R13
+     - A lane stops or is held in reset while its channel's V/D burst waits
+       for its last sample. The burst stays at the head of a queue served in
+       order, complete bursts of other lanes wait behind it, and their rings
+       wrap.
+     - blocker
+     - A burst is queued only once its last sample is in the ring. A lane
+       reset, disable or overflow cancels its channels' pending bursts (spec
+       3.6).
+     - ``lane_reset`` (lane held in reset across a burst)
+   * - R14
+     - A lane reset clears core-side pointer logic asynchronously while the
+       aligner and writer sample it.
+     - major
+     - The lane reset reaches the core side through a synchronizer and acts
+       as a synchronous clear that closes the read port (spec 3.1).
+     - ``lane_reset``, signoff ``crossings``
+   * - R15
+     - With no I/Q flag on the port, a reset released between I and Q pairs
+       every later sample wrongly, and the channel goes deaf without a flag.
+     - major
+     - The first word of a channel at or after a marker is I. After any
+       break the lane and the writer discard words up to the next marker
+       (spec 3.1, 3.3).
+     - ``iq_pairing``
+   * - R16
+     - The aligner could not tell a late marker from the first marker of a
+       new slot, so a lost marker could leave a lane out of every later
+       window.
+     - major
+     - A marker is late only within 2 ms of the last window's opening. Any
+       other marker opens a window. A timed-out window emits the aligned
+       marker (spec 3.2).
+     - ``markers``
+   * - R17
+     - A management burst from another aircraft at a different offset gave
+       the V/D burst a start estimate 24 degrees off, so most decisions were
+       wrong.
+     - major
+     - The V/D burst starts from its own S2 phase, and the M estimate is
+       combined only within the ``AFC_CFG`` limit (spec 3.6).
+     - ``weak_afc`` (0 Hz M burst, 700 Hz V/D burst)
+   * - R18
+     - Four-bit differential samples rounded a burst 12 dB weaker than the
+       last one to zero, so it could not be detected.
+     - major
+     - Each quantized d(n) carries a 3-bit exponent, applied when the taps
+       are summed (spec 3.5). The history grows from 4,096 to 5,632 bits.
+     - ``weak_afc`` (amplitude 250 after 1,000)

@@ -1,0 +1,728 @@
+..
+   ---------------------------------------------------------------------------
+   spec.rst : specification and plan of the Laramie-BRX receiver
+   ---------------------------------------------------------------------------
+
+==================================
+Laramie-BRX receiver specification
+==================================
+
+Laramie-BRX is the receive baseband of a multichannel VHF ground radio. It
+takes eight VDL Mode 3 channels from four converter lanes, detects each TDMA
+burst, demodulates it, corrects its header and payload, and passes one record
+for each burst to the MAC over AXI4-Stream. It is hardened as one flat block,
+``brx_top``, on IHP SG13G2 at 115 MHz, with eight channel rings and one output
+queue as SRAM macros. The ports, registers and records are given in
+:doc:`interface`. The floorplan, clocking and budgets are in sections 7 to 9.
+
+The receiver follows the reference modem (Design and Development of VDL
+Mode-2 D8PSK Modem, sections 3.5 to 3.7) in three places. The sync correlator
+works on differentially detected samples against a threshold referenced to the
+average signal power. The timing loop steers towards the sample phase of
+largest average power. Frequency offset is removed in the phase domain after
+the decision phase has been formed.
+
+1. Signal formats
+=================
+
+1.1 Rates
+---------
+
+.. list-table:: Rates at the air rate
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Value
+   * - Symbol rate
+     - 10,500 symbols/s
+   * - Samples per symbol at the lane ports
+     - 4 (42,000 complex samples/s per channel)
+   * - Words per lane
+     - 168,000 words/s (two channels, I and Q)
+   * - Lane clock
+     - 18.48 MHz, one word in 110 clocks on average
+   * - Core cycles per sample and channel
+     - 2,738
+
+The lane protocol has no fixed rate. The core sustains at most 2,000,000
+complex samples per second on each of the eight channels at once (one sample
+in 57.5 core cycles per channel, 47.6 times the air rate). The bound comes from
+the demodulator: at that rate eight V/D bursts that end together clear within
+the 160 samples that a ring keeps in hand (section 3.7). Below it, no word is
+dropped and no burst is lost to a ring wrap. A marker skew between lanes must
+stay within the 15 words that a held buffer takes after its marker, which is
+95 us at the air rate.
+
+1.2 Bursts
+----------
+
+A ground station receives M downlink bursts and V/D bursts. Each starts with a
+16-symbol synchronization sequence. The symbols after the sync are counted
+from 0.
+
+.. list-table:: Burst classes
+   :header-rows: 1
+   :widths: 12 22 18 48
+
+   * - Class
+     - Burst
+     - Sync
+     - After the sync
+   * - 0
+     - M downlink
+     - S1
+     - 16 symbols: two Golay (24,12) codewords
+   * - 1
+     - M net entry request
+     - S1*
+     - 16 symbols: two Golay (24,12) codewords
+   * - 2
+     - M poll response
+     - S2*
+     - 16 symbols: two Golay (24,12) codewords
+   * - 3
+     - Voice or data (V/D)
+     - S2
+     - 8 symbols (one Golay codeword header), then 192 symbols (one RS(72,62)
+       codeword)
+
+The sync sequences, as D8PSK triplets in order of transmission, are these.
+
+.. list-table:: Synchronization sequences
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Name
+     - Triplets
+   * - S1
+     - 000 111 001 001 010 110 000 011 100 110 011 111 010 101 100 101
+   * - S1*
+     - 000 001 111 111 100 000 110 101 010 000 101 001 100 011 010 011
+   * - S2
+     - 000 111 011 010 000 100 001 010 100 101 011 110 001 110 101 111
+   * - S2*
+     - each phase change of S2 plus 180 degrees (first triplet 000)
+
+S1, S1* and S2 are those of the Mode 3 standard. S2* stands for the M uplink
+sequence that a poll response carries. It is the one assumption of this
+specification that must be confirmed against the standard's text. Each of the
+15 phase changes after the first triplet of S1* and S2* lies 180 degrees from
+that of S1 and S2, so the sign of each correlation separates the four classes.
+
+1.3 Symbol mapping
+------------------
+
+A triplet XYZ (X sent first) is a Gray code for the phase change from the
+previous symbol, as in Table 5 of the reference (Design and Development of VDL
+Mode-2 D8PSK Modem, section 2.3).
+
+.. list-table:: Phase change of each triplet
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - XYZ
+     - Phase change
+     - XYZ
+     - Phase change
+   * - 000
+     - 0
+     - 110
+     - 4 pi/4
+   * - 001
+     - 1 pi/4
+     - 111
+     - 5 pi/4
+   * - 011
+     - 2 pi/4
+     - 101
+     - 6 pi/4
+   * - 010
+     - 3 pi/4
+     - 100
+     - 7 pi/4
+
+1.4 Scrambler
+-------------
+
+Every bit after the sync is scrambled with the Mode 2 scrambler, which is
+restarted at the first bit after each burst's sync. The scrambler is a
+15-stage register r1 to r15 loaded with 1101 0010 1011 001 (r1 first). For
+each bit the sequence bit is r14 XOR r15, the register shifts one place
+towards r15, and the sequence bit enters r1. The sent bit is the data bit XOR
+the sequence bit. The reference names the scrambler but does not reproduce its
+polynomial (section 2.3), so the polynomial x^15 + x^14 + 1 and this seed are
+those of the Mode 2 standard and are to be confirmed with the standard's
+text, like S2*.
+
+1.5 Golay (24,12)
+-----------------
+
+Headers use the extended Golay code. A codeword, sent most significant bit
+first, is ``{info[11:0], parity[10:0], p}``. The 11 parity bits are the
+remainder of info(x) x^11 divided by g(x) = x^11 + x^10 + x^6 + x^5 + x^4 +
+x^2 + 1, and p makes the number of ones in the 24 bits even. The decoder
+corrects up to three bit errors and flags any codeword that it cannot correct.
+Its information bits are then passed on as received.
+
+An M burst's 48 bits after the sync are two codewords, the first 24 bits
+received being the first codeword. A V/D burst's first 24 bits are its header
+codeword.
+
+1.6 Reed-Solomon (72,62)
+------------------------
+
+The payload of a V/D burst is one RS(72,62) codeword over GF(2^8), a
+shortened RS(255,245) code. The field is built on p(x) = x^8 + x^7 + x^2 + x +
+1 with alpha = 0x02 as primitive element, as for the Mode 2 code (Design and
+Development of VDL Mode-2 D8PSK Modem, section 2.3, equation 4). The generator
+is g(x) = (x - alpha^120)(x - alpha^121) ... (x - alpha^129). Its ten roots
+continue the run that starts at alpha^120 in the Mode 2 generator (equation
+5). The codeword's 576 bits follow the header, octets sent most significant
+bit first. The first octet received is the coefficient of x^71. The 62 data
+octets come first, then the 10 parity octets.
+
+The decoder corrects e errors and f erasures whenever 2e + f <= 10. It erases
+the least confident octets (section 3.8).
+
+2. Data flow
+============
+
+Data flows west to east. Each lane's words are captured and buffered in the
+lane's own clock domain. Everything after the elastic buffers runs on
+``core_clk``. The register file runs on ``ctrl_clk``.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 22 20 12 46
+
+   * - Unit
+     - Module
+     - Clock
+     - Function
+   * - Lane receiver (x4)
+     - ``brx_lane_rx``
+     - lane N, core
+     - Capture registers, 16-entry elastic buffer, Gray pointers
+   * - Lane aligner
+     - ``brx_lane_align``
+     - core
+     - Holds lanes past their markers until all have arrived, drains round
+       robin
+   * - Sample writer
+     - ``brx_sample_writer``
+     - core
+     - Pairs I and Q per channel, applies the gain, writes the rings
+   * - Ring port (x8)
+     - ``brx_ring``
+     - core
+     - SRAM wrapper, arbitration, read-data capture at the macro
+   * - Sync correlator
+     - ``brx_sync_corr``
+     - core
+     - Differential detection, tap history, S1 and S2 correlation, power,
+       threshold, peak
+   * - Burst demodulator
+     - ``brx_burst_demod``
+     - core
+     - Burst queue, interpolator, CORDIC, timing loop, frequency correction,
+       decisions
+   * - Golay decoder
+     - ``brx_golay_dec``
+     - core
+     - Extended Golay (24,12), up to three errors
+   * - Reed-Solomon decoder
+     - ``brx_rs_dec``
+     - core
+     - RS(72,62), errors and erasures
+   * - Frame assembler
+     - ``brx_frame_asm``
+     - core
+     - Descrambling, bit packing, erasure selection, record words
+   * - Output queue
+     - ``brx_out_queue``
+     - core
+     - 256x32 queue and AXI4-Stream master
+   * - Register file
+     - ``brx_regs``, ``brx_ctrl_xing``
+     - ctrl, core
+     - AXI4-Lite slave, configuration, counters, interrupt, 2:1 crossing
+   * - Primitives
+     - ``brx_clock_gate``, ``brx_clock_mux``, ``brx_sync``,
+       ``brx_reset_sync``, ``brx_ring_sram``, ``brx_queue_sram``
+     - any
+     - Wrappers around kit cells and macros
+
+3. Units
+========
+
+3.1 Lane receiver
+-----------------
+
+The lane receiver registers the lane's pins on the rising edge of the lane
+clock. It writes a buffer entry for every clock on which valid or the marker
+is set, so a marker without a word is kept as a marker-only entry. An entry
+holds ``{gap, marker, valid, tag, data[11:0]}``.
+
+The buffer has 16 entries in registers, written in the lane domain and read in
+the core domain. Its 5-bit write and read pointers cross in Gray code through
+two-stage synchronizers. The core side presents the head entry with
+``rd_valid`` and removes it on ``rd_pop``.
+
+When a word finds the buffer full, it is dropped. The lane then discards every
+entry up to its next marker, and writes that marker with the gap flag set.
+After a reset or when the lane is enabled, the lane likewise writes nothing
+before its first marker, so the first entry after any break is a marker.
+
+Both sides' pointer logic is reset by ``core_rst_n`` or by ``lane_rstN_n``. The
+lane side takes both through a reset synchronizer on the lane clock, so a
+core reset pulse shorter than a lane period still flushes the lane side. The
+core side is reset asynchronously only by its own ``core_rst_n``. The lane
+reset reaches it through a synchronizer and acts as a synchronous clear at a
+core clock edge, which closes the read port, so no running core register sees
+an asynchronous change. Each side keeps its port closed until a synchronized
+level shows that the other side is out of reset, so no pointer is compared
+with one from before a reset. ``lane_open`` tells the core that the lane is
+enabled and both sides are open.
+
+From the latest lane's marker at the pins to the aligned marker at the
+aligner's output, the path takes at most three lane periods and six core
+cycles (214.5 ns). Capture, buffer write and the Gray pointer update take
+three lane edges. Two synchronizer stages, the buffer read and the alignment
+decision take six core cycles.
+
+3.2 Lane aligner
+----------------
+
+The aligner drains the four buffers in the core domain, one entry in each
+cycle, round robin over the lanes that may be drained. An alignment window
+opens when a marker reaches the head of a lane buffer and no window is open,
+unless the marker is late. While the window is open, a lane whose head entry
+is its marker is held. When every enabled and open lane has presented its
+marker, the aligner emits one aligned slot marker and releases all lanes. The
+window closes after 50 us (5,750 core cycles) even if a lane is missing. The
+aligned marker is then emitted, and each missing lane is flagged and counted.
+
+A marker is late when it reaches the head of a buffer within 2 ms (230,000
+core cycles) after the last window opened and that lane has not yet presented
+its marker for that window. A late marker is passed on without holding,
+flagged and counted. Any other marker opens a window. The late interval is far
+shorter than a 30 ms slot, so a lane whose marker was lost rejoins at the next
+slot.
+
+Entries leave on a valid and ready stream with the lane number. Marker entries
+leave too, so the writer sees every lane's slot start.
+
+3.3 Sample writer
+-----------------
+
+The writer pairs I and Q for each channel (channel = 2 x lane + tag). The first
+word of a channel at or after a marker is I. A marker with the gap flag, a
+lane that is closed or disabled, or a disabled channel restarts the channel's
+pairing at the lane's next marker, and the channel's words are discarded until
+then.
+
+Each channel has an 8-bit gain with five fraction bits, latched from the
+working configuration at the channel's marker, so it is constant during a
+burst. The normalized component is ``sat12((x * gain) >>> 5)``, rounded
+towards minus infinity and saturated to 12 bits.
+
+Each channel has a 16-bit sample index n. Its ring holds 1,024 samples as 512
+words of two samples. Sample n goes to word n[9:1], in bits [23:0] when n[0]
+is 0 and bits [47:24] when it is 1, with the macro's bit mask. A sample is
+written as soon as its Q word arrives, so no sample waits for its partner. In
+the same cycle the writer offers the sample to the correlator, and it stalls
+the aligner while the correlator is not ready.
+
+At each marker of a channel the writer records the channel's sample index
+(the slot reference) and the slot count, which counts aligned markers modulo
+256. The writer raises ``chan_restart`` when a channel's stream restarts, and
+``chan_cancel`` when a pending burst of the channel must be cancelled: its
+lane is closed or disabled, the channel is disabled, or a gap marker arrives.
+
+3.4 Ring port
+-------------
+
+Each ring is one RM_IHPSG13_1P_512x64_c2_bm_bist macro used 48 bits wide, with
+the upper 16 bits masked and unread. The port serves one request in each
+cycle: a sample write first, then a correlator read, then a demodulator read.
+A read is granted in the cycle of its request or refused, and a refused
+request is presented again. The macro's inputs are registered, and its read
+data is captured in a register at the macro in the following cycle, so read
+data arrives two cycles after the grant with nothing else done in the macro's
+read cycle. ``A_DLY`` is tied high, and the BIST inputs are tied off.
+
+3.5 Sync correlator
+-------------------
+
+For every new sample x(n) = (I, Q) of a channel the correlator reads x(n-4)
+and x(n-64) from the ring and forms d(n) = x(n) conj(x(n-4)).
+
+*Quantization.* d has 25-bit components dI and dQ. With m the larger of |dI|
+and |dQ| and b the position of its leading one, the exponent is e = min(7,
+max(0, b - 14)). Each component is shifted right by 12 + e (towards minus
+infinity) and saturated to 4 bits (-8 to 7). The entry (mI, mQ, e) takes 11
+bits. The exponent keeps |C| and P on one scale over 27 dB of input level, so
+a burst 12 dB weaker than a strong one on the same channel is still
+detected.
+
+*History.* Each channel keeps 16 entries for each of the four sample phases n
+mod 4 (5,632 bits in registers). The new entry is pushed into the history of
+its phase.
+
+*Correlation.* For the phase of n, h(j) is the entry of d(n - 4 (15 - j)) for
+j = 0 to 15, so h(15) is d(n). With D(j) the phase change of sync symbol j in
+units of pi/4,
+
+    C = sum over j = 1 to 15 of (mI + i mQ)(j) 2^e(j) exp(-i pi D(j) / 4).
+
+Rotation by an even multiple of pi/4 is a swap and negation. Terms with an odd
+D(j) are first rotated by the even part, summed apart, and multiplied by
+181/256 at the end. The same taps give C1 for S1 and C2 for S2.
+``CORR_TAPS`` taps are summed in each cycle, so each correlation takes 16 /
+``CORR_TAPS`` cycles. The magnitude is |C| = max(|CI|, |CQ|) + 3/8 min(|CI|,
+|CQ|).
+
+*Power.* P(n) is the sum of I^2 + Q^2 over the last 64 samples (30 bits). After
+a channel's restart P starts at zero and subtracts |x(n-64)|^2 only once 64
+samples have been written since, and the channel declares nothing until its
+history is full. Stale ring contents never enter a decision.
+
+*Detection.* A channel crosses the threshold when |C| 2^20 > G P for the
+larger of its two correlations, with G the 8-bit ``THRESH`` value. An ideal
+sync gives |C| 2^12 = 15 A^2 against P = 64 A^2, so the default G = 32
+declares at 53% of the ideal peak. The peak is the largest of the crossing
+sample's and the channel's next four samples' magnitudes. At the fourth the
+burst is declared with the peak's sample index, its correlation value (CI,
+CQ scaled to 16 bits) and its class: S1 when C1 is the larger and Re(C1) > 0,
+S1* when Re(C1) < 0, S2 (V/D) when C2 is the larger and Re(C2) > 0, S2*
+when Re(C2) < 0. This holds while the phase step from frequency offset
+stays within 90 degrees per symbol; at 700 Hz it is 24 degrees.
+
+After a declaration the channel is blanked until the end of the burst: 4 x 16
++ 4 samples after the peak for an M burst and 4 x 200 + 4 for a V/D burst.
+
+3.6 Burst demodulator
+---------------------
+
+*Burst queue.* A declared burst waits in its channel's pending entry with its
+class, peak index n_p, correlation value, position (n_p minus the slot
+reference) and slot count. It is moved to the ready queue when its channel's
+write index has passed n_p + 4N + 6, N being 16 or 200 symbols, so a burst is
+queued only once its last sample is in the ring. The ready queue is served in
+order of arrival. A ``chan_cancel`` removes the channel's pending entry, so a
+stopped lane never blocks other channels.
+
+*Frequency.* The CORDIC turns the correlation value into its phase theta_c,
+the phase step per symbol (for S1* and S2* the phase of -C). Phases have 12
+bits, 4,096 units per turn. An M burst starts from theta_c. A V/D burst starts
+from its own theta_c. When the same channel's M burst of the same slot left an
+estimate theta_m and |theta_c - theta_m| <= ``AFC_CFG``, the start is the mean
+of the two and the record's flag is set. A management burst from another
+aircraft in the same slot therefore cannot pull the V/D burst away from its
+own sync.
+
+*Timing.* The strobe tau counts quarter samples (1/16 symbol). The sync's last
+symbol lies at tau_ref = 4 n_p. Data symbol k lies at tau_k = tau_ref + 16 (k
++ 1) + a, where the adjustment a starts at 0 and stays within +/-8. The
+interpolator forms y(tau) = x(i) + u (x(i+1) - x(i)) / 4, with i = tau >> 2
+and u = tau & 3, from the stored samples. For each symbol the CORDIC gives the
+phase and magnitude of y(tau_k) and the magnitudes of y(tau_k - 2) (early) and
+y(tau_k + 2) (late). After every 8 symbols (the integrate-and-dump period) a
+moves one step towards the larger of the summed early and late magnitudes,
+if it exceeds the other by more than one eighth.
+
+*Decisions.* The reference phase is that of y(tau_ref). For each symbol the
+phase change is Delta = phi_k - phi_(k-1) - theta, the decision m is Delta /
+512 rounded to the nearest integer modulo 8, and the error is e = Delta - 512
+m (-256 to 255). The triplet is the Gray code of m (section 1.3), and the
+confidence is 15 - (|e| >> 4). The errors are summed over each 8 symbols, and
+theta grows by the sum divided by 16, so the residual offset measured over the
+data is subtracted again (Design and Development of VDL Mode-2 D8PSK Modem,
+section 3.7). The final theta of an M burst is kept for its channel and slot.
+
+*Rate.* The demodulator takes one symbol every four cycles, one burst at a
+time. Eight V/D bursts that end together take 6,400 cycles of symbols, which
+leaves 1,800 of the 8,200 cycles for the input path, ring reads, pipeline fill
+and each burst's start, and starts overlap the previous burst's drain. A V/D
+burst with its sync spans 864 samples, so the ring keeps 160 samples in hand.
+
+Each burst leaves as a header beat (``dm_first``) with channel, class,
+position, slot count and starting frequency, followed by one beat for each
+symbol with its triplet and confidence, the last with ``dm_last``.
+
+3.7 Throughput
+--------------
+
+The demodulator's clear time is measured by the bench's workload run as
+``FIGURE clear_cycles``: the core cycles from the last sample of the last of
+eight V/D bursts that end together at the lane pins until ``m_axis_tlast`` of
+the last of their records. It includes the decoders and the queue, so it is
+longer than the demodulator's own time, and it must be at most 8,200.
+
+3.8 Frame assembler and decoders
+--------------------------------
+
+The frame assembler turns triplets into bits (X first) and descrambles them.
+An M burst's 48 bits go to the Golay decoder as two codewords. A V/D burst's
+first 24 bits go to the Golay decoder, and the following 72 octets to the
+Reed-Solomon decoder. The confidence of an octet is the lowest confidence of
+the symbols that carry any of its bits. Among the octets whose confidence lies
+below the ``RS_CFG`` threshold, the decoder erases the least confident, at
+most ``RS_CFG`` [3:0] of them, the earlier octet first among equals.
+
+The Golay decoder corrects up to three errors in a codeword. The Reed-Solomon
+decoder computes the syndromes as the octets arrive, then runs the
+Berlekamp-Massey algorithm with the erasures, a Chien search and Forney's
+algorithm. A codeword whose error locator does not match its roots is flagged
+and passed on as received. The decoders finish a codeword well within the 800
+cycles in which the demodulator delivers the next V/D burst's symbols.
+
+The assembler writes each record to the output queue whole. Before a record's
+first word it checks that the queue has room for the whole record. If not, it
+drops the record and counts it.
+
+3.9 Output queue
+----------------
+
+The queue is one RM_IHPSG13_2P_256x32_c2_bm_bist macro, written by the
+assembler on port A and read on port B for the stream master, both on
+``core_clk``. The master derives ``tlast`` from the class field of each
+record's first word. Its outputs come straight from registers, and
+``m_axis_tready`` goes into a skid register.
+
+3.10 Register file and control crossing
+---------------------------------------
+
+The register file is an AXI4-Lite slave on ``ctrl_clk``. Its inputs and
+outputs are registered in the north band next to the pins, because the
+budgets leave about 6 ns inside the block.
+
+``ctrl_clk`` is ``core_clk`` divided by two with aligned edges, so the two are
+timed as synchronous clocks both ways. A toggle register in the control domain
+tells the core which of its edges coincides with a control edge. The core
+keeps its own working copy of the configuration, loaded at that edge by the
+``COMMIT`` strobe and, after a core reset, once by itself. Core events are held
+for two core cycles, so the control domain sees each exactly once. The
+registers on both sides of the boundary assert and release their resets on
+their own clock's edges, so a reset of one side never changes a register that
+the other side is sampling. A control reset therefore leaves the core running
+on its last configuration, and a core reset never changes a control register
+between control edges.
+
+4. Clocks, resets and test
+==========================
+
+The clocks are listed below with their targets. Skew for core and control is
+measured over the registers of both clocks together, because the 2:1 crossing
+sees their difference.
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 20 14 22 22 22
+
+   * - Clock
+     - Period
+     - Setup / hold uncertainty
+     - Insertion (slow corner)
+     - Skew
+   * - ``core_clk``
+     - 8.695 ns
+     - 0.26085 / 0.05 ns
+     - at most 2.7 ns
+     - 0.6 ns with ``ctrl_clk``
+   * - ``ctrl_clk``
+     - 17.39 ns
+     - 0.5217 / 0.05 ns
+     - at most 2.7 ns
+     - 0.6 ns with ``core_clk``
+   * - ``lane_clk0`` to ``lane_clk3``
+     - 54.107 ns
+     - 1.62321 / 0.05 ns
+     - at most 3.5 ns
+     - 0.5 ns within the lane
+   * - ``core_clk`` in scan shift
+     - 40.0 ns
+     - 1.2 / 0.05 ns
+     - as built
+     - as built
+
+The following table lists the clock-domain crossings.
+
+.. list-table:: Crossings
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Crossing
+     - Scheme
+   * - Lane write pointer to core, core read pointer to lane (5-bit Gray)
+     - Two-stage synchronizer
+   * - Buffer entries to the core read port
+     - Qualified by the synchronized write pointer
+   * - Each reset pin to each domain that it resets
+     - Reset synchronizer, asynchronous assertion
+   * - Lane reset to the core side of its buffer
+     - Two-stage synchronizer, synchronous clear
+   * - Lane enables and open status between core and lanes
+     - Two-stage synchronizer, levels only
+   * - Control and core
+     - Synchronous, timed both ways
+
+Every crossing between asynchronous clocks is bounded by ``set_max_delay 4.0
+-ignore_clock_latency`` with ``set_false_path -hold``. The Gray buses are also
+held to 1.0 ns of bit-to-bit skew at both corners by the project's own report.
+
+In scan shift ``test_mode`` is 1, and a ``brx_clock_mux`` at each lane root and
+at the control root selects ``core_clk``, so every register shifts at 25 MHz
+from the ``core_clk`` pin. The reset synchronizers pass their reset pins
+through in that mode. Every register is a scan flop. There are 16 chains: one
+for each lane, one for control and eleven for the core, so no chain crosses a
+clock domain and no lockup latch is needed. No chain ends on a synchronizer's
+first stage. Clock gates are ``sg13g2_slgcp_1`` behind ``brx_clock_gate``, with
+the scan enable opening them.
+
+Each domain's reset affects only that domain, and no port accepts a transfer
+while the logic behind it is in reset. The elastic buffers are the exception
+by design: a reset of either side flushes the whole buffer (section 3.1). The
+outcome of each reset alone is given in :doc:`interface`, section 5.
+
+5. Memories
+===========
+
+The kit has no 512x48 macro, so each ring is the nearest single macro, used
+48 bits wide with the upper 16 bits masked and unread. The queue uses the
+two-port macro because the assembler writes while the stream master reads.
+
+.. list-table:: Memories
+   :header-rows: 1
+   :widths: 18 38 22 22
+
+   * - Memory
+     - Macro
+     - Size (um)
+     - Clock to read data, slow / fast
+   * - Ring 0 to 7
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 784.48 x 191.34
+     - 6.42 to 6.73 ns / 2.35 ns
+   * - Queue
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 702.83 x 136.97
+     - 5.25 to 5.39 ns / 1.91 ns
+
+All signal pins of these macros lie on one long edge on Metal2, and their
+supplies run upright on Metal4. At 8.695 ns a ring read leaves about 1.2 ns
+after OCV and uncertainty, so the read data is captured in a register at the
+macro's pin edge and nothing else happens in that cycle.
+
+6. Port budgets
+===============
+
+The budgets are given in the following table. The lane budget is measured
+against the lane clock at the block pins, the others against the mean clock
+arrival at the registers.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+   :widths: 24 12 14 25 25
+
+   * - Interface
+     - Edge
+     - Clock
+     - Input delay
+     - Output delay
+   * - Lanes 0 to 3
+     - west
+     - ``lane_clkN``
+     - 0.0 to 11.0 ns (pin)
+     - none
+   * - AXI4-Lite, ``ctrl_irq``
+     - north
+     - ``ctrl_clk``
+     - 11.3035 ns (65%)
+     - 11.3035 ns (65%)
+   * - AXI4-Stream
+     - east
+     - ``core_clk``
+     - 3.91275 ns (45%)
+     - 3.91275 ns (45%)
+   * - Scan, in shift
+     - south
+     - ``core_clk``
+     - 16.0 ns (40%)
+     - 16.0 ns (40%)
+
+Inputs are driven by ``sg13g2_buf_4`` and outputs load 10 fF. The AXI4-Lite
+budget leaves 6.09 ns inside the block, so its inputs and outputs are
+registered in the north band next to the pins. The stream leaves 4.78 ns, so
+the ``m_axis_*`` outputs come straight from registers and ``m_axis_tready``
+goes into a skid register.
+
+Lane data may change right after the lane clock edge. The capture registers
+therefore take their inputs through enough delay to hold against the full
+3.5 ns lane-tree insertion at the fast corner. Setup has 41 ns of margin, so
+that delay costs nothing. The latency from the latest marker at the pins to
+the aligned marker is at most 3 x 54.107 + 6 x 8.695 = 214.5 ns.
+
+7. Floorplan
+============
+
+The core is sized so that cells and macros fill 53% of it. The macros take
+1,297,086 um2 (eight rings of 150,101 um2 and the queue of 96,266 um2). The
+cells are taken from the first synthesis, with a quarter added for scan, the
+clock trees and repair. The outline is about 1.4:1, wider than tall. The
+figures of the current outline are in runs/.
+
+The macros form two columns of four horizontal strips. In each column the top
+two face each other across channel A and the bottom two across channel B, and
+the middle pair sits back to back with a 40 um gap.
+
+::
+
+                 north: s_axil_*, ctrl_irq, ctrl_clk, core_clk, resets
+   +---------------------------------------------------------------------+
+   | register file and control crossing                                  |
+   |       [ ring 0   R0 ]   spine   [ ring 1   R0 ]                     |
+ W | lane  === channel A: ring ports 0-3, tap history 0-3 ===   decoders |
+ e | 0..3  [ ring 2   MX ]  corr.   [ ring 3   MX ]             frame   | E
+ s | and   - - - - - - - - - - -  demod  - - - - - - - - - -     asm.    | a
+ t | writer[ ring 4   R0 ]           [ ring 5   R0 ]                     | s
+   |       === channel B: ring ports 4-7, tap history 4-7 ===   m_axis_* | t
+   |       [ ring 6   MX ]           [ ring 7   MX ]   [ queue  MX ]      |
+   |  south: scan_in, scan_out, scan_en, test_mode                       |
+   +---------------------------------------------------------------------+
+
+The regions are a west band of about 250 um for the lane receivers (in lane
+order north to south, each at the height of its pins), the aligner and the
+writer; the two macro columns of 784.5 um; a central spine of about 350 um for
+the correlator arithmetic and the demodulator; an east band of about 250 um
+for the decoders and the frame assembler; and a north band of about 165 um for
+the register file. The queue lies flat in the south-east corner (MX, pins
+facing north) next to the ``m_axis_*`` pins, so its Metal4 supply pins run
+upright like the rings' and are crossed by the same Metal5 straps. Ring ports
+and the tap history sit in channels A and B in front of their macros' pins.
+Macros are placed by script from the regions, with a halo of at least 40 um on
+their pin edges.
+
+Signals route on Metal2 to Metal5. The block grid is Metal1 followpins,
+horizontal Metal5 straps, which also cross the SRAMs' Metal4 supply pins, and
+vertical TopMetal1 straps, which are the block's power pins. TopMetal2 is
+left to the SoC. Static IR drop is at most 3% on each rail, fed at the points
+that the SoC's TopMetal2 straps give. In the SoC the block's share of the
+supply drop adds to the SoC grid's own, so the integrator must budget the two
+together.
+
+8. Verification
+===============
+
+The Python model in model/ implements this specification. It generates bursts
+of all four classes with noise, frequency and timing offsets, runs the
+receiver as specified, and writes the vectors and expected records in
+tests/cases/. The self-checking top-level bench in tb/ drives the lanes from
+those vectors and checks every record at the stream port. It runs under
+Verilator in at most twelve runs. The skew, late, missing-marker and overflow
+cases run at the air rate. Compressed runs stay below the highest sustained
+rate of section 1.1 and keep their marker skew within 15 words at their rate.
+The Gray bus delay and skew, the lane latency, clock insertion and skew,
+utilization, scan shift and the four-state reset run are the project's own
+scripts.
