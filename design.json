@@ -30,7 +30,7 @@
     "plusargs": ["+test=workload"]
   },
   "spec": "doc/spec.rst",
-  "model": "model/brx_model.py",
+  "model": "model/receiver.py",
   "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"],
   "platform": "ihp-sg13g2",
   "flow": {"config": "flow/config.mk", "sdc": ["constraints/brx_top.func.sdc"]},

@@ -222,10 +222,12 @@ word 0.
        was combined into this V/D burst's estimate.
    * - [23:16]
      - Slot count: the number of aligned slot markers, modulo 256, at the
-       channel's last marker before the burst.
+       channel's last marker before the burst. The first slot after a core
+       reset has count 1.
    * - [15:0]
      - Position: the sample index of the sync correlation peak, counted from
-       the channel's first sample of the slot (modulo 65,536).
+       the channel's first sample after its slot marker, which is sample 0
+       (modulo 65,536).
 
 The following table gives word 1.
 
@@ -298,7 +300,7 @@ read as zero and ignore writes. The following table lists them.
    * - 0x0C
      - ``THRESH``
      - RW
-     - 0x0000_0020
+     - 0x0000_0030
      - [7:0] detection gain G (see :doc:`spec`, sync correlator).
    * - 0x10
      - ``GAIN0``

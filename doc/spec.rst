@@ -360,8 +360,10 @@ and x(n-64) from the ring and forms d(n) = x(n) conj(x(n-4)).
 
 *Quantization.* d has 25-bit components dI and dQ. With m the larger of |dI|
 and |dQ| and b the position of its leading one, the exponent is e = min(7,
-max(0, b - 14)). Each component is shifted right by 12 + e (towards minus
-infinity) and saturated to 4 bits (-8 to 7). The entry (mI, mQ, e) takes 11
+max(0, b - 14)). Each component is shifted right by 12 + e, rounded towards
+zero, and saturated to 4 bits (-8 to 7). Rounding towards minus infinity would
+turn every small negative product into -1, so that noise alone builds a
+correlation. The entry (mI, mQ, e) takes 11
 bits. The exponent keeps |C| and P on one scale over 27 dB of input level, so
 a burst 12 dB weaker than a strong one on the same channel is still
 detected.
@@ -390,17 +392,24 @@ history is full. Stale ring contents never enter a decision.
 
 *Detection.* A channel crosses the threshold when |C| 2^20 > G P for the
 larger of its two correlations, with G the 8-bit ``THRESH`` value. An ideal
-sync gives |C| 2^12 = 15 A^2 against P = 64 A^2, so the default G = 32
-declares at 53% of the ideal peak. The peak is the largest of the crossing
-sample's and the channel's next four samples' magnitudes. At the fourth the
-burst is declared with the peak's sample index, its correlation value (CI,
-CQ scaled to 16 bits) and its class: S1 when C1 is the larger and Re(C1) > 0,
-S1* when Re(C1) < 0, S2 (V/D) when C2 is the larger and Re(C2) > 0, S2*
+sync gives |C| 2^12 = 15 A^2 against P = 64 A^2, so the default G = 48
+declares at 80% of the ideal peak. G = 32 lets noise of 30 LSB cross about
+once in 6,000 samples, against once in a million at 48 (model, 10^6 noise
+samples). The peak is the largest magnitude over the crossing sample and the
+channel's next 80 samples. A burst's first taps alone can cross up to 70
+samples before its true peak, so a shorter search would declare it at the
+wrong sample. At the 80th the burst is declared with the peak's sample index, its correlation value (CI,
+CQ scaled to 16 bits) and its class. Among equal magnitudes the earliest
+sample is the peak, and C1 counts as the larger when |C1| >= |C2|. The class
+is S1 when C1 is the larger and Re(C1) >= 0,
+S1* when Re(C1) < 0, S2 (V/D) when C2 is the larger and Re(C2) >= 0, S2*
 when Re(C2) < 0. This holds while the phase step from frequency offset
 stays within 90 degrees per symbol; at 700 Hz it is 24 degrees.
 
-After a declaration the channel is blanked until the end of the burst: 4 x 16
-+ 4 samples after the peak for an M burst and 4 x 200 + 4 for a V/D burst.
+After a declaration the channel is blanked until the burst's last data symbol
+has left the tap history: 4 x 16 + 64 samples after the peak for an M burst
+and 4 x 200 + 64 for a V/D burst. A shorter blank lets the burst's own data
+cross the threshold and hide the next burst.
 
 3.6 Burst demodulator
 ---------------------
@@ -418,7 +427,8 @@ the phase step per symbol (for S1* and S2* the phase of -C). Phases have 12
 bits, 4,096 units per turn. An M burst starts from theta_c. A V/D burst starts
 from its own theta_c. When the same channel's M burst of the same slot left an
 estimate theta_m and |theta_c - theta_m| <= ``AFC_CFG``, the start is the mean
-of the two and the record's flag is set. A management burst from another
+theta_m + ((theta_c - theta_m) >> 1), with the difference wrapped to 12 bits,
+and the record's flag is set. A management burst from another
 aircraft in the same slot therefore cannot pull the V/D burst away from its
 own sync.
 
@@ -436,8 +446,9 @@ if it exceeds the other by more than one eighth.
 phase change is Delta = phi_k - phi_(k-1) - theta, the decision m is Delta /
 512 rounded to the nearest integer modulo 8, and the error is e = Delta - 512
 m (-256 to 255). The triplet is the Gray code of m (section 1.3), and the
-confidence is 15 - (|e| >> 4). The errors are summed over each 8 symbols, and
-theta grows by the sum divided by 16, so the residual offset measured over the
+confidence is 15 - (|e| >> 4), held at 0 when |e| is 256. The errors are
+summed over each 8 symbols, and theta grows by the sum shifted right by 4
+(towards minus infinity), so the residual offset measured over the
 data is subtracted again (Design and Development of VDL Mode-2 D8PSK Modem,
 section 3.7). The final theta of an M burst is kept for its channel and slot.
 
@@ -470,6 +481,11 @@ Reed-Solomon decoder. The confidence of an octet is the lowest confidence of
 the symbols that carry any of its bits. Among the octets whose confidence lies
 below the ``RS_CFG`` threshold, the decoder erases the least confident, at
 most ``RS_CFG`` [3:0] of them, the earlier octet first among equals.
+
+The record's Golay count adds the bits corrected in the codewords that
+decode. Its Reed-Solomon count is the number of errors found plus every
+erasure used, and is 0 when the codeword fails. The erasure count is the
+number used, also when the codeword fails.
 
 The Golay decoder corrects up to three errors in a codeword. The Reed-Solomon
 decoder computes the syndromes as the octets arrive, then runs the
