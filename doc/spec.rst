@@ -459,16 +459,37 @@ and each burst's start, and starts overlap the previous burst's drain. A V/D
 burst with its sync spans 864 samples, so the ring keeps 160 samples in hand.
 
 Each burst leaves as a header beat (``dm_first``) with channel, class,
-position, slot count and starting frequency, followed by one beat for each
-symbol with its triplet and confidence, the last with ``dm_last``.
+position, slot count, starting frequency and the M estimate flag, followed by
+one beat for each symbol with its triplet and confidence, the last with
+``dm_last``. Beats are at least four cycles apart.
+
+*Details.* The following rules complete the description above.
+
+- A detection on a channel whose pending entry is still occupied, or that
+  meets a ``chan_cancel`` of its channel, is refused and counted as a
+  cancelled burst. ``chan_cancel`` removes only a pending entry. A burst in
+  the ready queue or in demodulation runs to its end. A cancel also clears the
+  channel's stored M estimate.
+- Entries that become ready in the same cycle leave the queue lowest channel
+  first.
+- The correlation value enters the CORDIC as 14-bit components, shifted right
+  by 2 when either does not fit. The CORDIC has ten stages with the angles
+  2048, 1209, 639, 324, 163, 81, 41, 20, 10 and 5 in units of 1/16,384 turn.
+  A vector in the left half plane is first turned by a half turn.
+- A strobe step decided over symbols 8g to 8g + 7 takes effect from symbol
+  8g + 16, which leaves time for the pipeline. An M burst's 16 symbols
+  therefore never move the strobe.
+- Each data symbol takes two ring reads.
 
 3.7 Throughput
 --------------
 
-The demodulator's clear time is measured by the bench's workload run as
-``FIGURE clear_cycles``: the core cycles from the last sample of the last of
-eight V/D bursts that end together at the lane pins until ``m_axis_tlast`` of
-the last of their records. It includes the decoders and the queue, so it is
+A burst's last sample is n_p + 4N + 6, the last that the demodulator may read
+with the interpolator and the largest strobe adjustment. It lies within the
+burst's ramp-down. The demodulator's clear time is measured by the bench's
+workload run as ``FIGURE clear_cycles``: the core cycles from the lane-pin
+word that completes the last sample of the last of eight V/D bursts that end
+together until ``m_axis_tlast`` of the last of their records. It includes the decoders and the queue, so it is
 longer than the demodulator's own time, and it must be at most 8,200.
 
 3.8 Frame assembler and decoders
@@ -494,9 +515,29 @@ algorithm. A codeword whose error locator does not match its roots is flagged
 and passed on as received. The decoders finish a codeword well within the 800
 cycles in which the demodulator delivers the next V/D burst's symbols.
 
-The assembler writes each record to the output queue whole. Before a record's
-first word it checks that the queue has room for the whole record. If not, it
-drops the record and counts it.
+A ``dm_first`` beat opens a burst, restarts the descrambler and samples
+``RS_CFG``. The burst closes after its 16 or 200 symbols. Codeword bit 23 is
+received first, and info[k] is the coefficient of x^k. Octet i holds burst
+bits 24 + 8i to 31 + 8i after the sync, the first of them in its bit 7. An
+octet is an erasure candidate when its confidence lies below ``RS_CFG``
+[11:8]. A limit above 10 acts as 10, and a limit or threshold of 0 erases
+nothing. Parity octets can be erased too.
+
+The Reed-Solomon decoder fails a codeword when the number of locator roots
+among the 72 positions differs from the locator's length L, when the
+locator's degree exceeds L, or when 2L - f > 10. Its result is ready at most
+115 cycles after the last octet. Beyond the code's bound some patterns are
+miscorrected rather than flagged. A model run over random patterns gave
+about 4% at six erasures and under 1% at five or fewer (an estimate), so the
+default limit of four erasures keeps detection.
+
+The assembler writes each record to the output queue whole. A record starts
+only once the queue has taken the previous record's last word. It is dropped
+whole if the queue's free count is then below its length. An M record is
+written within about 25 cycles of its last symbol unless a V/D record ahead of
+it is still decoding. A V/D record is written from about 118 cycles after its
+last symbol. Records wait in a 23-word buffer, so records leave in burst
+order without stalling the demodulator.
 
 3.9 Output queue
 ----------------
@@ -504,7 +545,9 @@ drops the record and counts it.
 The queue is one RM_IHPSG13_2P_256x32_c2_bm_bist macro, written by the
 assembler on port A and read on port B for the stream master, both on
 ``core_clk``. The master derives ``tlast`` from the class field of each
-record's first word. Its outputs come straight from registers, and
+record's first word. The free count covers the macro and a 4-word output
+buffer, 256 words in all. A word written into an empty queue appears on the
+stream four cycles later. Its outputs come straight from registers, and
 ``m_axis_tready`` goes into a skid register.
 
 3.10 Register file and control crossing
