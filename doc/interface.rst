@@ -463,8 +463,9 @@ traffic running.
    * - ``lane_rstN_n``
      - Lane N's capture registers and both sides of its buffer are cleared,
        and the core closes its read port for the lane at a core clock edge.
-       Pending bursts of the lane's two channels are cancelled. The lane is
-       missing from alignment windows while it is closed. Words arriving while
+       Pending bursts of the lane's two channels are cancelled. While it is
+       closed the lane takes no part in alignment windows: it is neither
+       waited for nor counted missing. Words arriving while
        the lane is in reset are lost. After release, each side waits until it
        sees the other side out of reset, and the lane then discards words up
        to its next marker. Other lanes and the register file are not

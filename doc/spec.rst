@@ -285,11 +285,24 @@ level shows that the other side is out of reset, so no pointer is compared
 with one from before a reset. ``lane_open`` tells the core that the lane is
 enabled and both sides are open.
 
-From the latest lane's marker at the pins to the aligned marker at the
-aligner's output, the path takes at most three lane periods and six core
-cycles (214.5 ns). Capture, buffer write and the Gray pointer update take
-three lane edges. Two synchronizer stages, the buffer read and the alignment
-decision take six core cycles.
+The pins are registered on the next lane edge. The entry is written, and the
+Gray write pointer updated, on the edge after that. In the core the pointer
+passes two synchronizer stages, and the head entry is loaded into a register
+on the following edge. The read side thus holds 16 entries and the head
+register. A disabled or closed lane is drained and discarded inside the
+receiver and presents no entries. ``lane_open`` is a core register (lane
+enabled, lane side seen out of reset, core port open), and it is the one level
+that the lane side synchronizes, so it carries both the enable and the reset
+handshake. ``rd_valid`` is also gated directly by the synchronized lane
+status, one stage ahead of the head register, so a write pointer torn by a
+lane reset is never read. Any entry that finds the buffer full is dropped, and
+the first marker that then finds room carries the gap flag, so each lost
+stretch is counted once.
+
+From the latest lane's marker at the pins to the aligned slot marker
+(``slot_marker``) at the aligner, the path takes at most three lane periods
+and six core cycles (214.5 ns). The marker entry of that lane leaves the
+aligner within the same bound.
 
 3.2 Lane aligner
 ----------------
@@ -303,10 +316,14 @@ marker, the aligner emits one aligned slot marker and releases all lanes. The
 window closes after 50 us (5,750 core cycles) even if a lane is missing. The
 aligned marker is then emitted, and each missing lane is flagged and counted.
 
-A marker is late when it reaches the head of a buffer within 2 ms (230,000
-core cycles) after the last window opened and that lane has not yet presented
-its marker for that window. A late marker is passed on without holding,
-flagged and counted. Any other marker opens a window. The late interval is far
+A marker is late when its lane was counted missing by the last window, no
+window is open, and the marker reaches the head of the buffer within 2 ms
+(230,000 core cycles) after that window opened. A late marker is passed on
+without holding, flagged and counted. Any other marker opens a window. Lanes
+that are disabled or not open are neither waited for nor counted missing.
+``slot_marker`` is a registered one-cycle pulse in the cycle after the
+release decision, and ``ev_missing`` pulses in the same cycle. Released
+markers drain round robin from the next cycle. The late interval is far
 shorter than a 30 ms slot, so a lane whose marker was lost rejoins at the next
 slot.
 
@@ -565,7 +582,22 @@ keeps its own working copy of the configuration, loaded at that edge by the
 for two core cycles, so the control domain sees each exactly once. The
 registers on both sides of the boundary assert and release their resets on
 their own clock's edges, so a reset of one side never changes a register that
-the other side is sampling. A control reset therefore leaves the core running
+the other side is sampling. Every register of ``brx_ctrl_xing``, and the
+configuration and ``COMMIT`` registers of ``brx_regs``, use a synchronous
+reset. The core sums each event over a control cycle into hold registers,
+which load on the core edges that coincide with a control edge, so counters
+and status count every event, however close together, one control cycle
+later.
+
+The AXI4-Lite inputs are registered. ``awready`` and ``wready`` rise two edges
+after both valids are registered, and the response follows on the handshake
+edge. ``bready`` and ``rready`` reach the response registers through one gate,
+which keeps the response registered without a duplicate beat. ``COMMIT`` and
+``COUNT_CLEAR`` take effect with ``wstrb[0]`` set. The missing bits of
+``LANE_STATUS`` take the missing lanes at each window's end. A late bit is
+set by its lane's late marker and cleared at the next window end where the
+lane was not missing. Values 11 to 15 written to ``RS_CFG`` [3:0] read back as
+written and act as 10. A control reset therefore leaves the core running
 on its last configuration, and a core reset never changes a control register
 between control edges.
 
