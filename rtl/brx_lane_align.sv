@@ -1,0 +1,171 @@
+// ---------------------------------------------------------------------------
+// brx_lane_align.sv : slot marker alignment and lane drain
+// ---------------------------------------------------------------------------
+module brx_lane_align
+  import brx_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         rst_n,
+
+  input  logic [LANES-1:0]             lane_enable,
+  input  logic [LANES-1:0]             lane_open,
+  input  logic [LANES-1:0]             rd_valid,
+  input  logic [LANES-1:0][ENTRY_W-1:0] rd_entry,
+  output logic [LANES-1:0]             rd_pop,
+
+  output logic                         out_valid,
+  input  logic                         out_ready,
+  output logic [1:0]                   out_lane,
+  output logic [ENTRY_W-1:0]           out_entry,
+
+  output logic                         slot_marker,
+  output logic [LANES-1:0]             ev_missing,
+  output logic [LANES-1:0]             ev_late
+);
+
+  // 50 us window and 2 ms late interval at 115 MHz
+  localparam int WINDOW_CYCLES = 5750;
+  localparam int LATE_CYCLES   = 230000;
+  localparam int AGE_W         = $clog2(LATE_CYCLES);
+
+  // -------------------------------------------------------------------------
+  // Marker classification
+  // -------------------------------------------------------------------------
+  logic [LANES-1:0] taking_part;
+  logic [LANES-1:0] head_marker;
+  logic [LANES-1:0] held;
+  logic [LANES-1:0] passed;
+  logic [LANES-1:0] missed;
+  logic [LANES-1:0] fresh;
+  logic [LANES-1:0] late_now;
+  logic [LANES-1:0] joining;
+  logic [LANES-1:0] held_now;
+  logic [LANES-1:0] absent;
+  logic             window_open;
+  logic             recent;
+  logic [AGE_W-1:0] age;
+  logic             opening;
+  logic             window_live;
+  logic             timeout;
+  logic             release_now;
+
+  assign taking_part = lane_enable & lane_open;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_head
+    assign head_marker[lane] = rd_valid[lane] & rd_entry[lane][ENTRY_MARKER];
+  end
+
+  // A marker with neither flag has just reached the head
+  assign fresh    = taking_part & head_marker & ~held & ~passed;
+  assign late_now = fresh & missed & {LANES{~window_open & recent}};
+  assign joining  = fresh & ~late_now;
+
+  assign opening     = ~window_open & (|joining);
+  assign window_live = window_open | opening;
+  assign held_now    = (held & taking_part) | joining;
+  assign absent      = taking_part & ~held_now;
+  assign timeout     = window_open & (age == AGE_W'(WINDOW_CYCLES - 1));
+  assign release_now = window_live & (~(|absent) | timeout);
+
+  // -------------------------------------------------------------------------
+  // Window state
+  // -------------------------------------------------------------------------
+  logic [LANES-1:0] popped;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_open <= 1'b0;
+      recent      <= 1'b0;
+      age         <= '0;
+      held        <= '0;
+      passed      <= '0;
+      missed      <= '0;
+      slot_marker <= 1'b0;
+      ev_missing  <= '0;
+      ev_late     <= '0;
+    end else begin
+      window_open <= window_live & ~release_now;
+
+      // Age since the last window opened, up to the late interval
+      if (opening) begin
+        recent <= 1'b1;
+        age    <= '0;
+      end else if (recent) begin
+        recent <= (age != AGE_W'(LATE_CYCLES - 1));
+        age    <= age + AGE_W'(1);
+      end
+
+      // Only a lane counted missing by the last window can be late
+      if (opening) begin
+        missed <= '0;
+      end else if (release_now) begin
+        missed <= absent;
+      end else begin
+        missed <= missed & taking_part & ~late_now;
+      end
+
+      if (release_now) begin
+        held <= '0;
+      end else begin
+        held <= held_now;
+      end
+
+      // Released and late markers drain like words
+      passed <= (passed & taking_part & ~popped) | late_now | (held_now & {LANES{release_now}});
+
+      slot_marker <= release_now;
+      ev_missing  <= absent & {LANES{release_now}};
+      ev_late     <= late_now;
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Round robin drain
+  // -------------------------------------------------------------------------
+  logic [LANES-1:0] drainable;
+  logic [1:0]       last_lane;
+  logic [1:0]       grant_lane;
+  logic             grant_any;
+  logic             take;
+
+  assign drainable = taking_part & rd_valid & (~head_marker | passed);
+
+  always_comb begin
+    grant_any  = 1'b0;
+    grant_lane = last_lane;
+    for (int step = 1; step <= LANES; step++) begin
+      if (!grant_any && drainable[2'(last_lane + 2'(step))]) begin
+        grant_any  = 1'b1;
+        grant_lane = 2'(last_lane + 2'(step));
+      end
+    end
+  end
+
+  assign take = grant_any & out_ready;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_pop
+    assign popped[lane] = take & (grant_lane == 2'(lane));
+  end
+
+  assign rd_pop = popped;
+
+  // -------------------------------------------------------------------------
+  // Output register
+  // -------------------------------------------------------------------------
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_lane <= '0;
+      out_valid <= 1'b0;
+      out_lane  <= '0;
+      out_entry <= '0;
+    end else if (out_ready) begin
+      out_valid <= grant_any;
+      if (grant_any) begin
+        last_lane <= grant_lane;
+        out_lane  <= grant_lane;
+        out_entry <= rd_entry[grant_lane];
+      end
+    end
+  end
+
+endmodule
