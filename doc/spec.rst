@@ -349,7 +349,12 @@ words of two samples. Sample n goes to word n[9:1], in bits [23:0] when n[0]
 is 0 and bits [47:24] when it is 1, with the macro's bit mask. A sample is
 written as soon as its Q word arrives, so no sample waits for its partner. In
 the same cycle the writer offers the sample to the correlator, and it stalls
-the aligner while the correlator is not ready.
+the aligner while the correlator is not ready. A ring word holds I in bits
+[11:0] and Q in bits [23:12] of each half. The sample index runs on across
+restarts and is cleared only by a core reset. ``write_index`` moves on in the
+cycle of the write, and a read of that ring in the same cycle is refused, so a
+read granted once the index has passed n returns sample n. An I word left
+without its Q at a marker is dropped.
 
 At each marker of a channel the writer records the channel's sample index
 (the slot reference) and the slot count, which counts aligned markers modulo
@@ -364,7 +369,8 @@ Each ring is one RM_IHPSG13_1P_512x64_c2_bm_bist macro used 48 bits wide, with
 the upper 16 bits masked and unread. The port serves one request in each
 cycle: a sample write first, then a correlator read, then a demodulator read.
 A read is granted in the cycle of its request or refused, and a refused
-request is presented again. The macro's inputs are registered, and its read
+request is presented again. Requests are refused in reset and in the first
+cycle after it. The macro's inputs are registered, and its read
 data is captured in a register at the macro in the following cycle, so read
 data arrives two cycles after the grant with nothing else done in the macro's
 read cycle. ``A_DLY`` is tied high, and the BIST inputs are tied off.
@@ -385,9 +391,10 @@ bits. The exponent keeps |C| and P on one scale over 27 dB of input level, so
 a burst 12 dB weaker than a strong one on the same channel is still
 detected.
 
-*History.* Each channel keeps 16 entries for each of the four sample phases n
-mod 4 (5,632 bits in registers). The new entry is pushed into the history of
-its phase.
+*History.* Each channel keeps the entries of its last 16 symbols for each of
+the four sample phases n mod 4. h(0) is never used and h(15) is the new
+entry, so 14 entries for each phase are held in registers (4,928 bits). The
+new entry is pushed into the history of its phase.
 
 *Correlation.* For the phase of n, h(j) is the entry of d(n - 4 (15 - j)) for
 j = 0 to 15, so h(15) is d(n). With D(j) the phase change of sync symbol j in
@@ -403,11 +410,16 @@ D(j) are first rotated by the even part, summed apart, and multiplied by
 |CQ|).
 
 *Power.* P(n) is the sum of I^2 + Q^2 over the last 64 samples (30 bits). After
-a channel's restart P starts at zero and subtracts |x(n-64)|^2 only once 64
-samples have been written since, and the channel declares nothing until its
-history is full. Stale ring contents never enter a decision.
+a channel's restart P starts at zero and subtracts |x(n-64)|^2 from the 65th
+sample on. The 64th sample after the restart is the first that may declare.
+Stale ring contents never enter a decision. A restart also clears the
+channel's peak search and blanking, and its samples still in flight are
+discarded.
 
-*Detection.* A channel crosses the threshold when |C| 2^20 > G P for the
+The odd sum is scaled as floor((X + Y) 181 / 256) for I and floor((Y - X)
+181 / 256) for Q, and the magnitude is max + floor(3 min / 8).
+
+*Detection.* A channel crosses the threshold when |C| > floor(G P / 2^20) for the
 larger of its two correlations, with G the 8-bit ``THRESH`` value. An ideal
 sync gives |C| 2^12 = 15 A^2 against P = 64 A^2, so the default G = 48
 declares at 80% of the ideal peak. G = 32 lets noise of 30 LSB cross about

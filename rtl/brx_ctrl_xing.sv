@@ -107,7 +107,7 @@ module brx_ctrl_xing (
     if (!core_rst_n) begin
       cfg_lane_enable    <= 4'hF;
       cfg_chan_enable    <= 8'hFF;
-      cfg_thresh         <= 8'h20;
+      cfg_thresh         <= 8'h30;
       cfg_gain           <= {8{8'h20}};
       cfg_rs_max_erase   <= 4'h4;
       cfg_rs_conf_thresh <= 4'h8;

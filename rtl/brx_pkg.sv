@@ -4,7 +4,7 @@
 package brx_pkg;
 
   // Sizing
-  localparam int CORR_TAPS    = 8;
+  localparam int CORR_TAPS    = 4;
   localparam int LANES        = 4;
   localparam int CHANNELS     = 8;
 

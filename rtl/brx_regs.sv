@@ -204,7 +204,7 @@ module brx_regs (
     if (!ctrl_rst_n) begin
       reg_lane_enable    <= 4'hF;
       reg_chan_enable    <= 8'hFF;
-      reg_thresh         <= 8'h20;
+      reg_thresh         <= 8'h30;
       reg_gain           <= {8{8'h20}};
       reg_rs_max_erase   <= 4'h4;
       reg_rs_conf_thresh <= 4'h8;
