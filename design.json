@@ -106,7 +106,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=classes_errors",
+      "+test=weak_afc",
+      "+test=markers",
+      "+test=overflow",
+      "+test=lane_reset",
+      "+test=core_reset",
+      "+test=ctrl_reset",
+      "+test=regs",
+      "+test=queue_full",
+      "+test=iq_pairing"
     ]
   },
   "spec": "doc/spec.rst",

@@ -3,6 +3,9 @@ include = "signoff/brx_top.limits.toml"
 design = "design.json"
 patience = 4
 
+# ctrl_clk is core_clk divided by two outside the block, rising edges aligned.
+related_clocks = [["core_clk", "ctrl_clk"]]
+
 [files]
 synth = "build/flow/1_synth.v"
 odb = "build/flow/6_final.odb"
@@ -23,3 +26,34 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# Crossings between each lane clock and the core
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane[*].u_lane_rx.wr_gray", "g_lane[*].u_lane_rx.rd_gray", "g_lane[*].u_lane_rx.rd_bin", "g_lane[*].u_lane_rx.lane_up", "g_lane[*].u_lane_rx.lane_open"]
+reason = "Gray buffer pointers (binary top bits merged by synthesis), the lane side's out-of-reset level and the core's port-open level, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_lane[*].u_lane_rx.g_entry[*].stored"]
+reason = "buffer entries are read only once the synchronized write pointer shows them written"
+
+# Reset pins
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "ctrl_rst_n", "lane_rst*_n"]
+reason = "asynchronous reset pins, each into a reset synchronizer of every domain that it resets"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched after synthesis; scan_out is tied low in the RTL"
+
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "registers are word aligned, so the byte offset is ignored"
