@@ -1,0 +1,73 @@
+# ---------------------------------------------------------------------------
+# common.tcl : libraries, corners and parasitics for every stage
+# ---------------------------------------------------------------------------
+
+set flow_dir     [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+
+set build_dir    $::env(BRX_BUILD)
+set sdc_file     $::env(BRX_FUNC_SDC)
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# ===========================================================================
+# Corners
+# ===========================================================================
+define_corners slow fast
+
+read_liberty -corner slow $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow $sram_dir/lib/${ring_master}_slow_1p08V_125C.lib
+read_liberty -corner slow $sram_dir/lib/${queue_master}_slow_1p08V_125C.lib
+read_liberty -corner fast $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast $sram_dir/lib/${ring_master}_fast_1p32V_m55C.lib
+read_liberty -corner fast $sram_dir/lib/${queue_master}_fast_1p32V_m55C.lib
+
+# ===========================================================================
+# Parasitics
+# ===========================================================================
+# The platform's layer values are nominal. The slow corner takes them 11%
+# high and the fast corner 11% low, the spread of the kit's extraction rules.
+proc set_corner_parasitics {} {
+  set layer_rc {
+    Metal1 8.54576E-03 1e-10
+    Metal2 2.53519E-03 1.69121E-04
+    Metal3 1.54329E-03 1.82832E-04
+    Metal4 6.31424E-04 1.66454E-04
+    Metal5 6.84051E-04 8.57431E-05
+  }
+  foreach {corner scale} {slow 1.11 fast 0.89} {
+    foreach {layer resistance capacitance} $layer_rc {
+      set_layer_rc -corner $corner -layer $layer \
+        -resistance [expr {$resistance * $scale}] \
+        -capacitance [expr {$capacitance * $scale}]
+    }
+    set_wire_rc -corner $corner -signal \
+      -resistance [expr {2.07259E-03 * $scale}] -capacitance [expr {1.73072E-04 * $scale}]
+    set_wire_rc -corner $corner -clock \
+      -resistance [expr {2.48603E-03 * $scale}] -capacitance [expr {1.44812E-04 * $scale}]
+  }
+  foreach via {Via1 Via2 Via3 Via4} {
+    set_layer_rc -via $via -resistance 2.0E-3
+  }
+  set_layer_rc -via TopVia1 -resistance 0.4E-3
+  set_layer_rc -via TopVia2 -resistance 0.22E-3
+}
+
+# ===========================================================================
+# Database and constraints
+# ===========================================================================
+# Floorplan, scan and grid need no timing, so an SDC change reruns the flow
+# from global placement on.
+proc load_stage {database {timing 0}} {
+  global sdc_file
+  read_db $database
+  if {$timing} {
+    read_sdc $sdc_file
+  }
+  set_corner_parasitics
+}
+
+proc save_stage {name} {
+  global build_dir
+  write_db $build_dir/$name.odb
+}

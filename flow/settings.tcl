@@ -1,0 +1,109 @@
+# ---------------------------------------------------------------------------
+# settings.tcl : floorplan, scan and layer plan of brx_top
+# ---------------------------------------------------------------------------
+
+# ===========================================================================
+# Outline
+# ===========================================================================
+set utilization_target  0.53
+set aspect_target       1.40
+# A multiple of both the site width and the row height
+set core_margin         30.24
+set manufacturing_grid  0.005
+
+# Logic area with scan twins grows by this share through repair and the clock
+# tree. Placement alone measured 8% (WNS -0.4 ns) to 11% (WNS -3 ns).
+set repair_growth       0.10
+
+# ===========================================================================
+# Regions (um)
+# ===========================================================================
+set west_band           250.0
+set east_band           250.0
+set north_band          165.0
+set back_gap            40.0
+set pin_halo            40.0
+set side_halo           10.0
+set min_spine           300.0
+set queue_channel       40.0
+
+# ===========================================================================
+# Macros
+# ===========================================================================
+set ring_master         RM_IHPSG13_1P_512x64_c2_bm_bist
+set queue_master        RM_IHPSG13_2P_256x32_c2_bm_bist
+set ring_index_pattern  {g_ring\\?\[([0-9]+)\\?\]}
+
+# Ring placement: channel index, column, row from the north, orientation.
+# R0 puts the pin edge south, MX north.
+set ring_plan {
+  0  west  0  R0
+  1  east  0  R0
+  2  west  1  MX
+  3  east  1  MX
+  4  west  2  R0
+  5  east  2  R0
+  6  west  3  MX
+  7  east  3  MX
+}
+set queue_orient        MX
+
+# ===========================================================================
+# Pins
+# ===========================================================================
+set pin_layer_horizontal Metal3
+set pin_layer_vertical   Metal2
+set pin_pitch            2.40
+
+set pin_sides {
+  north {s_axil_* ctrl_irq ctrl_clk core_clk core_rst_n ctrl_rst_n lane_rst*_n}
+  west  {lane_clk* lane0_* lane1_* lane2_* lane3_*}
+  east  {m_axis_*}
+  south {scan_in* scan_out* scan_en test_mode}
+}
+set lane_count           4
+
+# ===========================================================================
+# Scan
+# ===========================================================================
+set scan_clock           core_clk
+set scan_enable          scan_en
+set scan_in_port         scan_in
+set scan_out_port        scan_out
+set scan_swap {
+  sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+set sync_modules         {brx_sync brx_reset_sync}
+
+# Chain index and the clock pin of the domain that it serves.
+set scan_chains {
+  0  lane_clk0
+  1  lane_clk1
+  2  lane_clk2
+  3  lane_clk3
+  4  ctrl_clk
+  5  core_clk
+  6  core_clk
+  7  core_clk
+  8  core_clk
+  9  core_clk
+  10 core_clk
+  11 core_clk
+  12 core_clk
+  13 core_clk
+  14 core_clk
+  15 core_clk
+}
+
+# ===========================================================================
+# Layers
+# ===========================================================================
+set signal_layer_min     Metal2
+set signal_layer_max     Metal5
+set track_layers         {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x        0.48
+set track_pitch_y        0.42
+set supply_layers        {Metal1 Metal4 Metal5 TopMetal1}
