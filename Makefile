@@ -96,6 +96,17 @@ ci:
 	signoff run signoff/brx_top.toml --early $(BRX_BUILD)/3_1_global_place.odb
 
 # ===========================================================================
+# Reference model and layout picture
+# ===========================================================================
+.PHONY: model picture
+
+model:
+	python3 model/gen_cases.py
+
+picture:
+	openroad -python scripts/layout_picture.py $(CHECK_DB) runs/layout_place.png 700
+
+# ===========================================================================
 # Housekeeping
 # ===========================================================================
 .PHONY: clean-flow

@@ -1,0 +1,75 @@
+..
+   ---------------------------------------------------------------------------
+   runs.rst : table of flow and verification runs
+   ---------------------------------------------------------------------------
+
+==========
+Run table
+==========
+
+Each row is one run of the flow on the commit named, at the slow corner
+(slow_1p08V_125C, 5% OCV, 3% setup uncertainty) for setup and the fast corner
+for hold. Placement figures use estimated parasitics. A dash means that the
+stage did not produce the figure. Records of the runs that decided something
+are listed after the table.
+
+.. list-table:: Flow runs
+   :header-rows: 1
+   :widths: 7 12 12 10 10 10 9 9 11 10
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Cells
+   * - P1
+     - uncommitted RTL
+     - placement
+     - -2.993
+     - -114.972
+     - -
+     - -
+     - -
+     - 1,508,525
+     - 81,203
+   * - P2
+     - uncommitted RTL
+     - placement
+     - -0.44
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 79,691
+   * - P3
+     - 4082f05
+     - placement
+     - -0.116
+     - -0.254
+     - -0.20 (ideal clocks)
+     - -
+     - -
+     - 1,463,158
+     - 75,337
+
+.. list-table:: Run records
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Record
+     - Decision
+   * - :doc:`r01_detector_values`
+     - Detector values of the correlator taken from the reference model
+   * - :doc:`r02_corr_taps`
+     - ``CORR_TAPS`` = 4 from the first synthesis counts
+   * - :doc:`r03_first_placement`
+     - Correlator power path pipelined, and the outline sized from the
+       measured scan area
+   * - :doc:`r04_first_bench`
+     - First full bench run on the complete RTL
