@@ -191,8 +191,10 @@ While ``core_rst_n`` is asserted, ``m_axis_tvalid`` is low.
 Every burst that is detected and not cancelled gives exactly one record, unless
 the queue lacks room for the whole record, in which case the record is dropped
 whole and counted. A record never appears in part. Records leave in the order
-in which the demodulator finished the bursts, which is the order of the
-bursts' last samples.
+in which the bursts became ready for the demodulator. A burst is ready once
+its last sample is written and it has been declared, which for an M burst can
+be up to 80 samples after its sync peak, so its record can follow that of a
+burst on another channel whose last sample came slightly later.
 
 2.1 Header words
 ----------------
@@ -370,7 +372,9 @@ read as zero and ignore writes. The following table lists them.
      - ``OVERFLOW_COUNT``
      - RO
      - 0
-     - Lane buffer overflows (one count for each lost stretch of words).
+     - Lane buffer overflows (one count for each lost stretch of words),
+       counted when the lane's next marker, which carries the gap flag, leaves
+       the aligner.
    * - 0x40
      - ``BURST_COUNT``
      - RO
