@@ -72,4 +72,5 @@ are listed after the table.
      - Correlator power path pipelined, and the outline sized from the
        measured scan area
    * - :doc:`r04_first_bench`
-     - First full bench run on the complete RTL
+     - Bench, coverage and mutants pass on the complete RTL; record order
+       stated in the interface
