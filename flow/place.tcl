@@ -9,6 +9,16 @@ set block [ord::get_db_block]
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
 
 # ===========================================================================
+# Port buffers
+# ===========================================================================
+# Every port that switches gets a buffer of its own next to its pin. The
+# case analysis on test_mode hides it from buffer_ports, so it is buffered by
+# name.
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+insert_buffer -net test_mode -buffer_cell sg13g2_buf_4 \
+  -buffer_name test_mode_port_buffer -net_name test_mode_buffered
+
+# ===========================================================================
 # Repair and legalization
 # ===========================================================================
 estimate_parasitics -placement
