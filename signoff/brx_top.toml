@@ -1,5 +1,5 @@
 # brx_top: implementation side of the sign-off configuration
-include = "signoff/brx_top.limits.toml"
+include = ["signoff/brx_top.limits.toml", "signoff/brx_top.power.toml"]
 design = "design.json"
 patience = 4
 
