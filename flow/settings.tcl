@@ -11,9 +11,10 @@ set aspect_target       1.40
 set core_margin         30.24
 set manufacturing_grid  0.005
 
-# Logic area with scan twins grows by this share through repair and the clock
-# tree. Placement alone measured 8% (WNS -0.4 ns) to 11% (WNS -3 ns).
-set repair_growth       0.10
+# Logic area with scan twins grows by this share through port buffers,
+# repair, the clock tree and hold repair. The first routed run measured 19.6%
+# (1,349,961 um2 after scan to 1,615,117 um2 routed).
+set repair_growth       0.20
 
 # ===========================================================================
 # Regions (um)

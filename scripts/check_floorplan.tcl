@@ -7,6 +7,12 @@
 # ===========================================================================
 set target_utilization  0.53
 set utilization_margin  0.01
+# Before port buffers, repair, the clock tree and hold buffers the design
+# fills less of the core. The outline is sized for 53% at the end, so an
+# earlier database may lie up to this much below it. The first routed run
+# grew by 2.9 points from legal placement, and global placement comes before
+# the port buffers and repair.
+set growth_to_come      0.06
 set target_aspect       1.4
 set aspect_margin       0.1
 set target_halo         40.0
@@ -161,6 +167,10 @@ set macros {}
 set cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  # Fill cells occupy the core without using it
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
   set used [expr {$used + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {[$master isBlock]} {
     lappend macros $inst
@@ -169,9 +179,19 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {$used / $core_area}]
-result utilization [expr {abs($utilization - $target_utilization) <= $utilization_margin}] \
-  [format "%.2f%% of the core against %.0f%% within %.0f points" \
-     [expr {100 * $utilization}] [expr {100 * $target_utilization}] [expr {100 * $utilization_margin}]]
+set has_tree 0
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]]} {
+    set has_tree 1
+    break
+  }
+}
+set lowest [expr {$target_utilization - $utilization_margin - ($has_tree ? 0.0 : $growth_to_come)}]
+set highest [expr {$target_utilization + $utilization_margin}]
+result utilization [expr {$utilization >= $lowest && $utilization <= $highest}] \
+  [format "%.2f%% of the core against %.1f%% to %.1f%% (%s)" \
+     [expr {100 * $utilization}] [expr {100 * $lowest}] [expr {100 * $highest}] \
+     [expr {$has_tree ? "with the clock tree" : "before the clock tree"}]]
 set aspect [expr {double([$core dx]) / [$core dy]}]
 result aspect [expr {abs($aspect - $target_aspect) <= $aspect_margin}] \
   [format "core %.1f x %.1f um, %.2f:1" [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}] $aspect]
