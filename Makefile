@@ -22,7 +22,7 @@ FLOW_TCL       := flow/common.tcl flow/settings.tcl
 # ===========================================================================
 # Flow stages
 # ===========================================================================
-.PHONY: synth floorplan scan pdn global_place place
+.PHONY: synth floorplan scan pdn global_place place cts groute route finish gds views
 
 synth:
 	@mkdir -p $(BRX_BUILD)
@@ -56,6 +56,87 @@ place: global_place
 	@$(STAGE) place -i $(BRX_BUILD)/global_place.stamp flow/place.tcl $(FLOW_TCL) $(BRX_FUNC_SDC) \
 	  -o $(BRX_BUILD)/3_place.odb $(BRX_BUILD)/place_timing.txt \
 	  -- $(OPENROAD) flow/place.tcl
+
+BACKEND_TCL    := flow/backend.tcl $(FLOW_TCL)
+
+cts: place
+	@$(STAGE) cts -i $(BRX_BUILD)/place.stamp flow/cts.tcl $(BACKEND_TCL) $(BRX_FUNC_SDC) \
+	  -o $(BRX_BUILD)/4_cts.odb $(BRX_BUILD)/cts_clocks.txt $(BRX_BUILD)/cts_timing.txt \
+	  -- $(OPENROAD) flow/cts.tcl
+
+groute: cts
+	@$(STAGE) groute -i $(BRX_BUILD)/cts.stamp flow/route.tcl $(BACKEND_TCL) $(BRX_FUNC_SDC) \
+	  -o $(BRX_BUILD)/5_1_groute.odb $(BRX_BUILD)/groute_timing.txt \
+	  -- env BRX_ROUTE_STEP=global $(OPENROAD) flow/route.tcl
+
+route: groute
+	@$(STAGE) route -i $(BRX_BUILD)/groute.stamp flow/route.tcl $(BACKEND_TCL) $(BRX_FUNC_SDC) \
+	  -o $(BRX_BUILD)/5_route.odb $(BRX_BUILD)/route_drc.rpt \
+	  -- env BRX_ROUTE_STEP=detailed $(OPENROAD) flow/route.tcl
+
+finish: route
+	@$(STAGE) finish -i $(BRX_BUILD)/route.stamp flow/finish.tcl $(BACKEND_TCL) $(BRX_FUNC_SDC) \
+	  -o $(BRX_BUILD)/6_final.odb $(BRX_BUILD)/6_final.v $(BRX_BUILD)/6_final.def \
+	  -- env BRX_FINISH_STEP=final $(OPENROAD) flow/finish.tcl
+
+# ===========================================================================
+# GDS and hand-off views
+# ===========================================================================
+PLATFORM_DIR   := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR       := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS    := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+GDS_LEFS       := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+                  $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+GDS_CELLS      := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+                  $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+BRX_VIEWS      := build/views
+VIEW_CORNERS   := slow typ fast
+
+# The SRAM layouts carry empty bit-cell placeholders.
+export GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+gds: finish
+	@$(STAGE) gds -i $(BRX_BUILD)/finish.stamp $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map \
+	  -o $(BRX_BUILD)/6_final.gds $(BRX_BUILD)/layout.png \
+	  -- $(MAKE) --no-print-directory gds-stream
+
+# KLayout reads the LEF paths of the technology file relative to the DEF's
+# folder. Without them the GDS loses its vias with only a warning.
+.PHONY: gds-stream
+gds-stream:
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	  --output $(BRX_BUILD)/brx_top.lyt --lef-files $(GDS_LEFS) --reference-dir $(BRX_BUILD) \
+	  --map-files $(PLATFORM_DIR)/sg13g2.map --use-relative-paths
+	klayout -zz -rd design_name=brx_top -rd in_def=$(BRX_BUILD)/6_final.def \
+	  -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$(BRX_BUILD)/6_final.gds \
+	  -rd tech_file=$(BRX_BUILD)/brx_top.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	  -r $(FLOW_HOME)/util/def2stream.py
+	python3 -c 'import klayout.lay as lay; view = lay.LayoutView(); \
+	  view.load_layout("$(BRX_BUILD)/6_final.gds", True); view.load_layer_props("$(PLATFORM_DIR)/sg13g2.lyp"); \
+	  view.set_config("grid-visible", "false"); view.set_config("text-visible", "false"); \
+	  view.max_hier_levels = 1; view.zoom_fit(); \
+	  view.save_image("$(BRX_BUILD)/layout.png", 640, 462)'
+
+views: gds
+	@mkdir -p $(BRX_VIEWS)
+	@$(STAGE) views -i $(BRX_BUILD)/gds.stamp flow/finish.tcl $(BACKEND_TCL) $(BRX_FUNC_SDC) \
+	    constraints/brx_top.shift.sdc \
+	  -o $(foreach corner,$(VIEW_CORNERS),$(BRX_VIEWS)/brx_top.$(corner).lib $(BRX_VIEWS)/brx_top.$(corner).spef) \
+	    $(BRX_VIEWS)/brx_top.lef $(BRX_VIEWS)/brx_top.gds $(BRX_VIEWS)/brx_top.v \
+	  -- $(MAKE) --no-print-directory views-write
+
+# Timing models are written from the functional SDC without its input
+# drivers, one corner to a session.
+.PHONY: views-write
+views-write:
+	cp $(BRX_BUILD)/6_final.gds $(BRX_VIEWS)/brx_top.gds
+	cp $(BRX_BUILD)/6_final.v $(BRX_VIEWS)/brx_top.v
+	cp $(BRX_FUNC_SDC) constraints/brx_top.shift.sdc $(BRX_VIEWS)/
+	grep -v '^set_driving_cell' $(BRX_FUNC_SDC) > $(BRX_VIEWS)/brx_top.views.sdc
+	for corner in $(VIEW_CORNERS); do \
+	  env BRX_FINISH_STEP=views BRX_VIEWS=$(BRX_VIEWS) BRX_VIEW_CORNER=$$corner \
+	    $(OPENROAD) flow/finish.tcl > $(BRX_BUILD)/logs/views_$$corner.log 2>&1 || exit 1; \
+	done
 
 # ===========================================================================
 # Checks
@@ -91,9 +172,10 @@ flow-summary:
 .PHONY: ci
 
 ci:
-	signoff run signoff/brx_top.toml --only lock,design,bench
+	signoff run signoff/brx_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 	$(MAKE) --no-print-directory ci-flow
-	signoff run signoff/brx_top.toml --early $(BRX_BUILD)/3_1_global_place.odb
+	signoff run signoff/brx_top.toml --early $(BRX_BUILD)/3_1_global_place.odb --out build/signoff/ci_early
+	$(MAKE) --no-print-directory reset-xcheck reset-xcheck-selftest
 
 # ===========================================================================
 # Reference model and layout picture
@@ -113,3 +195,91 @@ picture:
 
 clean-flow:
 	rm -rf build/flow build/synth
+
+# ===========================================================================
+# Own sign-off scripts
+# ===========================================================================
+.PHONY: own-signoff own-selftest reset-xcheck scan-shift gray-report clock-report lane-latency \
+        reset-xcheck-selftest scan-shift-selftest gray-report-selftest clock-report-selftest \
+        lane-latency-selftest
+
+# Database for the scan, Gray and clock scripts
+OWN_DB     ?= $(BRX_BUILD)/6_final.odb
+OWN_CHECKS := reset-xcheck scan-shift gray-report clock-report lane-latency
+
+reset-xcheck:
+	scripts/reset_xcheck.sh
+
+scan-shift:
+	scripts/scan_shift.sh --db $(OWN_DB) --chains $(BRX_BUILD)/chains.txt
+
+gray-report:
+	scripts/gray_report.sh --db $(OWN_DB)
+
+clock-report:
+	scripts/clock_report.sh --db $(OWN_DB)
+
+# Takes the layout figures from the last clock and Gray reports
+lane-latency:
+	scripts/lane_latency.sh
+
+# Every script runs, and the target fails at the end if any of them failed.
+own-signoff:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check OWN_DB=$(OWN_DB) || failed="$$failed $$check"; \
+	done; \
+	if [[ -n $$failed ]]; then echo "OWN SIGNOFF FAIL:$$failed"; exit 1; fi; \
+	echo "OWN SIGNOFF PASS"
+
+# ---------------------------------------------------------------------------
+# Self-tests: each script on its bad input in tests/cases/
+# ---------------------------------------------------------------------------
+# The good input runs first, and the bad case's expected text must not
+# appear in its log.
+EXPECT_FAILURE := scripts/expect_failure.sh
+
+reset-xcheck-selftest:
+	@mkdir -p build/selftest
+	@scripts/reset_xcheck.sh --work build/selftest/xcheck_good > build/selftest/xcheck_good.log 2>&1 || true
+	$(EXPECT_FAILURE) reset_xcheck tests/cases/reset_xcheck_no_rresp_reset.patch build/selftest/xcheck_bad.log \
+	  --reference build/selftest/xcheck_good.log \
+	  -- scripts/reset_xcheck.sh --patch tests/cases/reset_xcheck_no_rresp_reset.patch --work build/selftest/xcheck_bad
+
+scan-shift-selftest:
+	@mkdir -p build/selftest
+	@scripts/scan_shift.sh --db $(OWN_DB) --chains $(BRX_BUILD)/chains.txt --work build/selftest/scan_good \
+	  > build/selftest/scan_good.log 2>&1 || true
+	$(EXPECT_FAILURE) scan_shift tests/cases/scan_cut_chain.tcl build/selftest/scan_bad.log \
+	  --reference build/selftest/scan_good.log \
+	  -- scripts/scan_shift.sh --db $(OWN_DB) --chains $(BRX_BUILD)/chains.txt \
+	       --edit tests/cases/scan_cut_chain.tcl --work build/selftest/scan_bad
+
+gray-report-selftest:
+	@mkdir -p build/selftest
+	@scripts/gray_report.sh --db $(OWN_DB) --work build/selftest/gray_good > build/selftest/gray_good.log 2>&1 || true
+	$(EXPECT_FAILURE) gray_report tests/cases/gray_slow_bit.tcl build/selftest/gray_bad.log \
+	  --reference build/selftest/gray_good.log \
+	  -- scripts/gray_report.sh --db $(OWN_DB) --edit tests/cases/gray_slow_bit.tcl --work build/selftest/gray_bad
+
+clock-report-selftest:
+	@mkdir -p build/selftest
+	@scripts/clock_report.sh --db $(OWN_DB) --work build/selftest/clock_good > build/selftest/clock_good.log 2>&1 || true
+	$(EXPECT_FAILURE) clock_report tests/cases/clock_slow_leaf.tcl build/selftest/clock_bad.log \
+	  --reference build/selftest/clock_good.log \
+	  -- scripts/clock_report.sh --db $(OWN_DB) --edit tests/cases/clock_slow_leaf.tcl --work build/selftest/clock_bad
+
+lane-latency-selftest:
+	@mkdir -p build/selftest
+	@scripts/lane_latency.sh --work build/selftest/latency_good > build/selftest/latency_good.log 2>&1 || true
+	$(EXPECT_FAILURE) lane_latency tests/cases/lane_latency_late_release.patch build/selftest/latency_bad.log \
+	  --reference build/selftest/latency_good.log \
+	  -- scripts/lane_latency.sh --patch tests/cases/lane_latency_late_release.patch --work build/selftest/latency_bad
+
+own-selftest:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check-selftest OWN_DB=$(OWN_DB) || failed="$$failed $$check"; \
+	done; \
+	if [[ -n $$failed ]]; then echo "OWN SELFTEST FAIL:$$failed"; exit 1; fi; \
+	echo "OWN SELFTEST PASS"
