@@ -30,6 +30,12 @@ set_case_analysis 1 [get_ports test_mode]
 # scan_en = 1 selects the scan inputs and opens every clock gate for shifting.
 set_case_analysis 1 [get_ports scan_en]
 
+# The tester holds every reset pin inactive while it shifts. With test_mode
+# set, the pins reach the registers' reset inputs directly, so a reset edge
+# during shift would clear the chains; none is timed in this mode.
+set reset_inputs      [get_ports {core_rst_n ctrl_rst_n lane_rst0_n lane_rst1_n lane_rst2_n lane_rst3_n}]
+set_case_analysis 1 $reset_inputs
+
 # ===========================================================================
 # Drivers, loads and derates
 # ===========================================================================
@@ -61,10 +67,9 @@ set shift_reference   [at_mean_arrival core_clk]
 set lane_inputs       [get_ports {lane0_* lane1_* lane2_* lane3_*}]
 set axil_inputs       [get_ports -filter "direction == input" s_axil_*]
 set axis_inputs       [get_ports m_axis_tready]
-set reset_inputs      [get_ports {core_rst_n ctrl_rst_n lane_rst0_n lane_rst1_n lane_rst2_n lane_rst3_n}]
 set scan_inputs       [get_ports scan_in*]
 
-foreach inputs [list $lane_inputs $axil_inputs $axis_inputs $reset_inputs $scan_inputs] {
+foreach inputs [list $lane_inputs $axil_inputs $axis_inputs $scan_inputs] {
   set_input_delay {*}$shift_reference -max $shift_delay $inputs
   set_input_delay {*}$shift_reference -min 0.0 $inputs
 }
