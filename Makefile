@@ -283,3 +283,16 @@ own-selftest:
 	done; \
 	if [[ -n $$failed ]]; then echo "OWN SELFTEST FAIL:$$failed"; exit 1; fi; \
 	echo "OWN SELFTEST PASS"
+
+# ===========================================================================
+# Sign-off
+# ===========================================================================
+# The whole sign-off: the flow to GDS and the hand-off views, the signoff
+# command, then the project's own scripts, which run even when the command
+# fails so that every miss is reported.
+.PHONY: signoff
+
+signoff: views
+	signoff run signoff/brx_top.toml --out build/signoff/brx_top; status=$$?; \
+	$(MAKE) --no-print-directory own-signoff; own=$$?; \
+	exit $$(( status || own ))

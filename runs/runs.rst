@@ -57,6 +57,16 @@ are listed after the table.
      - -
      - 1,463,158
      - 75,337
+   * - R1
+     - 864da59 RTL, 4082f05 flow with back-end stages
+     - detailed route, GDS
+     - -0.149
+     - -0.149
+     - +0.003
+     - 0
+     - 0 (router)
+     - 1,615,117
+     - 79,495
 
 .. list-table:: Run records
    :header-rows: 1
@@ -74,3 +84,6 @@ are listed after the table.
    * - :doc:`r04_first_bench`
      - Bench, coverage and mutants pass on the complete RTL; record order
        stated in the interface
+   * - :doc:`r05_first_full_pass`
+     - First pass to GDS and the first full sign-off run: outline, grid, port
+       buffers and shift resets changed

@@ -8,57 +8,68 @@ a timing loop and phase-domain frequency correction, corrects its header
 (Golay) and payload (Reed-Solomon with erasures), and sends one record per
 burst to the MAC over AXI4-Stream. Registers sit on AXI4-Lite. The block,
 `brx_top`, is hardened flat on IHP SG13G2 with eight ring SRAMs and one queue
-SRAM. It is not signed off yet: see the table and the open items below.
+SRAM. **It is not signed off:** the first pass to GDS (run R1) and its
+sign-off run (S1) leave the misses listed below and in signoff/pending.
 
-![Placed brx_top, cells coloured by unit](runs/layout_place.png)
+![Routed brx_top, run R1](runs/layout_route.png)
 
 ## Targets and results
 
-Each figure names the run that made it (runs/runs.rst). Placement figures use
-estimated parasitics and ideal clocks.
+Each figure names the run that made it (runs/runs.rst and its records). R1 is
+the first routed layout, S1 the `signoff run` on it, P3 the placement before
+it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at slow_1p08V_125C with 5% OCV | 8.695 ns, WNS >= 0 | WNS -0.116 ns at placement | P3 (4082f05) |
-| Control clock | 17.39 ns | WNS +1.079 ns at placement | P3 |
-| Lane clocks | 54.107 ns | WNS +28.87 ns at placement | P3 |
-| Utilization | 53% | 52.61% at placement | P3 |
-| Outline | about 1.4:1 | core 2711.0 x 1935.4 um (1.40:1) | P3 |
-| Placed cells | about 32,000 (estimate); ceiling 64,000 | 75,337 (60,970 synthesized logic cells) | P3 |
-| Clear time of eight V/D bursts | 8,200 cycles | 6,116 cycles | bench workload run, signoff 1.6d |
-| Hold at fast_1p32V_m40C | >= 0 | not yet measured with a clock tree | - |
-| Insertion, core and control | 2.7 ns | no clock tree yet | - |
-| Insertion, each lane | 3.5 ns | no clock tree yet | - |
-| Skew, core with control / each lane | 0.6 ns / 0.5 ns | no clock tree yet | - |
-| Gray pointer buses | 4.0 ns delay, 1.0 ns skew | not yet routed | - |
-| Lane latency, latest marker to aligned marker | 214.5 ns | 150.6 ns (RTL estimate, ideal clocks) | unit bench of the lane receiver |
-| Static IR drop per rail | 3% | not yet analysed | - |
-| AXI4-Lite, AXI4-Stream port budgets | 65%, 45% | constraints checked by `signoff run --early` | P3 |
+| Setup, slow_1p08V_125C, 5% OCV, func | WNS >= 0 | -0.151 ns on 5 endpoints | S1 |
+| Hold, all corners, func | >= 0 | -0.050 ns on up to 22 scan-input endpoints | S1 |
+| Shift mode at 25 MHz | slack >= 0 | removal -3.48 ns (resets, since held by case analysis), hold -3.02 ns (control tree late in shift) | S1 |
+| Insertion, core with control | 2.7 ns | 2.781 ns | R1, clock report |
+| Skew, core with control | 0.6 ns | 0.865 ns | R1, clock report |
+| Insertion, each lane | 3.5 ns | 1.34 to 1.41 ns | R1, clock report |
+| Skew, within each lane | 0.5 ns | 0.527 to 0.567 ns | R1, clock report |
+| Gray pointer buses, both corners | 4.0 ns delay, 1.0 ns skew | 0.559 ns, 0.135 ns (slow); 0.230 ns, 0.053 ns (fast) | R1, Gray report |
+| Lane latency, latest marker to aligned marker | 214.5 ns | 144.82 ns (RTL sweep plus layout insertion) | R1, lane latency |
+| Utilization | 53% | 55.53% (outline since resized for 53%) | R1, clock report |
+| Outline | about 1.4:1 | core 2711.0 x 1935.4 um (1.40:1) | R1 |
+| Static IR drop per rail | 3% | pass in S1; 0.54% VDD, 0.72% VSS estimated on the new grid | S1; IR estimate |
+| Clear time of eight V/D bursts | 8,200 cycles | 6,137 cycles | bench workload run, S1 |
+| Antennas, electrical rules | none | 127 antenna nets, 41 slew and 7 capacitance pins | S1 |
+| Routing, LVS, equivalence, gate simulation, crossings | pass | pass | S1 |
+| Placed cells | about 32,000 (estimate) | 79,495 (60,970 synthesized logic cells) | R1 |
 
 ## Status
 
 Closed: the specification and review table, the reference model and its
-vectors, the complete RTL at full size (`CORR_TAPS` = 4), the constraints for
-both modes, and the flow through placement with the floorplan and scan rules
-checked in CI. Open: the clock tree, routing, GDS, hand-off views and the full
-sign-off run; the bench's lane_reset and iq_pairing runs; coverage and
-mutants; the placed cell count, which is over the estimate. Every open item
-stands in signoff/pending with its figure.
+vectors, the complete RTL at full size (`CORR_TAPS` = 4), the bench (eleven
+runs, coverage and mutants passing), constraints for both modes, the flow
+from synthesis to GDS and hand-off views, and the project's sign-off scripts.
+RTL freeze was declared at commit 864da59; every later RTL change needs a
+reason recorded in runs/.
+
+Open: timing, clock-tree, antenna and electrical misses of R1 and S1; the
+second pass with the outline sized for 53% at the routed layout, the power
+grid with Metal5 across the core, port buffers and the shift-mode reset
+holding, which is committed but not yet routed; and the cell count, which is
+2.5 times the plan's estimate (runs/r02_corr_taps.rst). Every miss stands in
+signoff/pending with its figure.
 
 ## Building and testing
 
-The test command is `make ci` (run by `.ci/run`). It runs
-`signoff run signoff/brx_top.toml --only lock,design,bench`, the flow from
-synthesis through global placement with its checks (`make ci-flow`), the
-floorplan and scan rule check, and `signoff run --early` on the placed
-database. Other targets:
+The test command is `make ci` (run by `.ci/run`, about 20 minutes). It runs
+`signoff run signoff/brx_top.toml --only lock,design,bench,coverage,mutants`,
+the flow from synthesis through global placement with its checks
+(`make ci-flow`), the floorplan and scan rule check, `signoff run --early` on
+the placed database, and the reset X check with its self-test. Other targets:
 
 | Target | Does |
 |---|---|
 | `make model` | Regenerates the bench vectors in tests/cases/ from the reference model |
-| `make place` | Synthesis, floorplan, scan, power grid and placement into build/flow/ |
-| `make check-floorplan` | Holds the placed design to the floorplan and scan rules |
-| `make ci-flow-selftest`, `make check-floorplan-selftest` | Show that the flow checks fail on bad inputs |
+| `make place`, `make finish`, `make gds` | The flow into build/flow/, up to placement, the routed database, or the GDS |
+| `make views` | Hand-off views in build/views/: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode |
+| `make own-signoff`, `make own-selftest` | The project's own sign-off scripts, and their runs on bad inputs |
+| `make check-floorplan` | Holds a database to the floorplan and scan rules |
+| `make signoff` | The flow to GDS, `signoff run`, and the project's own scripts |
 
 build/ is created by the flow; each stage is redone only when the content of
 its inputs changes.
@@ -76,5 +87,6 @@ KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
 - doc/interface.rst: ports, registers, records, ordering and reset behaviour
 - doc/integration.rst: notes for the SoC
 - doc/design_review.rst: review findings and the test or run that covers each
+- doc/signoff_scripts.rst: the project's own sign-off scripts
 - constraints/README.rst, flow/README.rst, model/README.rst, tb/README.rst
 - runs/runs.rst: the run table and the run records
