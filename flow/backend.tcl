@@ -1,0 +1,130 @@
+# ---------------------------------------------------------------------------
+# backend.tcl : clock tree, routing and hand-off settings
+# ---------------------------------------------------------------------------
+
+# ===========================================================================
+# Clock tree
+# ===========================================================================
+# The kit's fanout limit of 8 binds clock nets too, so no leaf cluster may
+# hold more sinks than that.
+set cts_root_buffer      sg13g2_buf_16
+set cts_buffers          {sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_size     8
+set cts_cluster_diameter 100
+set cts_cluster_levels   3
+set cts_buffer_distance  300
+set cts_wire_layer       Metal4
+
+# Cells that delay a branch of the tree, longest first, their nominal delay
+# in front of a tree buffer at the slow corner (ns), and the error left.
+set balance_cells        {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+set balance_delays       {0.65 0.38 0.28 0.12}
+set balance_tolerance    0.05
+
+# Spread left to the registers of one tree, below the skew targets of 0.6 ns
+# (core and control) and 0.5 ns (each lane) by what legalization adds.
+set leaf_window          0.45
+set lane_leaf_window     0.35
+
+# ===========================================================================
+# Timing repair
+# ===========================================================================
+# Setup is repaired with scan_en held low, as sign-off times the function.
+# The enable only ever changes in shift at 25 MHz. Hold is repaired with it
+# free, so that the shift paths into SCD are held too.
+set setup_margin         0.10
+set hold_margin          0.10
+set repair_tns_percent   100
+set repair_passes        10
+
+# ===========================================================================
+# Global route
+# ===========================================================================
+# Metal2 holds the macro pins and most local wiring, so it keeps the most
+# room in reserve.
+set route_adjustments {
+  Metal2 0.65
+  Metal3 0.50
+  Metal4 0.15
+  Metal5 0.15
+}
+set congestion_iterations 100
+
+# ===========================================================================
+# Antennas and fill
+# ===========================================================================
+set antenna_cell         sg13g2_antennanp
+set antenna_iterations   5
+set antenna_margin       30
+set antenna_route_rounds 3
+
+# Plain fill only. Decap cells next to signal wires break M1.b.
+set fill_cells           {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ===========================================================================
+# Detailed route
+# ===========================================================================
+set droute_end_iteration 64
+set droute_seed          42
+
+# ===========================================================================
+# Views
+# ===========================================================================
+set view_corners         {slow fast}
+set view_library_prefix  brx_top
+
+# ===========================================================================
+# Stage report
+# ===========================================================================
+# Cells, area and slack of a stage: setup at the slow corner by clock, hold
+# at the fast corner. Fill and antenna cells are not counted as cells.
+# Setup is read with scan_en held low, as in function. Hold is read with it
+# free, so that shift paths are included.
+proc report_stage_timing {block file} {
+  global scan_enable
+  set cell_area 0.0
+  set macro_area 0.0
+  set cells 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {![string match sg13g2_fill_* [$master getName]] && [$master getName] ne "sg13g2_antennanp"} {
+      set cell_area [expr {$cell_area + $area}]
+      incr cells
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[$core dx] * [$core dy] / 1e6}]
+
+  set report [open $file w]
+  puts $report [format "%-28s %12d" "cells" $cells]
+  puts $report [format "%-28s %12.1f um2" "cell area" $cell_area]
+  puts $report [format "%-28s %12.2f %%" "utilization" [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+  puts $report ""
+  puts $report [format "%-12s %10s %12s %10s %10s" clock "WNS (ns)" "TNS (ns)" violators "hold (ns)"]
+  # A search frees the paths of the one before, so each is read at once.
+  set rows {}
+  set_case_analysis 0 [get_ports $scan_enable]
+  foreach clock [lsort [lmap clock [all_clocks] {get_full_name $clock}]] {
+    set worst [find_timing_paths -path_group $clock -corner slow -sort_by_slack -group_path_count 1]
+    set wns [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : 0.0}]
+    set paths [find_timing_paths -path_group $clock -corner slow -sort_by_slack \
+                 -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+    set tns 0.0
+    foreach path $paths {
+      set tns [expr {$tns + [get_property $path slack]}]
+    }
+    lappend rows $clock $wns $tns [llength $paths]
+  }
+  unset_case_analysis [get_ports $scan_enable]
+  foreach {clock wns tns violators} $rows {
+    set worst [find_timing_paths -path_group $clock -corner fast -path_delay min -sort_by_slack \
+                 -group_path_count 1]
+    set hold [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : 0.0}]
+    puts $report [format "%-12s %10.3f %12.3f %10d %10.3f" $clock $wns $tns $violators $hold]
+  }
+  close $report
+  puts [exec cat $file]
+}

@@ -1,0 +1,116 @@
+# ---------------------------------------------------------------------------
+# route.tcl : global route with repair, detailed route, antennas, fill
+# ---------------------------------------------------------------------------
+
+source [file dirname [info script]]/common.tcl
+source $flow_dir/backend.tcl
+set step $::env(BRX_ROUTE_STEP)
+
+# ===========================================================================
+# Global route
+# ===========================================================================
+if {$step eq "global"} {
+  load_stage $build_dir/4_cts.odb 1
+  set block [ord::get_db_block]
+  set ::clock_tree_built 1
+  read_sdc $sdc_file
+
+  set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
+  foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+
+  # The router is allowed to finish with overflow so that the congestion
+  # report is written. The stage then stops on it below.
+  global_route -congestion_iterations $congestion_iterations -allow_congestion \
+    -congestion_report_file $build_dir/groute_congestion.rpt -verbose
+
+  # Repair with routed parasitics
+  estimate_parasitics -global_routing
+  report_stage_timing $block $build_dir/groute_timing_before_repair.txt
+  repair_design
+  set_case_analysis 0 [get_ports $scan_enable]
+  repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -max_passes $repair_passes
+  unset_case_analysis [get_ports $scan_enable]
+  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $build_dir/groute_congestion_repair.rpt
+
+  # Antennas
+  repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
+  check_placement
+  global_connect
+
+  estimate_parasitics -global_routing
+  report_stage_timing $block $build_dir/groute_timing.txt
+  report_checks -corner slow -path_delay max -group_path_count 5 -format full_clock_expanded \
+    > $build_dir/groute_setup_paths.txt
+  report_checks -corner fast -path_delay min -group_path_count 5 -format full_clock_expanded \
+    > $build_dir/groute_hold_paths.txt
+  save_stage 5_1_groute
+
+  # The congestion report lists one entry for each overflowing edge.
+  set overflow 0
+  foreach file {groute_congestion.rpt groute_congestion_repair.rpt} {
+    if {[file exists $build_dir/$file]} {
+      incr overflow [llength [regexp -all -inline {violation} [exec cat $build_dir/$file]]]
+    }
+  }
+  if {$overflow > 0} {
+    error "global route left $overflow overflowing edges, see $build_dir/groute_congestion_repair.rpt"
+  }
+}
+
+# ===========================================================================
+# Detailed route
+# ===========================================================================
+if {$step eq "detailed"} {
+  load_stage $build_dir/5_1_groute.odb 1
+  set block [ord::get_db_block]
+  set ::clock_tree_built 1
+  read_sdc $sdc_file
+
+  set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
+  foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -congestion_iterations $congestion_iterations -allow_congestion
+
+  set route_options [list -output_drc $build_dir/route_drc.rpt \
+    -droute_end_iter $droute_end_iteration -or_seed $droute_seed -verbose 1]
+  detailed_route {*}$route_options
+
+  # Antennas after routing
+  # The router's wires break rules that global routing did not foresee, so
+  # diodes go in while there is still room for them and the nets are routed
+  # again.
+  set round 0
+  while {[check_antennas -report_file $build_dir/route_antennas.rpt] > 0 && $round < $antenna_route_rounds} {
+    repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
+    detailed_route {*}$route_options
+    incr round
+  }
+  set antenna_nets [check_antennas -report_file $build_dir/route_antennas.rpt]
+
+  # Fill
+  # Plain fill cells carry only the supply rails, so they go in after routing.
+  filler_placement $fill_cells
+  global_connect
+  check_placement
+
+  estimate_parasitics -global_routing
+  report_stage_timing $block $build_dir/route_timing.txt
+  save_stage 5_route
+
+  set markers [llength [regexp -all -inline -line {^violation type} [exec cat $build_dir/route_drc.rpt]]]
+  puts "router DRC markers: $markers"
+  if {$markers > 0} {
+    error "detailed route left $markers DRC markers, see $build_dir/route_drc.rpt"
+  }
+  if {$antenna_nets > 0} {
+    error "$antenna_nets nets break the antenna rules, see $build_dir/route_antennas.rpt"
+  }
+}
