@@ -59,4 +59,9 @@ What followed: the outline is now sized for 53% at the routed layout
 (repair_growth 0.20, commit 634a5db), the power grid follows the plan with
 Metal5 across the core (commit 2957c1f), the place stage buffers every port,
 and the shift constraints hold the resets. A second pass with these has not
-been routed yet. The DRC result of S1 is in the run table once the run ends.
+been routed yet.
+
+The DRC check of S1 did not finish. The run's own process ended while the
+kit's deck was still running (started about 10:15, ended by 11:20, cause not
+found); its extra rule sets 1, 2, 3 and 5 had written reports with no marker,
+and the main deck had written none. DRC therefore stands open.

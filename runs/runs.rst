@@ -67,6 +67,16 @@ are listed after the table.
      - 0 (router)
      - 1,615,117
      - 79,495
+   * - R2
+     - 1ad2763 (placement of P3)
+     - detailed route, GDS, views
+     - +0.180 (extracted)
+     - 0.000
+     - 0.000 (fast, extracted)
+     - 0
+     - 0 (router)
+     - 1,638,871
+     - 81,238
 
 .. list-table:: Run records
    :header-rows: 1
@@ -87,3 +97,6 @@ are listed after the table.
    * - :doc:`r05_first_full_pass`
      - First pass to GDS and the first full sign-off run: outline, grid, port
        buffers and shift resets changed
+   * - :doc:`r06_second_route`
+     - Rebuilt clock tree and antenna repair after detailed routing: setup
+       met, lane skews met, core tree still over its insertion and skew

@@ -8,35 +8,37 @@ a timing loop and phase-domain frequency correction, corrects its header
 (Golay) and payload (Reed-Solomon with erasures), and sends one record per
 burst to the MAC over AXI4-Stream. Registers sit on AXI4-Lite. The block,
 `brx_top`, is hardened flat on IHP SG13G2 with eight ring SRAMs and one queue
-SRAM. **It is not signed off:** the first pass to GDS (run R1) and its
-sign-off run (S1) leave the misses listed below and in signoff/pending.
+SRAM. **It is not signed off:** the routed layouts (runs R1 and R2) and the
+sign-off run on R1 (S1) leave the misses listed below and in signoff/pending.
 
-![Routed brx_top, run R1](runs/layout_route.png)
+![Routed brx_top, run R2](runs/layout_route.png)
 
 ## Targets and results
 
-Each figure names the run that made it (runs/runs.rst and its records). R1 is
-the first routed layout, S1 the `signoff run` on it, P3 the placement before
-it.
+Each figure names the run that made it (runs/runs.rst and its records). R2 is
+the latest routed layout, R1 the first, S1 the `signoff run` on R1, P3 the
+placement under both.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, slow_1p08V_125C, 5% OCV, func | WNS >= 0 | -0.151 ns on 5 endpoints | S1 |
-| Hold, all corners, func | >= 0 | -0.050 ns on up to 22 scan-input endpoints | S1 |
-| Shift mode at 25 MHz | slack >= 0 | removal -3.48 ns (resets, since held by case analysis), hold -3.02 ns (control tree late in shift) | S1 |
-| Insertion, core with control | 2.7 ns | 2.781 ns | R1, clock report |
-| Skew, core with control | 0.6 ns | 0.865 ns | R1, clock report |
-| Insertion, each lane | 3.5 ns | 1.34 to 1.41 ns | R1, clock report |
-| Skew, within each lane | 0.5 ns | 0.527 to 0.567 ns | R1, clock report |
-| Gray pointer buses, both corners | 4.0 ns delay, 1.0 ns skew | 0.559 ns, 0.135 ns (slow); 0.230 ns, 0.053 ns (fast) | R1, Gray report |
-| Lane latency, latest marker to aligned marker | 214.5 ns | 144.82 ns (RTL sweep plus layout insertion) | R1, lane latency |
-| Utilization | 53% | 55.53% (outline since resized for 53%) | R1, clock report |
-| Outline | about 1.4:1 | core 2711.0 x 1935.4 um (1.40:1) | R1 |
+| Setup, slow_1p08V_125C, 5% OCV, extracted | WNS >= 0 | +0.180 ns (R1 in S1: -0.151 ns) | R2 |
+| Hold, fast_1p32V_m40C, extracted | >= 0 | 0.000 ns (R1 in S1: -0.050 ns on scan inputs) | R2 |
+| Shift mode at 25 MHz | slack >= 0 | removal -3.48 ns on the resets (now held by case analysis), hold -3.02 ns (control tree late in shift) | S1 |
+| Insertion, core with control | 2.7 ns | 2.835 ns | R2, clock report |
+| Skew, core with control | 0.6 ns | 0.773 ns | R2, clock report |
+| Insertion, each lane | 3.5 ns | 1.36 to 1.38 ns | R2, clock report |
+| Skew, within each lane | 0.5 ns | 0.414 to 0.438 ns | R2, clock report |
+| Gray pointer buses, both corners | 4.0 ns delay, 1.0 ns skew | 0.557 ns, 0.159 ns (slow); 0.228 ns, 0.062 ns (fast) | R2, Gray report |
+| Lane latency, latest marker to aligned marker | 214.5 ns | 144.80 ns (RTL sweep plus layout insertion) | R2, lane latency |
+| Utilization | 53% | 56.01% (outline since resized for 53%, not yet routed) | R2, clock report |
+| Outline | about 1.4:1 | core 2711.0 x 1935.4 um (1.40:1) | R2 |
 | Static IR drop per rail | 3% | pass in S1; 0.54% VDD, 0.72% VSS estimated on the new grid | S1; IR estimate |
 | Clear time of eight V/D bursts | 8,200 cycles | 6,137 cycles | bench workload run, S1 |
-| Antennas, electrical rules | none | 127 antenna nets, 41 slew and 7 capacitance pins | S1 |
-| Routing, LVS, equivalence, gate simulation, crossings | pass | pass | S1 |
-| Placed cells | about 32,000 (estimate) | 79,495 (60,970 synthesized logic cells) | R1 |
+| Antennas | none | 0 (R1 in S1: 127 nets) | R2, check_antennas |
+| Electrical rules | none | 41 slew, 7 capacitance pins, 97 unbuffered ports | S1 |
+| Routing, LVS, equivalence, gate simulation, crossings, IR | pass | pass | S1 |
+| DRC | none | not finished in S1 | S1 |
+| Placed cells | about 32,000 (estimate) | 81,238 (60,970 synthesized logic cells) | R2 |
 
 ## Status
 
@@ -47,8 +49,8 @@ from synthesis to GDS and hand-off views, and the project's sign-off scripts.
 RTL freeze was declared at commit 864da59; every later RTL change needs a
 reason recorded in runs/.
 
-Open: timing, clock-tree, antenna and electrical misses of R1 and S1; the
-second pass with the outline sized for 53% at the routed layout, the power
+Open: the core clock tree's insertion and skew, the shift-mode timing, the
+electrical misses and DRC; the next pass with the outline sized for 53% at the routed layout, the power
 grid with Metal5 across the core, port buffers and the shift-mode reset
 holding, which is committed but not yet routed; and the cell count, which is
 2.5 times the plan's estimate (runs/r02_corr_taps.rst). Every miss stands in
