@@ -70,5 +70,12 @@ The lane trees now meet their skew, and setup is met. The core tree still
 misses: its earliest registers are reached at 2.06 ns and its latest at
 2.84 ns over 13,136 registers spread across a 2.7 mm core. The next pass
 adds the outline sized for 53%, the grid with Metal5 across the core and the
-port buffers. The sign-off run on R2 (S2) was started and had not ended when
-this record was written.
+port buffers. The sign-off run on R2 (S2, ``build/signoff_full``) passed every check of
+the functional mode, antennas, routing, LVS, IR, equivalence and gate
+simulation. It failed slack and clocks in the shift mode (hold -2.90 ns on
+180 endpoints, port skew 3.22 ns), because the tree builder hung the clock
+muxes' core_clk inputs on a 24-buffer branch so that the control tree
+arrives about 3 ns late in shift, and electrical (29 slew pins, one SRAM
+output at 82.6 fF against 64, 56 unbuffered ports). DRC part 0 was still
+running at the end of the session; the main deck and parts 1 to 5 found no
+marker.

@@ -9,7 +9,7 @@ a timing loop and phase-domain frequency correction, corrects its header
 burst to the MAC over AXI4-Stream. Registers sit on AXI4-Lite. The block,
 `brx_top`, is hardened flat on IHP SG13G2 with eight ring SRAMs and one queue
 SRAM. **It is not signed off:** the routed layouts (runs R1 and R2) and the
-sign-off run on R1 (S1) leave the misses listed below and in signoff/pending.
+sign-off runs on them (S1, S2) leave the misses listed below and in signoff/pending.
 
 ![Routed brx_top, run R2](runs/layout_route.png)
 
@@ -23,7 +23,7 @@ placement under both.
 |---|---|---|---|
 | Setup, slow_1p08V_125C, 5% OCV, extracted | WNS >= 0 | +0.180 ns (R1 in S1: -0.151 ns) | R2 |
 | Hold, fast_1p32V_m40C, extracted | >= 0 | 0.000 ns (R1 in S1: -0.050 ns on scan inputs) | R2 |
-| Shift mode at 25 MHz | slack >= 0 | removal -3.48 ns on the resets (now held by case analysis), hold -3.02 ns (control tree late in shift) | S1 |
+| Shift mode at 25 MHz | slack >= 0 | hold -2.90 ns on 180 endpoints (control tree late in shift); functional mode passes every corner | S2 |
 | Insertion, core with control | 2.7 ns | 2.835 ns | R2, clock report |
 | Skew, core with control | 0.6 ns | 0.773 ns | R2, clock report |
 | Insertion, each lane | 3.5 ns | 1.36 to 1.38 ns | R2, clock report |
@@ -34,10 +34,10 @@ placement under both.
 | Outline | about 1.4:1 | core 2711.0 x 1935.4 um (1.40:1) | R2 |
 | Static IR drop per rail | 3% | pass in S1; 0.54% VDD, 0.72% VSS estimated on the new grid | S1; IR estimate |
 | Clear time of eight V/D bursts | 8,200 cycles | 6,137 cycles | bench workload run, S1 |
-| Antennas | none | 0 (R1 in S1: 127 nets) | R2, check_antennas |
-| Electrical rules | none | 41 slew, 7 capacitance pins, 97 unbuffered ports | S1 |
+| Antennas | none | pass (R1 in S1: 127 nets) | S2 |
+| Electrical rules | none | 29 slew pins, 1 SRAM output over capacitance, 56 unbuffered ports | S2 |
 | Routing, LVS, equivalence, gate simulation, crossings, IR | pass | pass | S1 |
-| DRC | none | not finished in S1 | S1 |
+| DRC | none | main deck and extra parts 1-5 clean; part 0 unfinished | S2 |
 | Placed cells | about 32,000 (estimate) | 81,238 (60,970 synthesized logic cells) | R2 |
 
 ## Status
