@@ -22,7 +22,7 @@ FLOW_TCL       := flow/common.tcl flow/settings.tcl
 # ===========================================================================
 # Flow stages
 # ===========================================================================
-.PHONY: synth floorplan scan pdn global_place place cts groute route finish gds views
+.PHONY: synth floorplan scan pdn global_place place cts groute route eco finish gds views
 
 synth:
 	@mkdir -p $(BRX_BUILD)
@@ -58,9 +58,10 @@ place: global_place
 	  -- $(OPENROAD) flow/place.tcl
 
 BACKEND_TCL    := flow/backend.tcl $(FLOW_TCL)
+CLOCK_TCL      := flow/backend.tcl flow/clock_tree.tcl $(FLOW_TCL)
 
 cts: place
-	@$(STAGE) cts -i $(BRX_BUILD)/place.stamp flow/cts.tcl $(BACKEND_TCL) $(BRX_FUNC_SDC) \
+	@$(STAGE) cts -i $(BRX_BUILD)/place.stamp flow/cts.tcl $(CLOCK_TCL) $(BRX_FUNC_SDC) \
 	  -o $(BRX_BUILD)/4_cts.odb $(BRX_BUILD)/cts_clocks.txt $(BRX_BUILD)/cts_timing.txt \
 	  -- $(OPENROAD) flow/cts.tcl
 
@@ -74,8 +75,13 @@ route: groute
 	  -o $(BRX_BUILD)/5_route.odb $(BRX_BUILD)/route_drc.rpt \
 	  -- env BRX_ROUTE_STEP=detailed $(OPENROAD) flow/route.tcl
 
-finish: route
-	@$(STAGE) finish -i $(BRX_BUILD)/route.stamp flow/finish.tcl $(BACKEND_TCL) $(BRX_FUNC_SDC) \
+eco: route
+	@$(STAGE) eco -i $(BRX_BUILD)/route.stamp flow/eco.tcl flow/extract.tcl $(CLOCK_TCL) $(BRX_FUNC_SDC) \
+	  -o $(BRX_BUILD)/5_2_eco.odb $(BRX_BUILD)/eco_drc.rpt $(BRX_BUILD)/eco_after.txt \
+	  -- $(OPENROAD) flow/eco.tcl
+
+finish: eco
+	@$(STAGE) finish -i $(BRX_BUILD)/eco.stamp flow/finish.tcl $(BACKEND_TCL) $(BRX_FUNC_SDC) \
 	  -o $(BRX_BUILD)/6_final.odb $(BRX_BUILD)/6_final.v $(BRX_BUILD)/6_final.def \
 	  -- env BRX_FINISH_STEP=final $(OPENROAD) flow/finish.tcl
 

@@ -37,6 +37,15 @@ set hold_margin          0.10
 set repair_tns_percent   100
 set repair_passes        10
 
+# The repair on the routed layout reads extracted parasitics, the same as
+# sign-off's, so it keeps a smaller hold margin than the stages before it.
+set eco_hold_margin      0.05
+
+# Latest core register arrival that the repair on the routed layout aims
+# for: the insertion target of 2.7 ns less what repair and the second route
+# add.
+set eco_insertion_cap    2.60
+
 # ===========================================================================
 # Global route
 # ===========================================================================

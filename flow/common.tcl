@@ -71,3 +71,23 @@ proc save_stage {name} {
   global build_dir
   write_db $build_dir/$name.odb
 }
+
+# ===========================================================================
+# Electrical repair
+# ===========================================================================
+# Sign-off holds every net to the Liberty's slew and capacitance limits and
+# to the kit's fanout limit of 8, clocks included. The repair reads no
+# fanout limit from the Liberty, so it is set here, and routed wires come out
+# longer than the estimates, so slew and capacitance are repaired with a
+# margin (percent). Without them, the routed layout had 29 pins over the
+# slew limit, SRAM outputs over their capacitance limit and buffers driving
+# up to 17 loads.
+set repair_slew_margin 20
+set repair_cap_margin  20
+set repair_max_fanout  8
+
+proc repair_electrical {} {
+  global repair_slew_margin repair_cap_margin repair_max_fanout
+  set_max_fanout $repair_max_fanout [current_design]
+  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+}

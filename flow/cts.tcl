@@ -4,301 +4,7 @@
 
 source [file dirname [info script]]/common.tcl
 source $flow_dir/backend.tcl
-
-# ===========================================================================
-# Tree queries
-# ===========================================================================
-proc is_tree_buffer {inst} {
-  set master [[$inst getMaster] getName]
-  return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]}]
-}
-
-proc is_clock_gate {inst} {
-  return [expr {[[$inst getMaster] findMTerm GCLK] ne "NULL"}]
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-proc output_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getNet]
-    }
-  }
-  return "NULL"
-}
-
-# The net behind a clock pin's mux, or the pin's own net without one.
-proc tree_root_net {block port} {
-  set net [[$block findBTerm $port] getNet]
-  set loads [$net getITerms]
-  if {[llength $loads] == 1} {
-    set inst [[lindex $loads 0] getInst]
-    if {[$inst findITerm S] ne "NULL"} {
-      return [output_net $inst]
-    }
-  }
-  return $net
-}
-
-# Register clock pins below a net, through buffers, and through clock gates
-# unless gated is 0. Muxes end the walk. Each entry is {iterm gated}.
-proc tree_sinks {net {gated 1} {through_gate 0}} {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock]} {
-      continue
-    }
-    if {[is_tree_buffer $inst]} {
-      if {[output_net $inst] ne "NULL"} {
-        lappend sinks {*}[tree_sinks [output_net $inst] $gated $through_gate]
-      }
-    } elseif {[is_clock_gate $inst]} {
-      if {$gated && [output_net $inst] ne "NULL"} {
-        lappend sinks {*}[tree_sinks [output_net $inst] $gated 1]
-      }
-    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-      lappend sinks [list $iterm $through_gate]
-    }
-  }
-  return $sinks
-}
-
-proc arrival {iterm} {
-  return [get_property [get_pins [$iterm getName]] arrival_max_rise]
-}
-
-# Minimum, mean and maximum late arrival of a list of {iterm gated}.
-proc arrival_range {sinks} {
-  set low 1e9
-  set high -1e9
-  set sum 0.0
-  foreach sink $sinks {
-    set time [arrival [lindex $sink 0]]
-    set low [expr {min($low, $time)}]
-    set high [expr {max($high, $time)}]
-    set sum [expr {$sum + $time}]
-  }
-  return [list $low [expr {$sum / max(1, [llength $sinks])}] $high]
-}
-
-# ===========================================================================
-# Tree edits
-# ===========================================================================
-# The nearest leaf net of the buffer tree under root that has room for one
-# more load within the fanout limit. Gated branches are never used.
-proc nearest_leaf_net {root iterm} {
-  global cts_cluster_size
-  lassign [$iterm getAvgXY] found x y
-  set best ""
-  set best_distance 1e12
-  set nets [list $root]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    set loads 0
-    set registers 0
-    foreach load [$net getITerms] {
-      if {[$load isOutputSignal]} {
-        continue
-      }
-      incr loads
-      set inst [$load getInst]
-      if {[is_tree_buffer $inst]} {
-        if {[output_net $inst] ne "NULL"} {
-          lappend nets [output_net $inst]
-        }
-      } elseif {[[$load getMTerm] getName] eq "CLK" && ![is_clock_gate $inst]} {
-        incr registers
-      }
-    }
-    if {$registers == 0 || $loads >= $cts_cluster_size} {
-      continue
-    }
-    lassign [[[driver_of $net] getInst] getLocation] dx dy
-    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  return $best
-}
-
-# Delay cells in front of the given loads of a net, placed at the first of
-# them, until the sinks' mean has moved by shift (ns). The largest cell that does not overshoot is
-# taken each time, so the last step is one buffer.
-proc delay_branch {block load_iterms sinks shift name} {
-  global balance_cells balance_tolerance
-  set start [lindex [arrival_range $sinks] 1]
-  lassign [[[lindex $load_iterms 0] getInst] getLocation] x y
-  set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
-  set count 0
-  foreach cell $balance_cells {
-    while {1} {
-      set before [lindex [arrival_range $sinks] 1]
-      set remaining [expr {$shift - ($before - $start)}]
-      if {$remaining < $balance_tolerance} {
-        return $count
-      }
-      set pins {}
-      foreach iterm $load_iterms {
-        lappend pins [get_pins [$iterm getName]]
-      }
-      insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
-        -buffer_name ${name}_$count -net_name ${name}_${count}_clk
-      estimate_parasitics -placement
-      # The tool appends a number to the names, so the cell is found by pin.
-      set inst [[driver_of [[lindex $load_iterms 0] getNet]] getInst]
-      set step [expr {[lindex [arrival_range $sinks] 1] - $before}]
-      if {$step > $remaining + $balance_tolerance} {
-        # Too long: take it out again and try the next smaller cell.
-        set input [[$inst findITerm A] getNet]
-        set output [output_net $inst]
-        foreach load [$output getITerms] {
-          if {![$load isOutputSignal]} {
-            $load connect $input
-          }
-        }
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $output
-        estimate_parasitics -placement
-        break
-      }
-      incr count
-      set load_iterms [list [$inst findITerm A]]
-    }
-  }
-  return $count
-}
-
-# Registers below the root nets by the net that clocks them, each group with
-# the pins that a delay cell goes in front of: the input of the tree buffer
-# that drives the net, or the registers themselves on a root net.
-proc leaf_drivers {root_nets} {
-  global cts_cluster_size
-  set leaves {}
-  set nets $root_nets
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    set registers {}
-    foreach load [$net getITerms] {
-      if {[$load isOutputSignal]} {
-        continue
-      }
-      set inst [$load getInst]
-      if {[[$inst getMaster] isBlock]} {
-        continue
-      }
-      if {[is_tree_buffer $inst] || [is_clock_gate $inst]} {
-        if {[output_net $inst] ne "NULL"} {
-          lappend nets [output_net $inst]
-        }
-      } elseif {[[$load getMTerm] getName] eq "CLK"} {
-        lappend registers [list $load 0]
-      }
-    }
-    if {![llength $registers]} {
-      continue
-    }
-    set driver [driver_of $net]
-    if {$driver ne "" && [is_tree_buffer [$driver getInst]]} {
-      lappend leaves [list [[$driver getInst] findITerm A]] $registers
-    } elseif {[llength $registers] <= $cts_cluster_size} {
-      lappend leaves [lmap register $registers {lindex $register 0}] $registers
-    }
-  }
-  return $leaves
-}
-
-# Delay cells in front of every leaf buffer whose registers arrive more than
-# window before the latest register below the root nets. A cell is taken
-# only where its nominal delay fits, so no leaf passes the latest one.
-proc balance_leaves {root_nets window name} {
-  global balance_cells balance_delays balance_tolerance
-  set count 0
-  for {set pass 0} {$pass < 4} {incr pass} {
-    set leaves [leaf_drivers $root_nets]
-    set latest -1e9
-    set ranges {}
-    foreach {loads registers} $leaves {
-      set range [arrival_range $registers]
-      lappend ranges $loads $range
-      set latest [expr {max($latest, [lindex $range 2])}]
-    }
-    set floor [expr {$latest - $window}]
-    set inserted 0
-    foreach {loads range} $ranges {
-      lassign $range low mean high
-      set needed [expr {min($floor - $low, $latest - $high)}]
-      foreach cell $balance_cells delay $balance_delays {
-        if {$delay <= $needed + $balance_tolerance} {
-          lassign [[[lindex $loads 0] getInst] getLocation] x y
-          set pins {}
-          foreach load $loads {
-            lappend pins [get_pins [$load getName]]
-          }
-          insert_buffer -buffer_cell $cell -load_pins $pins \
-            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-            -buffer_name ${name}_$count -net_name ${name}_${count}_clk
-          incr count
-          incr inserted
-          break
-        }
-      }
-    }
-    if {$inserted == 0} {
-      break
-    }
-    estimate_parasitics -placement
-  }
-  return $count
-}
-
-# ===========================================================================
-# Clock report
-# ===========================================================================
-# Late arrival at the slow corner of every register clock pin, by clock.
-# Core and control are also taken together, since they are timed as one.
-proc report_clock_groups {file title} {
-  global macro_clock_pins
-  set block [ord::get_db_block]
-  set core [tree_sinks [tree_root_net $block core_clk]]
-  set ctrl [tree_sinks [tree_root_net $block ctrl_clk]]
-  set groups [list core_clk $core ctrl_clk $ctrl "core and ctrl" [concat $core $ctrl]]
-  foreach lane {0 1 2 3} {
-    lappend groups lane_clk$lane [tree_sinks [tree_root_net $block lane_clk$lane]]
-  }
-  set macros {}
-  foreach {iterm net_name} $macro_clock_pins {
-    lappend macros [list $iterm 0]
-  }
-  lappend groups "SRAM clock pins" $macros
-
-  set report [open $file w]
-  puts $report "Clock arrival at the slow corner, late, $title (ns)"
-  puts $report ""
-  puts $report [format "%-18s %8s %10s %8s %8s %8s" group sinks earliest mean latest skew]
-  foreach {name sinks} $groups {
-    lassign [arrival_range $sinks] low mean high
-    puts $report [format "%-18s %8d %10.3f %8.3f %8.3f %8.3f" $name [llength $sinks] $low $mean $high \
-      [expr {$high - $low}]]
-  }
-  close $report
-  puts [exec cat $file]
-}
+source $flow_dir/clock_tree.tcl
 
 # ===========================================================================
 # Database
@@ -330,6 +36,27 @@ foreach inst [$block getInsts] {
   }
 }
 puts "macro clock pins taken off: [expr {[llength $macro_clock_pins] / 2}]"
+
+# ===========================================================================
+# Clock mux test inputs off the tree
+# ===========================================================================
+# In shift mode every domain is clocked from core_clk through its mux's A1
+# input. The tree builder took those inputs for sinks and balanced them
+# against the register tree with a chain of 24 buffers, so that the control
+# registers arrived 3 ns after the core registers in shift mode. They are
+# taken off before the tree and hung on the core tree after the balance, at
+# the arrival that gives each domain the same offset to the core registers
+# in shift mode as in function.
+set mux_test_pins {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm S] eq "NULL" || ![string match *clk_mux.u_cell [$inst getName]]} {
+    continue
+  }
+  set iterm [$inst findITerm A1]
+  lappend mux_test_pins $iterm [[$iterm getNet] getName]
+  $iterm disconnect
+}
+puts "clock mux test inputs taken off: [expr {[llength $mux_test_pins] / 2}]"
 
 # ===========================================================================
 # Trees
@@ -420,8 +147,10 @@ lassign [arrival_range $ctrl_sinks] ctrl_low ctrl_mean ctrl_high
 set ctrl_shift [expr {(($core_low + $core_high) - ($ctrl_low + $ctrl_high)) / 2.0}]
 puts [format "control: %.3f to %.3f ns against core %.3f to %.3f ns, shift %.3f ns" \
   $ctrl_low $ctrl_high $core_low $core_high $ctrl_shift]
-set ctrl_loads [lsearch -all -inline -not [$ctrl_net getITerms] [driver_of $ctrl_net]]
-set cells [delay_branch $block $ctrl_loads $ctrl_sinks $ctrl_shift ctrl_balance]
+# The cells go in front of the mux's A0 input, so that they delay the
+# control pin only and not the test path through A1.
+set ctrl_mux [[driver_of $ctrl_net] getInst]
+set cells [delay_branch $block [list [$ctrl_mux findITerm A0]] $ctrl_sinks $ctrl_shift ctrl_balance]
 puts "control root: $cells delay cells"
 
 # ===========================================================================
@@ -430,6 +159,39 @@ puts "control root: $cells delay cells"
 foreach lane {0 1 2 3} {
   set cells [balance_leaves [list [tree_root_net $block lane_clk$lane]] $lane_leaf_window lane${lane}_leaf]
   puts "lane $lane leaves: $cells delay cells"
+}
+estimate_parasitics -placement
+
+# ===========================================================================
+# Clock mux test inputs on the core tree
+# ===========================================================================
+# The control registers are balanced to the core registers in function, so
+# their mux's A1 input is given the arrival of its A0 input, and every path
+# between control and core is timed in shift as in function. A lane's
+# registers lie (mean - A0 arrival) behind its mux input, and its A1 input
+# is given the arrival that puts their mean at the core registers' mean,
+# against which sign-off times the ports in shift mode. Each A1 input goes
+# on the core tree net that arrives before its target at the least cost,
+# with delay cells for the rest.
+lassign [arrival_range $core_sinks] core_low core_mean core_high
+set core_tree_nets [core_tree_nets $core_net]
+foreach {iterm net_name} $mux_test_pins {
+  set mux [$iterm getInst]
+  set a0_arrival [arrival [$mux findITerm A0]]
+  if {[output_net $mux] eq $ctrl_net} {
+    set target $a0_arrival
+  } else {
+    lassign [arrival_range [tree_sinks [output_net $mux]]] low mean high
+    set target [expr {$core_mean - ($mean - $a0_arrival)}]
+  }
+  set tap [test_input_tap $core_tree_nets $iterm $target]
+  $iterm connect $tap
+  estimate_parasitics -placement
+  set shift [expr {$target - [arrival $iterm]}]
+  regsub -all {[^A-Za-z0-9_]+} [$mux getName] _ name
+  set cells [delay_branch $block [list $iterm] [list [list $iterm 0]] $shift ${name}_test]
+  puts [format "%s A1: target %.3f ns, on %s, %d delay cells, arrival %.3f ns" [$mux getName] \
+    $target [$tap getName] $cells [arrival $iterm]]
 }
 estimate_parasitics -placement
 report_clock_groups $build_dir/cts_clocks_built.txt "tree as built, before repair"
@@ -443,7 +205,7 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 estimate_parasitics -placement
 
-repair_design
+repair_electrical
 set_case_analysis 0 [get_ports $scan_enable]
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -max_passes $repair_passes
 unset_case_analysis [get_ports $scan_enable]

@@ -22,7 +22,7 @@ insert_buffer -net test_mode -buffer_cell sg13g2_buf_4 \
 # Repair and legalization
 # ===========================================================================
 estimate_parasitics -placement
-repair_design
+repair_electrical
 
 detailed_placement
 check_placement

@@ -28,11 +28,13 @@ if {$step eq "global"} {
   # Repair with routed parasitics
   estimate_parasitics -global_routing
   report_stage_timing $block $build_dir/groute_timing_before_repair.txt
-  repair_design
+  repair_electrical
   set_case_analysis 0 [get_ports $scan_enable]
   repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -max_passes $repair_passes
   unset_case_analysis [get_ports $scan_enable]
   repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+  # Timing repair resizes and adds buffers, so the limits are checked again.
+  repair_electrical
 
   global_route -start_incremental
   detailed_placement

@@ -1,0 +1,455 @@
+# ---------------------------------------------------------------------------
+# clock_tree.tcl : clock tree queries, edits and report, shared by the
+#                  clock tree stage and the repair on the routed layout
+# ---------------------------------------------------------------------------
+
+# Parasitics after an edit of the tree. The clock tree stage estimates them
+# from placement; the repair on the routed layout keeps the extracted ones
+# and sets this to nothing.
+set ::clock_tree_refresh {estimate_parasitics -placement}
+
+proc refresh_parasitics {} {
+  eval $::clock_tree_refresh
+}
+
+# ===========================================================================
+# Tree queries
+# ===========================================================================
+proc is_tree_buffer {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]}]
+}
+
+proc is_clock_gate {inst} {
+  return [expr {[[$inst getMaster] findMTerm GCLK] ne "NULL"}]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+# The net behind a clock pin's mux, or the pin's own net without one. The
+# control pin reaches its mux through the delay cells of the balance.
+proc tree_root_net {block port} {
+  set net [[$block findBTerm $port] getNet]
+  set walk $net
+  while {1} {
+    set loads [lsearch -all -inline -not [$walk getITerms] [driver_of $walk]]
+    if {[llength $loads] != 1} {
+      break
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {[$inst findITerm S] ne "NULL"} {
+      return [output_net $inst]
+    }
+    if {![is_tree_buffer $inst] || [output_net $inst] eq "NULL"} {
+      break
+    }
+    set walk [output_net $inst]
+  }
+  return $net
+}
+
+# Register clock pins below a net, through buffers, and through clock gates
+# unless gated is 0. Muxes end the walk. Each entry is {iterm gated}.
+proc tree_sinks {net {gated 1} {through_gate 0}} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {[is_tree_buffer $inst]} {
+      if {[output_net $inst] ne "NULL"} {
+        lappend sinks {*}[tree_sinks [output_net $inst] $gated $through_gate]
+      }
+    } elseif {[is_clock_gate $inst]} {
+      if {$gated && [output_net $inst] ne "NULL"} {
+        lappend sinks {*}[tree_sinks [output_net $inst] $gated 1]
+      }
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend sinks [list $iterm $through_gate]
+    }
+  }
+  return $sinks
+}
+
+proc arrival {iterm} {
+  return [get_property [get_pins [$iterm getName]] arrival_max_rise]
+}
+
+# Minimum, mean and maximum late arrival of a list of {iterm gated}.
+proc arrival_range {sinks} {
+  set low 1e9
+  set high -1e9
+  set sum 0.0
+  foreach sink $sinks {
+    set time [arrival [lindex $sink 0]]
+    set low [expr {min($low, $time)}]
+    set high [expr {max($high, $time)}]
+    set sum [expr {$sum + $time}]
+  }
+  return [list $low [expr {$sum / max(1, [llength $sinks])}] $high]
+}
+
+# ===========================================================================
+# Tree edits
+# ===========================================================================
+# The nearest leaf net of the buffer tree under root that has room for one
+# more load within the fanout limit. Gated branches are never used.
+proc nearest_leaf_net {root iterm} {
+  global cts_cluster_size
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_distance 1e12
+  set nets [list $root]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set loads 0
+    set registers 0
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} {
+        continue
+      }
+      incr loads
+      set inst [$load getInst]
+      if {[is_tree_buffer $inst]} {
+        if {[output_net $inst] ne "NULL"} {
+          lappend nets [output_net $inst]
+        }
+      } elseif {[[$load getMTerm] getName] eq "CLK" && ![is_clock_gate $inst]} {
+        incr registers
+      }
+    }
+    if {$registers == 0 || $loads >= $cts_cluster_size} {
+      continue
+    }
+    lassign [[[driver_of $net] getInst] getLocation] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# A delay cell of the balance, by its master.
+proc is_balance_cell {inst} {
+  global balance_cells
+  return [expr {[lsearch -exact $balance_cells [[$inst getMaster] getName]] >= 0}]
+}
+
+# Takes a one-input tree cell out and joins its loads to its input net.
+proc remove_tree_cell {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [output_net $inst]
+  foreach load [$output getITerms] {
+    if {![$load isOutputSignal]} {
+      $load connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# Delay cells in front of the given loads of a net, placed at the first of
+# them, until the sinks' mean has moved by shift (ns). The largest cell that does not overshoot is
+# taken each time, so the last step is one buffer.
+proc delay_branch {block load_iterms sinks shift name} {
+  global balance_cells balance_tolerance
+  set start [lindex [arrival_range $sinks] 1]
+  lassign [[[lindex $load_iterms 0] getInst] getLocation] x y
+  set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  set count 0
+  foreach cell $balance_cells {
+    while {1} {
+      set before [lindex [arrival_range $sinks] 1]
+      set remaining [expr {$shift - ($before - $start)}]
+      if {$remaining < $balance_tolerance} {
+        return $count
+      }
+      set pins {}
+      foreach iterm $load_iterms {
+        lappend pins [get_pins [$iterm getName]]
+      }
+      insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
+        -buffer_name ${name}_$count -net_name ${name}_${count}_clk
+      refresh_parasitics
+      # The tool appends a number to the names, so the cell is found by pin.
+      set inst [[driver_of [[lindex $load_iterms 0] getNet]] getInst]
+      set step [expr {[lindex [arrival_range $sinks] 1] - $before}]
+      if {$step > $remaining + $balance_tolerance} {
+        # Too long: take it out again and try the next smaller cell.
+        remove_tree_cell $inst
+        refresh_parasitics
+        break
+      }
+      incr count
+      set load_iterms [list [$inst findITerm A]]
+    }
+  }
+  return $count
+}
+
+# Registers below the root nets by the net that clocks them, each group with
+# the pins that a delay cell goes in front of: the input of the tree buffer
+# that drives the net, or the registers themselves on a root net.
+proc leaf_drivers {root_nets} {
+  global cts_cluster_size
+  set leaves {}
+  set nets $root_nets
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set registers {}
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} {
+        continue
+      }
+      set inst [$load getInst]
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      if {[is_tree_buffer $inst] || [is_clock_gate $inst]} {
+        if {[output_net $inst] ne "NULL"} {
+          lappend nets [output_net $inst]
+        }
+      } elseif {[[$load getMTerm] getName] eq "CLK"} {
+        lappend registers [list $load 0]
+      }
+    }
+    if {![llength $registers]} {
+      continue
+    }
+    set driver [driver_of $net]
+    if {$driver ne "" && [is_tree_buffer [$driver getInst]]} {
+      lappend leaves [list [[$driver getInst] findITerm A]] $registers
+    } elseif {[llength $registers] <= $cts_cluster_size} {
+      lappend leaves [lmap register $registers {lindex $register 0}] $registers
+    }
+  }
+  return $leaves
+}
+
+# Delay cells in front of every leaf buffer whose registers arrive more than
+# window before the latest register below the root nets. A cell is taken
+# only where its nominal delay fits, so no leaf passes the latest one.
+proc balance_leaves {root_nets window name} {
+  global balance_cells balance_delays balance_tolerance
+  set count 0
+  # The latest arrival is read once. Read again in each pass, it crept up
+  # wherever a cell came out longer than its nominal delay, and the leaves
+  # chased it: one run put 6,373 cells into the core tree and moved its
+  # latest register by 0.4 ns.
+  set latest ""
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set leaves [leaf_drivers $root_nets]
+    set ranges {}
+    set highest -1e9
+    foreach {loads registers} $leaves {
+      set range [arrival_range $registers]
+      lappend ranges $loads $range
+      set highest [expr {max($highest, [lindex $range 2])}]
+    }
+    if {$latest eq ""} {
+      set latest $highest
+    }
+    set floor [expr {$latest - $window}]
+    set inserted 0
+    foreach {loads range} $ranges {
+      lassign $range low mean high
+      foreach cell $balance_cells delay $balance_delays {
+        if {$delay <= $floor - $low + $balance_tolerance && $delay <= $latest - $high} {
+          lassign [[[lindex $loads 0] getInst] getLocation] x y
+          set pins {}
+          foreach load $loads {
+            lappend pins [get_pins [$load getName]]
+          }
+          insert_buffer -buffer_cell $cell -load_pins $pins \
+            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+            -buffer_name ${name}_$count -net_name ${name}_${count}_clk
+          incr count
+          incr inserted
+          break
+        }
+      }
+    }
+    if {$inserted == 0} {
+      break
+    }
+    refresh_parasitics
+  }
+  return $count
+}
+
+# Nets of the core tree that are not behind a clock gate: the root net and
+# the output of every tree buffer below it.
+proc core_tree_nets {root} {
+  set found [list $root]
+  set nets [list $root]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} {
+        continue
+      }
+      set inst [$load getInst]
+      if {![[$inst getMaster] isBlock] && [is_tree_buffer $inst] && [output_net $inst] ne "NULL"} {
+        lappend found [output_net $inst]
+        lappend nets [output_net $inst]
+      }
+    }
+  }
+  return $found
+}
+
+# The core tree net that a clock mux test input is hung on: one that
+# arrives at or before the target, has room for one more load, and costs
+# the least, counting 100 um for each delay cell still needed.
+proc test_input_tap {nets iterm target} {
+  global cts_cluster_size balance_delays
+  lassign [$iterm getAvgXY] found x y
+  set step [lindex $balance_delays 0]
+  set best ""
+  set best_cost 1e12
+  foreach net $nets {
+    set loads [lsearch -all -inline -not [$net getITerms] [driver_of $net]]
+    if {[llength $loads] == 0 || [llength $loads] >= $cts_cluster_size} {
+      continue
+    }
+    set time [arrival [lindex $loads 0]]
+    if {$time > $target} {
+      continue
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      lassign [[lindex $loads 0] getAvgXY] found dx dy
+    } else {
+      lassign [[$driver getInst] getLocation] dx dy
+    }
+    set cells [expr {ceil(($target - $time) / $step)}]
+    set cost [expr {(abs($dx - $x) + abs($dy - $y)) / 1000.0 + 100.0 * $cells}]
+    if {$cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+    }
+  }
+  if {$best eq ""} {
+    error "no core tree net arrives before [format %.3f $target] ns for [$iterm getName]"
+  }
+  return $best
+}
+
+# Leaves whose latest register arrives after cap lose the nearest balance
+# cell above them, where every register below that cell then still arrives
+# after (cap - window). Walks stop at a mux or a clock gate. Returns the
+# number of cells taken out.
+proc trim_leaves {root_nets cap window} {
+  set removed 0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set changed 0
+    foreach {loads registers} [leaf_drivers $root_nets] {
+      if {[lindex [arrival_range $registers] 2] <= $cap} {
+        continue
+      }
+      set pin [lindex $loads 0]
+      while {1} {
+        set driver [driver_of [$pin getNet]]
+        if {$driver eq "" || ![is_tree_buffer [$driver getInst]]} {
+          break
+        }
+        set inst [$driver getInst]
+        if {[is_balance_cell $inst]} {
+          set delay [expr {[arrival $driver] - [arrival [$inst findITerm A]]}]
+          set low [lindex [arrival_range [tree_sinks [output_net $inst]]] 0]
+          if {$low - $delay >= $cap - $window} {
+            remove_tree_cell $inst
+            incr removed
+            set changed 1
+          }
+          break
+        }
+        set pin [$inst findITerm A]
+      }
+    }
+    if {!$changed} {
+      break
+    }
+  }
+  return $removed
+}
+
+# Moves the arrival at a clock pin to the target: balance cells straight in
+# front of it come out while it is late, and delay cells go in while it is
+# early. Returns the number of cells taken out and put in.
+proc retarget_pin {block pin target name} {
+  global balance_tolerance
+  set removed 0
+  while {[arrival $pin] > $target + $balance_tolerance} {
+    set driver [driver_of [$pin getNet]]
+    if {$driver eq "" || ![is_balance_cell [$driver getInst]]} {
+      break
+    }
+    remove_tree_cell [$driver getInst]
+    incr removed
+  }
+  set added 0
+  set early [expr {$target - [arrival $pin]}]
+  if {$early > $balance_tolerance} {
+    set added [delay_branch $block [list $pin] [list [list $pin 0]] $early $name]
+  }
+  return [list $removed $added]
+}
+
+# ===========================================================================
+# Clock report
+# ===========================================================================
+# Late arrival at the slow corner of every register clock pin, by clock.
+# Core and control are also taken together, since they are timed as one.
+proc report_clock_groups {file title} {
+  global macro_clock_pins
+  set block [ord::get_db_block]
+  set core [tree_sinks [tree_root_net $block core_clk]]
+  set ctrl [tree_sinks [tree_root_net $block ctrl_clk]]
+  set groups [list core_clk $core ctrl_clk $ctrl "core and ctrl" [concat $core $ctrl]]
+  foreach lane {0 1 2 3} {
+    lappend groups lane_clk$lane [tree_sinks [tree_root_net $block lane_clk$lane]]
+  }
+  set macros {}
+  foreach {iterm net_name} $macro_clock_pins {
+    lappend macros [list $iterm 0]
+  }
+  lappend groups "SRAM clock pins" $macros
+
+  set report [open $file w]
+  puts $report "Clock arrival at the slow corner, late, $title (ns)"
+  puts $report ""
+  puts $report [format "%-18s %8s %10s %8s %8s %8s" group sinks earliest mean latest skew]
+  foreach {name sinks} $groups {
+    lassign [arrival_range $sinks] low mean high
+    puts $report [format "%-18s %8d %10.3f %8.3f %8.3f %8.3f" $name [llength $sinks] $low $mean $high \
+      [expr {$high - $low}]]
+  }
+  close $report
+  puts [exec cat $file]
+}
