@@ -267,8 +267,11 @@ set route_options [list -output_drc $build_dir/eco_drc.rpt \
   -droute_end_iter $droute_end_iteration -or_seed $droute_seed -verbose 1]
 detailed_route {*}$route_options
 set round 0
+# Fill is in, so it comes out while the diodes are placed.
 while {[check_antennas -report_file $build_dir/eco_antennas.rpt] > 0 && $round < $antenna_route_rounds} {
+  remove_fillers
   repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
+  filler_placement $fill_cells
   detailed_route {*}$route_options
   incr round
 }
