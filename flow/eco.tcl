@@ -161,6 +161,33 @@ global_route -start_incremental
 # - each clock mux's A1 input is moved to its shift-mode target again.
 # The new nets have no parasitics until the layout is extracted again.
 set ::clock_tree_refresh {}
+
+# The routing stages hang antenna diodes on clock nets, so the walk from a
+# clock pin to its mux leaves them out here.
+proc tree_root_net {block port} {
+  set net [[$block findBTerm $port] getNet]
+  set walk $net
+  while {1} {
+    set loads {}
+    foreach iterm [$walk getITerms] {
+      if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      break
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {[$inst findITerm S] ne "NULL"} {
+      return [output_net $inst]
+    }
+    if {![is_tree_buffer $inst] || [output_net $inst] eq "NULL"} {
+      break
+    }
+    set walk [output_net $inst]
+  }
+  return $net
+}
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -176,6 +203,11 @@ report_clock_groups $build_dir/eco_clocks_before.txt "routed layout, extracted, 
 
 set core_net [tree_root_net $block core_clk]
 set ctrl_net [tree_root_net $block ctrl_clk]
+foreach {name net} [list core_clk $core_net ctrl_clk $ctrl_net] {
+  if {[llength [tree_sinks $net]] == 0} {
+    error "no register found below the $name tree"
+  }
+}
 puts "core leaves trimmed: [trim_leaves [list $core_net] $eco_insertion_cap $leaf_window] cells"
 
 lassign [arrival_range [tree_sinks $core_net]] core_low core_mean core_high
