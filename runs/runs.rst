@@ -77,6 +77,26 @@ are listed after the table.
      - 0 (router)
      - 1,638,871
      - 81,238
+   * - P4
+     - 839b1e9
+     - placement
+     - -0.276
+     - -12.316
+     - -
+     - -
+     - -
+     - 1,469,316
+     - 75,750
+   * - R3
+     - a514b97 (placement P4)
+     - repair on the routed layout, detailed route, GDS, views
+     - -0.615 (extracted, RC x1.11)
+     - -1.300
+     - -0.070 (fast, extracted, RC x0.89)
+     - 0
+     - 0 (router)
+     - 1,699,559
+     - 86,094
 
 .. list-table:: Run records
    :header-rows: 1
@@ -100,3 +120,7 @@ are listed after the table.
    * - :doc:`r06_second_route`
      - Rebuilt clock tree and antenna repair after detailed routing: setup
        met, lane skews met, core tree still over its insertion and skew
+   * - :doc:`r07_third_route`
+     - Clock mux test inputs on the core tree, leaf balance read once,
+       electrical repair with margins, repair stage on the routed layout;
+       sign-off run S3

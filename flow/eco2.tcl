@@ -1,0 +1,171 @@
+# ---------------------------------------------------------------------------
+# eco2.tcl : second repair on the routed layout, with every net extracted
+# ---------------------------------------------------------------------------
+# The first repair (flow/eco.tcl) reads its new clock and repair nets
+# without parasitics, and after its route the layout of run R3 still had
+# pins over the slew and capacitance limits (nets whose driver the repair
+# could not rebuffer, RSZ-0075), setup misses into the correlator history's
+# clock gate enables and a few hold misses. This pass leaves the clock trees
+# as they are. It puts a buffer next to the driver of every net with a pin
+# over its limit at either corner, or next to an SRAM input, repairs timing
+# on the extracted parasitics and routes the layout again.
+
+source [file dirname [info script]]/common.tcl
+source $flow_dir/backend.tcl
+source $flow_dir/eco_procs.tcl
+
+load_stage $build_dir/5_2_eco.odb 1
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $sdc_file
+
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+extract_layout $build_dir/5_2_eco.odb eco2_before
+set before [report_eco $block $build_dir/eco2_before.txt "Routed layout before the second repair, extracted"]
+
+set signatures [net_signatures $block]
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+remove_fillers
+global_route -start_incremental
+
+# ===========================================================================
+# Buffers at the limits
+# ===========================================================================
+# Pins over a limit at either corner, read from the timer's report, as
+# timer objects.
+proc limit_pins {file} {
+  report_check_types -max_slew -max_capacitance -violators > $file
+  set pins {}
+  foreach line [split [exec cat $file] "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} {
+      lappend pins [string map {[ \\[ ] \\]} $name]
+    }
+  }
+  return [lmap name [lsort -unique $pins] {get_pins $name}]
+}
+
+set buffered 0
+set done_nets {}
+foreach pin [limit_pins $build_dir/eco2_limits.txt] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  set driver ""
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver $other
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+    # A slow edge at an SRAM input: a buffer next to the input.
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name eco2_input_$buffered -net_name eco2_input_${buffered}_net
+  } else {
+    # Any other pin: a strong buffer next to the net's driver takes every
+    # load, so the driver sees one input.
+    if {[lsearch -exact $done_nets [$net getName]] >= 0} {
+      continue
+    }
+    lappend done_nets [$net getName]
+    set pins {}
+    foreach load [$net getITerms] {
+      if {![$load isOutputSignal]} {
+        lappend pins [get_pins [$load getName]]
+      }
+    }
+    lassign [$driver getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name eco2_drive_$buffered -net_name eco2_drive_${buffered}_net
+  }
+  incr buffered
+}
+puts "buffers at the limits: $buffered"
+
+# ===========================================================================
+# Timing repair
+# ===========================================================================
+repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations
+set_case_analysis 0 [get_ports $scan_enable]
+repair_timing -setup -setup_margin 0.0 -repair_tns $repair_tns_percent -max_passes $repair_passes
+unset_case_analysis [get_ports $scan_enable]
+
+# Only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name] &&
+      [dict get $cells_before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+filler_placement $fill_cells
+check_placement
+global_connect
+
+# ===========================================================================
+# Route again
+# ===========================================================================
+# As in the first repair, every net is routed again from its guides.
+set changed 0
+dict for {name pins} [net_signatures $block] {
+  if {![dict exists $signatures $name] || [dict get $signatures $name] ne $pins} {
+    incr changed
+  }
+}
+puts "nets changed by the repair: $changed"
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $build_dir/eco2_congestion.rpt
+
+set route_options [list -output_drc $build_dir/eco2_drc.rpt \
+  -droute_end_iter $droute_end_iteration -or_seed $droute_seed -verbose 1]
+detailed_route {*}$route_options
+set round 0
+while {[check_antennas -report_file $build_dir/eco2_antennas.rpt] > 0 && $round < $antenna_route_rounds} {
+  remove_fillers
+  repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
+  filler_placement $fill_cells
+  detailed_route {*}$route_options
+  incr round
+}
+set antenna_nets [check_antennas -report_file $build_dir/eco2_antennas.rpt]
+global_connect
+check_placement
+
+# ===========================================================================
+# Reports
+# ===========================================================================
+save_stage 5_3_eco
+extract_layout $build_dir/5_3_eco.odb eco2_after
+set after [report_eco $block $build_dir/eco2_after.txt "Routed layout after the second repair, extracted"]
+report_stage_timing $block $build_dir/eco2_timing.txt
+
+set markers [llength [regexp -all -inline -line {^violation type} [exec cat $build_dir/eco2_drc.rpt]]]
+puts "router DRC markers: $markers"
+if {$markers > 0} {
+  error "the second repair's route left $markers DRC markers, see $build_dir/eco2_drc.rpt"
+}
+if {$antenna_nets > 0} {
+  error "$antenna_nets nets break the antenna rules, see $build_dir/eco2_antennas.rpt"
+}

@@ -1,0 +1,354 @@
+# ---------------------------------------------------------------------------
+# eco.tcl : electrical and hold repair on the routed layout, with extracted
+#           parasitics, and an incremental route of what changed
+# ---------------------------------------------------------------------------
+# Routed wires come out longer than the estimates that the repairs before
+# routing used: the first routed layouts had pins over the slew limit and
+# SRAM outputs over their capacitance limit. This stage extracts the routed
+# layout as the kit's rules give it, repairs slew, capacitance, fanout and
+# hold against that, and routes again only the nets whose pins changed.
+
+source [file dirname [info script]]/common.tcl
+source $flow_dir/backend.tcl
+source $flow_dir/clock_tree.tcl
+
+load_stage $build_dir/5_route.odb 1
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $sdc_file
+
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ===========================================================================
+# Extraction
+# ===========================================================================
+# The layout is extracted in a session of its own (flow/extract.tcl), since
+# extraction drops the router's patches from the wires in memory.
+proc extract_layout {database name} {
+  global build_dir flow_dir
+  exec env BRX_EXTRACT_DB=$database BRX_EXTRACT_SPEF=$build_dir/$name \
+    openroad -threads [ord::thread_count] -exit -no_init -no_splash $flow_dir/extract.tcl \
+    > $build_dir/logs/$name.extract.log 2>@1
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/$name.$corner.spef
+  }
+}
+
+# Signal nets with more loads than the limit, antenna diodes aside. The
+# timer's own fanout count stopped the session with a crash here.
+proc fanout_violations {block limit} {
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" && [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+        incr loads
+      }
+    }
+    # A port that the net drives out counts as a load, one that drives it in
+    # does not.
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        incr loads -1
+      }
+    }
+    if {$loads > $limit} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Pins over the slew, capacitance and fanout limits at either corner, and
+# the worst setup (slow, scan_en low) and hold (fast) slack, written to a
+# report and returned as a dict.
+proc report_eco {block file title} {
+  global scan_enable
+  global repair_max_fanout
+  set figures [dict create \
+    slew [sta::max_slew_violation_count] \
+    capacitance [sta::max_capacitance_violation_count] \
+    fanout [fanout_violations $block $repair_max_fanout]]
+  set_case_analysis 0 [get_ports $scan_enable]
+  set worst [find_timing_paths -corner slow -sort_by_slack -group_path_count 1]
+  dict set figures setup [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : 0.0}]
+  unset_case_analysis [get_ports $scan_enable]
+  set worst [find_timing_paths -corner fast -path_delay min -sort_by_slack -group_path_count 1]
+  dict set figures hold [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : 0.0}]
+  set cells 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_fill_* $master] && $master ne "sg13g2_antennanp"} {
+      incr cells
+    }
+  }
+  dict set figures cells $cells
+
+  set report [open $file w]
+  puts $report $title
+  puts $report ""
+  dict for {name value} $figures {
+    puts $report [format "%-12s %s" $name $value]
+  }
+  close $report
+  report_check_types -max_slew -max_capacitance -violators >> $file
+  puts [exec cat $file]
+  return $figures
+}
+
+# ===========================================================================
+# Net signatures
+# ===========================================================================
+# A net's pins with their cells' places and masters. A net whose signature
+# changes through the repair loses its wires and is routed again.
+proc net_signatures {block} {
+  set signatures [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] \
+        [[$inst getMaster] getName]]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [list PORT [$bterm getName]]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+# ===========================================================================
+# Repair
+# ===========================================================================
+extract_layout $build_dir/5_route.odb eco_before
+set before [report_eco $block $build_dir/eco_before.txt "Routed layout before the repair, extracted"]
+
+# Nets and cells as routed, to find what the repair changes. Fill comes out
+# so that new and resized cells find room.
+set signatures [net_signatures $block]
+set signatures_of_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set signatures_of_cells [$inst getName] \
+    [list [$inst getName] [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# ===========================================================================
+# Clock trees with extracted parasitics
+# ===========================================================================
+# The trees were balanced on placement estimates, which put the long core
+# trunks too late against the delay cells. By the extracted parasitics the
+# routed core registers spread wider, and the control registers arrive at
+# the late end of the core range. Four corrections follow, each on the late
+# arrival at the slow corner:
+# - core leaves later than the insertion cap lose the balance cell above
+#   them where the registers below it stay within the window;
+# - the control tree is centred on the core range again, by the delay
+#   cells in front of its mux's A0 input;
+# - leaves that arrive early get delay cells, as in the clock tree stage;
+# - each clock mux's A1 input is moved to its shift-mode target again.
+# The new nets have no parasitics until the layout is extracted again.
+set ::clock_tree_refresh {}
+
+# The routing stages hang antenna diodes on clock nets, so the walk from a
+# clock pin to its mux leaves them out here.
+proc tree_root_net {block port} {
+  set net [[$block findBTerm $port] getNet]
+  set walk $net
+  while {1} {
+    set loads {}
+    foreach iterm [$walk getITerms] {
+      if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      break
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {[$inst findITerm S] ne "NULL"} {
+      return [output_net $inst]
+    }
+    if {![is_tree_buffer $inst] || [output_net $inst] eq "NULL"} {
+      break
+    }
+    set walk [output_net $inst]
+  }
+  return $net
+}
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {[string match *_CLK $pin] && ![string match *BIST* $pin] && [$iterm getNet] ne "NULL"} {
+        lappend macro_clock_pins $iterm [[$iterm getNet] getName]
+      }
+    }
+  }
+}
+report_clock_groups $build_dir/eco_clocks_before.txt "routed layout, extracted, before the repair"
+
+# Trial: each clock gate drives one sg13g2_buf_16 next to it, which drives
+# the gate's tree. The x1 gate drove the wire to its tree's first buffer in
+# about 1 ns.
+set count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![is_clock_gate $inst]} {
+    continue
+  }
+  set gclk [$inst findITerm GCLK]
+  set pins {}
+  foreach load [[$gclk getNet] getITerms] {
+    if {![$load isOutputSignal]} {
+      lappend pins [get_pins [$load getName]]
+    }
+  }
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+    -buffer_name gate_drive_$count -net_name gate_drive_${count}_clk
+  incr count
+}
+puts "clock gates buffered: $count"
+report_clock_groups $build_dir/eco_clocks_gates.txt "routed layout, clock gates buffered"
+
+set core_net [tree_root_net $block core_clk]
+set ctrl_net [tree_root_net $block ctrl_clk]
+foreach {name net} [list core_clk $core_net ctrl_clk $ctrl_net] {
+  if {[llength [tree_sinks $net]] == 0} {
+    error "no register found below the $name tree"
+  }
+}
+puts "core leaves trimmed: [trim_leaves [list $core_net] $eco_insertion_cap $leaf_window] cells"
+
+lassign [arrival_range [tree_sinks $core_net]] core_low core_mean core_high
+lassign [arrival_range [tree_sinks $ctrl_net]] ctrl_low ctrl_mean ctrl_high
+set ctrl_a0 [[[driver_of $ctrl_net] getInst] findITerm A0]
+set offset [expr {(($ctrl_low + $ctrl_high) - ($core_low + $core_high)) / 2.0}]
+lassign [retarget_pin $block $ctrl_a0 [expr {[arrival $ctrl_a0] - $offset}] eco_ctrl_balance] out in
+puts [format "control centred by %.3f ns: %d cells out, %d in" [expr {-$offset}] $out $in]
+
+set root_nets [list $core_net $ctrl_net]
+puts "core and control leaves: [balance_leaves $root_nets $leaf_window eco_core_leaf] delay cells"
+foreach lane {0 1 2 3} {
+  set cells [balance_leaves [list [tree_root_net $block lane_clk$lane]] $lane_leaf_window eco_lane${lane}_leaf]
+  puts "lane $lane leaves: $cells delay cells"
+}
+
+# The targets are those of the clock tree stage (flow/cts.tcl).
+lassign [arrival_range [tree_sinks $core_net]] core_low core_mean core_high
+foreach inst [$block getInsts] {
+  if {[$inst findITerm S] eq "NULL" || ![string match *clk_mux.u_cell [$inst getName]]} {
+    continue
+  }
+  set a0_arrival [arrival [$inst findITerm A0]]
+  if {[output_net $inst] eq $ctrl_net} {
+    set target $a0_arrival
+  } else {
+    lassign [arrival_range [tree_sinks [output_net $inst]]] low mean high
+    set target [expr {$core_mean - ($mean - $a0_arrival)}]
+  }
+  regsub -all {[^A-Za-z0-9_]+} [$inst getName] _ name
+  set a1 [$inst findITerm A1]
+  lassign [retarget_pin $block $a1 $target ${name}_eco_test] out in
+  puts [format "%s A1: target %.3f ns, %d cells out, %d in, arrival %.3f ns" [$inst getName] \
+    $target $out $in [arrival $a1]]
+}
+report_clock_groups $build_dir/eco_clocks_balanced.txt "routed layout, balanced, new nets without parasitics"
+
+# ===========================================================================
+# Electrical and timing repair
+# ===========================================================================
+repair_electrical
+repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations
+set_case_analysis 0 [get_ports $scan_enable]
+repair_timing -setup -setup_margin 0.0 -repair_tns $repair_tns_percent -max_passes $repair_passes
+unset_case_analysis [get_ports $scan_enable]
+
+# Only new and resized cells move: the others are locked while the cells
+# are made legal.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    set key [list $name [$inst getLocation] [[$inst getMaster] getName]]
+    if {[dict exists $signatures_of_cells $name] && [dict get $signatures_of_cells $name] eq $key} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+filler_placement $fill_cells
+check_placement
+global_connect
+
+# Every net is routed again by the detailed router from its guides. Global
+# routing updates the guides of the nets that changed. Routing only the
+# changed nets around the wires of the others left about 600 Metal2 shorts
+# that the router did not clear in ten iterations, where new and resized
+# cells sat under kept wires.
+set changed 0
+dict for {name pins} [net_signatures $block] {
+  if {![dict exists $signatures $name] || [dict get $signatures $name] ne $pins} {
+    incr changed
+  }
+}
+puts "nets changed by the repair: $changed"
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $build_dir/eco_congestion.rpt
+
+set route_options [list -output_drc $build_dir/eco_drc.rpt \
+  -droute_end_iter $droute_end_iteration -or_seed $droute_seed -verbose 1]
+detailed_route {*}$route_options
+set round 0
+# Fill is in, so it comes out while the diodes are placed.
+while {[check_antennas -report_file $build_dir/eco_antennas.rpt] > 0 && $round < $antenna_route_rounds} {
+  remove_fillers
+  repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
+  filler_placement $fill_cells
+  detailed_route {*}$route_options
+  incr round
+}
+set antenna_nets [check_antennas -report_file $build_dir/eco_antennas.rpt]
+global_connect
+check_placement
+
+# ===========================================================================
+# Reports
+# ===========================================================================
+save_stage 5_2_eco
+extract_layout $build_dir/5_2_eco.odb eco_after
+set after [report_eco $block $build_dir/eco_after.txt "Routed layout after the repair, extracted"]
+report_clock_groups $build_dir/eco_clocks_after.txt "routed layout, extracted, after the repair"
+report_stage_timing $block $build_dir/eco_timing.txt
+
+set markers [llength [regexp -all -inline -line {^violation type} [exec cat $build_dir/eco_drc.rpt]]]
+puts "router DRC markers: $markers"
+if {$markers > 0} {
+  error "the repair's route left $markers DRC markers, see $build_dir/eco_drc.rpt"
+}
+if {$antenna_nets > 0} {
+  error "$antenna_nets nets break the antenna rules, see $build_dir/eco_antennas.rpt"
+}

@@ -1,0 +1,91 @@
+..
+   ---------------------------------------------------------------------------
+   r07_third_route.rst : third routed layout with the repair on the routed
+                         layout
+   ---------------------------------------------------------------------------
+
+=====================================================
+R07 Third route, with the repair on the routed layout
+=====================================================
+
+Run R3 took the whole flow from the floorplan, on commit a514b97: the outline
+sized for 53% at the routed layout (634a5db), the grid with Metal5 across the
+core (2957c1f), port buffers (4f67e82), the clock muxes' test inputs taken off
+the tree builder (839b1e9), the electrical repair with the fanout limit and
+20% margins (839b1e9), and the new ``eco`` stage that repairs the routed
+layout on its extracted parasitics (839b1e9, 011af6e, a514b97). P4 is its
+placement.
+
+Decisions and the runs that made them
+=====================================
+
+Control delay cells and the mux test inputs (S2)
+------------------------------------------------
+
+S2 on R2 failed shift-mode hold by 2.90 ns on 180 endpoints from the
+AXI4-Lite inputs into ``u_regs``. Its path (``build/signoff_full``, shift,
+fast corner) showed the launch reference at a core register clock pin at
+1.03 ns and the capture at 2.62 ns::
+
+  delaybuf_0_core_clk ... delaybuf_23_core_clk   (24 x sg13g2_buf_16)
+  u_ctrl_clk_mux.u_cell/X (sg13g2_mux2_2)         1.5289
+  ctrl_balance_2 .. ctrl_balance_0 (dlygate4sd3)  2.3554
+  u_regs.write_addr[5]$_DFF_PN0_/CLK              2.6182
+  slack (VIOLATED)                               -1.3001
+
+The tree builder took the muxes' ``A1`` inputs for sinks and delayed them to
+the register tree's arrival, and the control delay cells sat behind the mux,
+so in shift the control tree was late twice over. R3 takes the ``A1`` inputs
+off before the tree, puts the control delay cells in front of ``A0``, and
+hangs each ``A1`` on the core tree at its target (flow/README.rst, 9.3). The
+clock tree stage of R3 reported::
+
+  g_lane_clk[0].u_lane_clk_mux.u_cell A1: target 1.692 ns, on clknet_1_0_1_core_clk_regs, 0 delay cells, arrival 1.775 ns
+  g_lane_clk[1].u_lane_clk_mux.u_cell A1: target 1.655 ns, on clknet_2_0_0_core_clk_regs, 0 delay cells, arrival 1.843 ns
+  g_lane_clk[2].u_lane_clk_mux.u_cell A1: target 1.637 ns, on clknet_1_0_0_core_clk_regs, 0 delay cells, arrival 1.469 ns
+
+Leaf balance creeping (two clock tree runs of R3)
+-------------------------------------------------
+
+Two clock tree runs on the new placement put 6,373 and 6,405 delay cells into
+the core tree and moved its latest register from 3.49 to 3.89 ns and from
+3.42 to 4.06 ns (placement estimates)::
+
+  core: plain 2.426 to 3.416 ns, gated 2.261 to 3.267 ns, shift -0.157 ns
+  core leaves: 6405 delay cells
+  control: 0.902 to 0.984 ns against core 3.257 to 4.056 ns, shift 2.713 ns
+
+Cause: the balance read the latest arrival again in each of its four passes,
+and a cell whose delay came out longer than its nominal value raised it, so
+the floor rose and every leaf chased it. Fix (839b1e9): the latest arrival is
+read once. The third run added 2,528 cells and ended at 2.896 to 3.665 ns. The
+first of the two runs also had the cut resistance of the technology LEF
+(20 ohm) in the estimates, which was taken back out because the second run
+crept the same way with the platform's 2 ohm.
+
+Repair on the routed layout (R2 trials)
+---------------------------------------
+
+Three trials of the ``eco`` stage on a copy of R2's routed database found
+how the stage must route:
+
+- With the extraction in the same session and the wires kept, the router
+  stopped on slanted wires read back at SRAM pins and ports (DRT-1010), and
+  with every net's guides it routed every net over the wires already there
+  (628,786 markers after its first pass). Extraction drops the router's
+  patches from the wires in memory, so it now runs in a session of its own
+  (``flow/extract.tcl``).
+- With only the changed nets routed, about 600 Metal2 shorts stayed after
+  ten passes where new and resized cells sat under kept wires.
+- With every wire removed and the guides kept, the router reached no marker
+  in four passes (25 minutes on 6 threads), and the antenna repair then
+  stopped on fill cells (DPL-0036). Fill now comes out while diodes go in.
+
+On R2, the trial measured the extracted layout before its repair (slow
+corner, RC 1.11)::
+
+  slew 24   capacitance 5   fanout 1   setup +0.442 ns   hold +0.021 ns
+  core_clk 2.062 to 2.835 ns (0.773), lanes 0.414 to 0.438 ns skew
+
+and after trimming 13 cells and adding 930 leaf cells, before routing again,
+core 2.297 to 2.695 ns (0.398).
