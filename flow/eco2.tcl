@@ -45,7 +45,11 @@ proc limit_pins {file} {
   set pins {}
   foreach line [split [exec cat $file] "\n"] {
     if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} {
-      lappend pins [string map {[ \\[ ] \\]} $name]
+      # The timer prints names plainly; its search takes the instance's
+      # brackets escaped, as the database writes them, and the pin's not.
+      set slash [string last / $name]
+      set inst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]
+      lappend pins $inst[string range $name $slash end]
     }
   }
   return [lmap name [lsort -unique $pins] {get_pins $name}]

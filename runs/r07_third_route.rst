@@ -89,3 +89,49 @@ corner, RC 1.11)::
 
 and after trimming 13 cells and adding 930 leaf cells, before routing again,
 core 2.297 to 2.695 ns (0.398).
+
+Flow figures of R3
+==================
+
+Stage reports in ``build/flow`` (setup at the slow corner with ``scan_en``
+held low, hold at the fast corner; placement, clock tree and global route
+figures are estimates, the ``eco`` figures are extracted with the RC taken
+1.11 and 0.89 times the rules' values)::
+
+  stage    time (s)  WNS (ns)  TNS (ns)  hold (ns)  cells   cell area (um2)  utilization
+  place        59    -0.276   -12.316      -       75,750   1,469,316        50.22%
+  cts        1199    +0.030     0        +0.076   83,063   1,659,730        53.68%
+  groute      705    -0.123    -0.376    +0.033   83,975   1,674,913        53.95%
+  route      1687    -0.107    -0.487    -0.109   83,975   1,674,913        53.95%
+  eco        2287    -0.615    -1.300    -0.070   86,094   1,699,559        54.40%
+
+Global routing ended with no overflow (22.89% of the resources used). The
+router left no DRC marker and no antenna violation in the ``route`` and
+``eco`` stages.
+
+The ``eco`` stage on R3 (``eco_before.txt``, ``eco_after.txt``,
+``eco_clocks_*.txt``)::
+
+  before: slew 12  capacitance 1  fanout 1  setup -1.282  hold -0.044
+          core and control 2.278 to 3.558 ns (1.280), control 3.250 to 3.296
+  clock:  855 balance cells taken out, control centred by -0.600 ns,
+          2,891 leaf delay cells, mux A1 inputs retargeted (1 to 2 cells each)
+  repair: 33 buffers for slew, capacitance and fanout, 46 hold buffers,
+          setup -0.882 -> +0.029 ns on the repair's own view
+  after:  slew 9  capacitance 3  fanout 1  setup -0.615  hold -0.070
+          core and control 2.607 to 3.493 ns (0.886), control 2.769 to 2.808
+
+The repair's own view of setup was optimistic because its new nets had no
+parasitics: after the route, the paths into the correlator history's clock
+gate enables came out 0.62 ns short. The worst, at the slow corner with
+extracted parasitics::
+
+  u_sync_corr.corr_chan[0]$_DFFE_PN0P_/CLK  2.75  (a plain core leaf, 2 eco leaf cells)
+  fanout46113/X (sg13g2_buf_1)              5.15  (1.38 ns on one buffer)
+  _132647_/Y (sg13g2_nor3_2)                9.40
+  u_sync_corr.g_history[1].u_gate.u_cell/GATE, clock at 9.50 (0.81 ns insertion)
+  slack (VIOLATED)                          -0.62
+
+The gate is clocked near the root so that its gated registers are not later
+still, and the leaf balance moved the enable's launching registers later, so
+the enable path lost about 1.9 ns to the tree.
