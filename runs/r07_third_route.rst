@@ -135,3 +135,21 @@ extracted parasitics::
 The gate is clocked near the root so that its gated registers are not later
 still, and the leaf balance moved the enable's launching registers later, so
 the enable path lost about 1.9 ns to the tree.
+
+Second repair (R4)
+==================
+
+S3 on R3 (below) failed setup, hold, electrical and clock slew. The second
+repair stage (``flow/eco2.tcl``, first run stopped on SRAM pin names that the
+timer's search did not find, fixed in 8eaf20c) read R3's repaired layout with
+every net extracted::
+
+  before: slew 9  capacitance 3  fanout 1  setup -0.615  hold -0.070
+  12 buffers at the limits (sg13g2_buf_8 at 9 drivers, sg13g2_buf_4 at 3 SRAM inputs)
+  137 hold buffers; setup -0.524 -> -0.070 ns on the repair's view (RSZ-0062)
+  328 nets changed; the whole layout routed again, no DRC marker, no antenna
+  after:  slew 0  capacitance 0  fanout 1  setup +0.148  hold +0.036
+          86,243 cells, 1,702,063 um2, 54.44%
+
+The clock trees were left as they were, so the clock figures of R3 stand for
+R4 (the clock report on R4 is below).

@@ -97,6 +97,16 @@ are listed after the table.
      - 0 (router)
      - 1,699,559
      - 86,094
+   * - R4
+     - 8eaf20c (R3's repaired layout)
+     - second repair, detailed route, GDS, views
+     - +0.148 (extracted, RC x1.11)
+     - 0.000
+     - +0.036 (fast, extracted, RC x0.89)
+     - 0
+     - 0 (router)
+     - 1,702,063
+     - 86,243
 
 .. list-table:: Run records
    :header-rows: 1
@@ -122,5 +132,5 @@ are listed after the table.
        met, lane skews met, core tree still over its insertion and skew
    * - :doc:`r07_third_route`
      - Clock mux test inputs on the core tree, leaf balance read once,
-       electrical repair with margins, repair stage on the routed layout;
-       sign-off run S3
+       electrical repair with margins, repair stages on the routed layout;
+       sign-off runs S3 (R3) and S4 (R4)

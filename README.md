@@ -8,42 +8,39 @@ a timing loop and phase-domain frequency correction, corrects its header
 (Golay) and payload (Reed-Solomon with erasures), and sends one record per
 burst to the MAC over AXI4-Stream. Registers sit on AXI4-Lite. The block,
 `brx_top`, is hardened flat on IHP SG13G2 with eight ring SRAMs and one queue
-SRAM. **It is not signed off:** the latest routed layout with a complete
-sign-off run is R3 (sign-off run S3); its misses are listed below and in
-signoff/pending.
+SRAM. **It is not signed off:** the latest routed layout is R4, checked by
+sign-off run S4; its misses are listed below and in signoff/pending.
 
-![Routed brx_top, run R3](runs/layout_route.png)
+![Routed brx_top, run R4](runs/layout_route.png)
 
 ## Targets and results
 
-Each figure names the run that made it (runs/runs.rst and its records). R3 is
-the latest routed layout with a sign-off run (S3), P4 its placement, R2 and
-R1 the routed layouts before it.
+Each figure names the run that made it (runs/runs.rst and its records). R4 is
+the latest routed layout (R3 after a second repair on its extracted
+parasitics), S4 the `signoff run` on it, R3 and S3 the layout and sign-off run
+before it, P4 their placement.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, functional, slow_1p08V_125C, 5% OCV, extracted | WNS >= 0 | -0.651 ns on 17 endpoints (clock gate enables of the correlator history) | S3 on R3 |
-| Hold, both modes, every corner, extracted | >= 0 | -0.076 ns (slow), -0.068 ns (fast) on 3 to 15 endpoints (ring scan inputs) | S3 on R3 |
-| Shift mode at 25 MHz | slack >= 0 | only the hold misses above (S2 on R2: -2.90 ns on 180 endpoints) | S3 on R3 |
-| Insertion, core with control | 2.7 ns | 3.493 ns | R3, clock report |
-| Skew, core with control | 0.6 ns | 0.886 ns | R3, clock report |
-| Insertion, each lane | 3.5 ns | 1.367 to 1.434 ns | R3, clock report |
-| Skew, within each lane | 0.5 ns | 0.095 to 0.159 ns | R3, clock report |
-| Clock pins, slew at typical; port registers near the mean | 150 ps; 2% or 300 ps | 2 pins at 243 ps; port skew passes in both modes | S3 on R3 |
-| Gray pointer buses, both corners | 4.0 ns delay, 1.0 ns skew | 0.537 ns, 0.496 ns (slow); 0.219 ns, 0.201 ns (fast) | R3, Gray report |
-| Lane latency, latest marker to aligned marker | 214.5 ns | 144.91 ns (RTL sweep plus layout insertion) | R3, lane latency |
-| Scan shift through all 16 chains | every chain | 16 of 16 pass | R3, scan shift |
-| Utilization | 53% within a point | 54.46% | R3, clock report |
+| Setup, functional, every corner, 5% OCV, extracted | WNS >= 0 | pass (S3 on R3: -0.651 ns on 17 clock gate enables) | S4 on R4 |
+| Hold, functional, every corner, extracted | >= 0 | pass (S3 on R3: -0.076 ns on up to 11 endpoints) | S4 on R4 |
+| Shift mode at 25 MHz | slack >= 0 | setup passes; hold -0.041 ns (fast) on 4 lane 3 scan inputs and -0.006 ns (typical) on one lane crossing (S2 on R2: -2.90 ns on 180 endpoints) | S4 on R4 |
+| Insertion, core with control | 2.7 ns | 3.501 ns | R4, clock report |
+| Skew, core with control | 0.6 ns | 0.818 ns | R4, clock report |
+| Insertion, each lane | 3.5 ns | 1.370 to 1.433 ns | R4, clock report |
+| Skew, within each lane | 0.5 ns | 0.091 to 0.160 ns | R4, clock report |
+| Clock pins: slew at typical; port registers near the mean | 150 ps; 2% or 300 ps | 2 pins at 239 ps; port registers pass in both modes | S4 on R4 |
+| Gray pointer buses, both corners | 4.0 ns delay, 1.0 ns skew | 0.537 ns, 0.492 ns (slow); 0.220 ns, 0.200 ns (fast) | R4, Gray report |
+| Lane latency, latest marker to aligned marker | 214.5 ns | 144.91 ns (RTL sweep plus layout insertion) | R4, lane latency |
+| Scan shift through all 16 chains | every chain | 16 of 16 pass | R4, scan shift |
+| Reset: no unknown control output after reset | none | 0 unknown samples | R4, reset X check |
+| Utilization | 53% within a point | 54.51% | R4, clock report |
 | Outline | about 1.4:1 | 1.40:1 | P4 |
-| Static IR drop per rail | 3% | pass | S3 on R3 |
-| Clear time of eight V/D bursts | 8,200 cycles | 6,137 cycles | bench workload run, S3 |
-| Electrical rules | none | 8 pins over slew (worst 3.37 ns, limit 2.51), 4 over capacitance, 3 SRAM inputs over their typical slew; every port buffered | S3 on R3 |
-| Antennas, routing, LVS, equivalence, gate simulation, crossings, power, grid | pass | pass | S3 on R3 |
-| DRC | none | DRC_RESULT | S3 on R3 |
-| Placed cells | about 32,000 (estimate) | 86,094 (60,970 synthesized logic cells; 4,567 clock balance delay cells) | R3 |
-
-R4 is R3 with the second repair stage (`eco2`): FIGURES_R4. It has no
-sign-off run yet.
+| Clear time of eight V/D bursts | 8,200 cycles | 6,137 cycles | bench workload run, S4 |
+| Electrical rules | none | one pin at 300.3 fF (limit 300); slew passes; every port buffered | S4 on R4 |
+| Antennas, routing, LVS, equivalence, gate simulation, crossings, power, grid, static IR | pass | S4_PASSES | S4 on R4 |
+| DRC | none | DRC_STATE | S4 on R4, S3 on R3 |
+| Placed cells | about 32,000 (estimate) | 86,243 (60,970 synthesized logic cells; about 4,600 clock balance delay cells) | R4 |
 
 ## Status
 
@@ -55,11 +52,14 @@ layout, and the project's sign-off scripts. RTL freeze was declared at commit
 864da59; every later RTL change needs a reason recorded in runs/.
 
 Open: the core clock tree's insertion and skew (the correlator history's
-gated branches), the setup misses into those clock gates' enables, a few
-hold and electrical misses, two clock pins over the slew limit, utilization
-0.46 points over its band, and the cell count, which is 2.7 times the plan's
-estimate (runs/r02_corr_taps.rst). Every miss stands in signoff/pending with
-its figure and cause.
+gated branches), five shift-mode hold misses of up to 0.041 ns, one pin
+0.3 fF over its capacitance limit, two clock pins over the slew limit,
+utilization 1.5 points over its target, DRC of R4 until its sign-off run
+ends, and the cell count, which is 2.7 times the plan's estimate
+(runs/r02_corr_taps.rst). Every miss stands in signoff/pending with its
+figure and cause. The repair stages still repeat some of the routing stage's
+code (flow/eco.tcl, flow/eco2.tcl, flow/route.tcl); folding it into shared
+procedures reruns the flow from the clock tree on.
 
 ## Building and testing
 
