@@ -153,3 +153,76 @@ every net extracted::
 
 The clock trees were left as they were, so the clock figures of R3 stand for
 R4 (the clock report on R4 is below).
+
+Sign-off runs S3 (on R3) and S4 (on R4)
+=======================================
+
+``signoff run signoff/brx_top.toml`` in full, one run on each layout
+(``build/signoff/s3``, ``build/signoff/s4``). Summary lines of S3::
+
+  PASS lock design bench size structure antenna placement grid crossings equiv
+       coverage macros parasitics corners exceptions constrained sdc routing
+       power gatesim mutants lvs ir rtl
+  OPEN electrical  8 slew pins (worst _198932_/A 3.368 ns, at most 2.507),
+                   4 capacitance pins (fanout46113/X 308.5 fF, at most 300;
+                   ring SRAM A_DOUT[13] 68 fF, at most 64), 3 SRAM inputs
+                   over the typical-corner slew (A_DIN[26] 0.504 ns, 0.476)
+  OPEN slack       func setup -0.651 ns slow, 17 endpoints (clock gate
+                   enables); hold -0.076 ns slow, -0.068 ns fast, up to 15
+                   endpoints (ring ra_data scan inputs), both modes
+  OPEN clocks      2 clock pins at 243 ps at the typical corner (150);
+                   port skew in shift now passes (S2: 3.22 ns)
+  FAIL drc         nothing fails under its pending row: the main deck (front,
+                   back, wells) and the extra-rule parts 0 to 5 found no
+                   violation (SRAMs are the kit's black boxes; density not
+                   checked); 6,394 s for the whole run
+  ERROR record     runs/signoff.csv had no row yet; a run with --record
+                   writes it
+
+The full summary is in ``runs/r07_signoff_s3.txt``.
+
+Summary lines of S4, on the layout after the second repair::
+
+  OPEN electrical  1 capacitance pin, g_ring[5].u_ring.ra_data[42]$_DFF_PN0_/Q
+                   300.3 fF (at most 300); slew passes
+  OPEN slack       functional mode passes setup and hold at every corner;
+                   shift hold -0.041 ns fast (scan_in[3] into lane 3, 4
+                   endpoints), -0.006 ns typical (lane 3 lane_up into its core
+                   synchronizer)
+  OPEN clocks      2 clock pins at 239 ps at the typical corner (150)
+
+The shift-mode hold misses of S2 (-2.90 ns on 180 endpoints) and its port
+skew of 3.22 ns are gone with the mux test inputs on the core tree. The
+remaining shift-mode misses are on paths that the functional constraints do
+not time as such (an input of another clock, a crossing), so the flow's hold
+repair does not see them.
+
+The project's scripts on R4 (``make own-signoff``, excerpt in
+``runs/r07_own_signoff_r4.txt``): scan shift 16 of 16 chains, reset X check
+0 unknown samples, Gray buses 0.537 / 0.492 ns slow and 0.220 / 0.200 ns fast,
+lane latency 144.91 ns, lanes 1.370 to 1.433 ns insertion and 0.091 to
+0.160 ns skew, all passing; core and control insertion 3.501 ns and skew
+0.818 ns, and utilization 54.51%, failing. On R3 the same scripts gave 3.493
+and 0.886 ns and 54.46%.
+
+Insertion and skew of the core tree: three attempts
+===================================================
+
+- R1 and R2: the tree builder's tree with the SRAM clock pins on the
+  register tree, the plain register branch delayed to the gated range and
+  leaf delay cells on estimates: 2.781 and 2.835 ns, skew 0.865 and
+  0.773 ns (runs/r06_second_route.rst).
+- R3: the same on the resized outline, then leaves trimmed and balanced on
+  the extracted layout: 3.493 ns, skew 0.886 ns. Taking 855 balance cells
+  out moved the latest register from 3.558 to about 3.4 ns; the gated
+  branches stayed there.
+- A trial on R3's routed database with a ``sg13g2_buf_16`` after each of the
+  72 clock gates: the latest register moved from 3.558 to 3.512 ns before any
+  other change, so it was not taken further.
+
+The gated branches of the correlator history set the insertion: the clock
+reaches each ``sg13g2_slgcp_1`` at about 0.86 ns and leaves it at about
+1.83 ns, and the gate's own five-level tree adds about 1.4 ns. The next step
+is more clock gates with fewer registers each in the history (an RTL change,
+which needs a reason recorded here after the freeze), so that each gated tree
+is shallower.

@@ -38,8 +38,8 @@ before it, P4 their placement.
 | Outline | about 1.4:1 | 1.40:1 | P4 |
 | Clear time of eight V/D bursts | 8,200 cycles | 6,137 cycles | bench workload run, S4 |
 | Electrical rules | none | one pin at 300.3 fF (limit 300); slew passes; every port buffered | S4 on R4 |
-| Antennas, routing, LVS, equivalence, gate simulation, crossings, power, grid, static IR | pass | S4_PASSES | S4 on R4 |
-| DRC | none | DRC_STATE | S4 on R4, S3 on R3 |
+| Antennas, routing, LVS, equivalence, gate simulation, crossings, power, grid, static IR | pass | pass | S4 on R4 |
+| DRC | none | R3: clean (main deck and extra-rule parts 0 to 5; the SRAMs are the kit's black boxes); R4: S4 still running at this commit | S3 on R3, S4 on R4 |
 | Placed cells | about 32,000 (estimate) | 86,243 (60,970 synthesized logic cells; about 4,600 clock balance delay cells) | R4 |
 
 ## Status
