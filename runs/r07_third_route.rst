@@ -190,6 +190,15 @@ Summary lines of S4, on the layout after the second repair::
                    endpoints), -0.006 ns typical (lane 3 lane_up into its core
                    synchronizer)
   OPEN clocks      2 clock pins at 239 ps at the typical corner (150)
+  FAIL drc         nothing fails under its pending row: the main deck and the
+                   extra-rule parts 0 to 5 found no violation; 5,920 s
+  PASS record      the figures lie within 2% of runs/signoff.csv, which a run
+                   with --record on R4 wrote (build/signoff/s4_record)
+  SIGNOFF FAIL brx_top (not signed off): 26 passed; failed: drc; open: slack,
+                   clocks, electrical
+
+The DRC row of signoff/pending is removed, as the command asks. The full
+summary of S4 is in ``runs/r07_signoff_s4.txt``.
 
 The shift-mode hold misses of S2 (-2.90 ns on 180 endpoints) and its port
 skew of 3.22 ns are gone with the mux test inputs on the core tree. The

@@ -8,8 +8,9 @@ a timing loop and phase-domain frequency correction, corrects its header
 (Golay) and payload (Reed-Solomon with erasures), and sends one record per
 burst to the MAC over AXI4-Stream. Registers sit on AXI4-Lite. The block,
 `brx_top`, is hardened flat on IHP SG13G2 with eight ring SRAMs and one queue
-SRAM. **It is not signed off:** the latest routed layout is R4, checked by
-sign-off run S4; its misses are listed below and in signoff/pending.
+SRAM. **It is not signed off:** the latest routed layout is R4, checked in
+full by sign-off run S4 (SIGNOFF FAIL: open slack, clocks and electrical
+items, all listed below and in signoff/pending; DRC clean).
 
 ![Routed brx_top, run R4](runs/layout_route.png)
 
@@ -39,7 +40,7 @@ before it, P4 their placement.
 | Clear time of eight V/D bursts | 8,200 cycles | 6,137 cycles | bench workload run, S4 |
 | Electrical rules | none | one pin at 300.3 fF (limit 300); slew passes; every port buffered | S4 on R4 |
 | Antennas, routing, LVS, equivalence, gate simulation, crossings, power, grid, static IR | pass | pass | S4 on R4 |
-| DRC | none | R3: clean (main deck and extra-rule parts 0 to 5; the SRAMs are the kit's black boxes); R4: S4 still running at this commit | S3 on R3, S4 on R4 |
+| DRC | none | clean: main deck and extra-rule parts 0 to 5 (the SRAMs are the kit's black boxes; density not checked); R3 clean as well | S4 on R4, S3 on R3 |
 | Placed cells | about 32,000 (estimate) | 86,243 (60,970 synthesized logic cells; about 4,600 clock balance delay cells) | R4 |
 
 ## Status
@@ -54,8 +55,7 @@ layout, and the project's sign-off scripts. RTL freeze was declared at commit
 Open: the core clock tree's insertion and skew (the correlator history's
 gated branches), five shift-mode hold misses of up to 0.041 ns, one pin
 0.3 fF over its capacitance limit, two clock pins over the slew limit,
-utilization 1.5 points over its target, DRC of R4 until its sign-off run
-ends, and the cell count, which is 2.7 times the plan's estimate
+utilization 1.5 points over its target, and the cell count, which is 2.7 times the plan's estimate
 (runs/r02_corr_taps.rst). Every miss stands in signoff/pending with its
 figure and cause. The repair stages still repeat some of the routing stage's
 code (flow/eco.tcl, flow/eco2.tcl, flow/route.tcl); folding it into shared
