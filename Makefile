@@ -76,7 +76,7 @@ route: groute
 	  -- env BRX_ROUTE_STEP=detailed $(OPENROAD) flow/route.tcl
 
 eco: route
-	@$(STAGE) eco -i $(BRX_BUILD)/route.stamp flow/eco.tcl flow/extract.tcl $(CLOCK_TCL) $(BRX_FUNC_SDC) \
+	@$(STAGE) eco -i $(BRX_BUILD)/route.stamp flow/eco.tcl flow/eco_procs.tcl flow/extract.tcl $(CLOCK_TCL) $(BRX_FUNC_SDC) \
 	  -o $(BRX_BUILD)/5_2_eco.odb $(BRX_BUILD)/eco_drc.rpt $(BRX_BUILD)/eco_after.txt \
 	  -- $(OPENROAD) flow/eco.tcl
 

@@ -43,12 +43,19 @@ proc output_net {inst} {
 }
 
 # The net behind a clock pin's mux, or the pin's own net without one. The
-# control pin reaches its mux through the delay cells of the balance.
+# control pin reaches its mux through the delay cells of the balance. The
+# routing stages hang antenna diodes on clock nets, and the walk leaves them
+# out.
 proc tree_root_net {block port} {
   set net [[$block findBTerm $port] getNet]
   set walk $net
   while {1} {
-    set loads [lsearch -all -inline -not [$walk getITerms] [driver_of $walk]]
+    set loads {}
+    foreach iterm [$walk getITerms] {
+      if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+        lappend loads $iterm
+      }
+    }
     if {[llength $loads] != 1} {
       break
     }

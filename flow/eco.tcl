@@ -6,11 +6,12 @@
 # routing used: the first routed layouts had pins over the slew limit and
 # SRAM outputs over their capacitance limit. This stage extracts the routed
 # layout as the kit's rules give it, repairs slew, capacitance, fanout and
-# hold against that, and routes again only the nets whose pins changed.
+# hold against that, and routes the layout again.
 
 source [file dirname [info script]]/common.tcl
 source $flow_dir/backend.tcl
 source $flow_dir/clock_tree.tcl
+source $flow_dir/eco_procs.tcl
 
 load_stage $build_dir/5_route.odb 1
 set block [ord::get_db_block]
@@ -20,111 +21,6 @@ read_sdc $sdc_file
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
-}
-
-# ===========================================================================
-# Extraction
-# ===========================================================================
-# The layout is extracted in a session of its own (flow/extract.tcl), since
-# extraction drops the router's patches from the wires in memory.
-proc extract_layout {database name} {
-  global build_dir flow_dir
-  exec env BRX_EXTRACT_DB=$database BRX_EXTRACT_SPEF=$build_dir/$name \
-    openroad -threads [ord::thread_count] -exit -no_init -no_splash $flow_dir/extract.tcl \
-    > $build_dir/logs/$name.extract.log 2>@1
-  foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/$name.$corner.spef
-  }
-}
-
-# Signal nets with more loads than the limit, antenna diodes aside. The
-# timer's own fanout count stopped the session with a crash here.
-proc fanout_violations {block limit} {
-  set count 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" && [$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set loads [llength [$net getBTerms]]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
-        incr loads
-      }
-    }
-    # A port that the net drives out counts as a load, one that drives it in
-    # does not.
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        incr loads -1
-      }
-    }
-    if {$loads > $limit} {
-      incr count
-    }
-  }
-  return $count
-}
-
-# Pins over the slew, capacitance and fanout limits at either corner, and
-# the worst setup (slow, scan_en low) and hold (fast) slack, written to a
-# report and returned as a dict.
-proc report_eco {block file title} {
-  global scan_enable
-  global repair_max_fanout
-  set figures [dict create \
-    slew [sta::max_slew_violation_count] \
-    capacitance [sta::max_capacitance_violation_count] \
-    fanout [fanout_violations $block $repair_max_fanout]]
-  set_case_analysis 0 [get_ports $scan_enable]
-  set worst [find_timing_paths -corner slow -sort_by_slack -group_path_count 1]
-  dict set figures setup [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : 0.0}]
-  unset_case_analysis [get_ports $scan_enable]
-  set worst [find_timing_paths -corner fast -path_delay min -sort_by_slack -group_path_count 1]
-  dict set figures hold [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : 0.0}]
-  set cells 0
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {![string match sg13g2_fill_* $master] && $master ne "sg13g2_antennanp"} {
-      incr cells
-    }
-  }
-  dict set figures cells $cells
-
-  set report [open $file w]
-  puts $report $title
-  puts $report ""
-  dict for {name value} $figures {
-    puts $report [format "%-12s %s" $name $value]
-  }
-  close $report
-  report_check_types -max_slew -max_capacitance -violators >> $file
-  puts [exec cat $file]
-  return $figures
-}
-
-# ===========================================================================
-# Net signatures
-# ===========================================================================
-# A net's pins with their cells' places and masters. A net whose signature
-# changes through the repair loses its wires and is routed again.
-proc net_signatures {block} {
-  set signatures [dict create]
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] \
-        [[$inst getMaster] getName]]
-    }
-    foreach bterm [$net getBTerms] {
-      lappend pins [list PORT [$bterm getName]]
-    }
-    dict set signatures [$net getName] [lsort $pins]
-  }
-  return $signatures
 }
 
 # ===========================================================================
@@ -162,32 +58,6 @@ global_route -start_incremental
 # The new nets have no parasitics until the layout is extracted again.
 set ::clock_tree_refresh {}
 
-# The routing stages hang antenna diodes on clock nets, so the walk from a
-# clock pin to its mux leaves them out here.
-proc tree_root_net {block port} {
-  set net [[$block findBTerm $port] getNet]
-  set walk $net
-  while {1} {
-    set loads {}
-    foreach iterm [$walk getITerms] {
-      if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
-        lappend loads $iterm
-      }
-    }
-    if {[llength $loads] != 1} {
-      break
-    }
-    set inst [[lindex $loads 0] getInst]
-    if {[$inst findITerm S] ne "NULL"} {
-      return [output_net $inst]
-    }
-    if {![is_tree_buffer $inst] || [output_net $inst] eq "NULL"} {
-      break
-    }
-    set walk [output_net $inst]
-  }
-  return $net
-}
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
