@@ -16,10 +16,13 @@ items, all listed below and in signoff/pending; DRC clean).
 
 ## Targets and results
 
-Each figure names the run that made it (runs/runs.rst and its records). R4 is
-the latest routed layout (R3 after a second repair on its extracted
-parasitics), S4 the `signoff run` on it, R3 and S3 the layout and sign-off run
-before it, P4 their placement.
+Each figure names the run that made it (runs/runs.rst and its records). R4
+(commit 8eaf20c) is the latest routed layout (R3 after a second repair on its
+extracted parasitics), S4 the `signoff run` on it, R3 (a514b97) and S3 the
+layout and sign-off run before it, P4 (839b1e9) their placement. Later
+commits changed only documents and records, and folded the repair stage's
+copied procedures into shared ones (4e6adbd), which makes the next `make`
+rerun the flow from the clock tree stage.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
