@@ -253,6 +253,13 @@ lane's own clock domain. Everything after the elastic buffers runs on
      - any
      - Wrappers around kit cells and macros
 
+The planned size is about 61,000 synthesized logic cells, corrected from a
+first estimate of about 32,000 placed cells. The first synthesis of the
+complete RTL at ``CORR_TAPS`` = 4 gave 60,970 logic cells without buffers and
+ties (run record R02, ``make synth``). The tap history and its read muxes,
+the demodulator and the decoders make up most of the difference. The limits'
+cell ceiling of 122,000 is twice the planned size.
+
 3. Units
 ========
 
