@@ -6,6 +6,7 @@ module brx_burst_demod
 (
   input  logic                             clk,
   input  logic                             rst_n,
+  input  logic                             scan_en,
   input  logic [7:0]                       afc_limit,
 
   // Detections

@@ -6,6 +6,7 @@ module brx_frame_asm
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   // Decoder settings, sampled at each burst header
   input  logic [3:0]         rs_max_erase,

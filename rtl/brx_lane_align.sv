@@ -6,6 +6,7 @@ module brx_lane_align
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
 
   input  logic [LANES-1:0]             lane_enable,
   input  logic [LANES-1:0]             lane_open,

@@ -4,6 +4,7 @@
 module brx_out_queue (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Record words from the frame assembler
   input  logic        wr_valid,

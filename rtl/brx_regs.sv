@@ -8,6 +8,7 @@ module brx_regs (
   /* verilator lint_on SYNCASYNCNET */
   input  logic            core_clk,
   input  logic            core_rst_n,
+  input  logic            scan_en,
 
   // AXI4-Lite slave
   /* verilator lint_off UNUSEDSIGNAL */

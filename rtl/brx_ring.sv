@@ -6,6 +6,7 @@ module brx_ring
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // Sample write
   input  logic                   wr_en,

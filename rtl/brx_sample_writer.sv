@@ -6,6 +6,7 @@ module brx_sample_writer
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              scan_en,
 
   // Working configuration and lane state
   input  logic [CHANNELS-1:0]               chan_enable,

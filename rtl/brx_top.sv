@@ -187,6 +187,7 @@ module brx_top
   brx_lane_align u_lane_align (
     .clk          (core_clk),
     .rst_n        (core_rst_sync_n),
+    .scan_en      (scan_en),
     .lane_enable  (cfg_lane_enable),
     .lane_open    (lane_open),
     .rd_valid     (buf_valid),
@@ -222,6 +223,7 @@ module brx_top
   brx_sample_writer u_sample_writer (
     .clk          (core_clk),
     .rst_n        (core_rst_sync_n),
+    .scan_en      (scan_en),
     .chan_enable  (cfg_chan_enable),
     .lane_enable  (cfg_lane_enable),
     .lane_open    (lane_open),
@@ -266,6 +268,7 @@ module brx_top
     brx_ring u_ring (
       .clk       (core_clk),
       .rst_n     (core_rst_sync_n),
+      .scan_en   (scan_en),
       .wr_en     (ring_wr_en[chan]),
       .wr_addr   (ring_wr_addr),
       .wr_data   (ring_wr_data),
@@ -337,6 +340,7 @@ module brx_top
   brx_burst_demod u_burst_demod (
     .clk          (core_clk),
     .rst_n        (core_rst_sync_n),
+    .scan_en      (scan_en),
     .afc_limit    (cfg_afc_limit),
     .det_valid    (det_valid),
     .det_chan     (det_chan),
@@ -377,6 +381,7 @@ module brx_top
   brx_frame_asm u_frame_asm (
     .clk            (core_clk),
     .rst_n          (core_rst_sync_n),
+    .scan_en        (scan_en),
     .rs_max_erase   (cfg_rs_max_erase),
     .rs_conf_thresh (cfg_rs_conf_thresh),
     .dm_valid       (dm_valid),
@@ -405,6 +410,7 @@ module brx_top
   brx_out_queue u_out_queue (
     .clk            (core_clk),
     .rst_n          (core_rst_sync_n),
+    .scan_en        (scan_en),
     .wr_valid       (queue_wr_valid),
     .wr_data        (queue_wr_data),
     .free           (queue_free),
@@ -422,6 +428,7 @@ module brx_top
     .ctrl_rst_n         (ctrl_rst_sync_n),
     .core_clk           (core_clk),
     .core_rst_n         (core_rst_sync_n),
+    .scan_en            (scan_en),
     .s_axil_awaddr      (s_axil_awaddr),
     .s_axil_awvalid     (s_axil_awvalid),
     .s_axil_awready     (s_axil_awready),
