@@ -27,14 +27,14 @@ FLOW_TCL       := flow/common.tcl flow/settings.tcl
 synth:
 	@mkdir -p $(BRX_BUILD)
 	@$(STAGE) synth -i $(BRX_RTL_FILES) flow/config.mk scripts/synth.sh \
-	    scripts/sync_cells.py scripts/count_cells.tcl \
-	  -o $(SYNTH_RESULTS)/1_synth.odb $(BRX_BUILD)/1_synth.v $(BRX_BUILD)/synth_cells.txt $(BRX_BUILD)/synchronizers.txt \
+	    scripts/sync_cells.py scripts/synth_netlist.tcl \
+	  -o $(BRX_BUILD)/1_synth.odb $(BRX_BUILD)/1_synth.v $(BRX_BUILD)/synth_cells.txt $(BRX_BUILD)/synchronizers.txt \
 	  -- scripts/synth.sh
 
 floorplan: synth
 	@$(STAGE) floorplan -i $(BRX_BUILD)/synth.stamp flow/floorplan.tcl $(FLOW_TCL) \
 	  -o $(BRX_BUILD)/2_1_floorplan.odb \
-	  -- env BRX_SYNTH_DB=$(SYNTH_RESULTS)/1_synth.odb $(OPENROAD) flow/floorplan.tcl
+	  -- env BRX_SYNTH_DB=$(BRX_BUILD)/1_synth.odb $(OPENROAD) flow/floorplan.tcl
 
 scan: floorplan
 	@$(STAGE) scan -i $(BRX_BUILD)/floorplan.stamp flow/scan.tcl flow/chains.tcl $(FLOW_TCL) \
@@ -183,9 +183,15 @@ flow-summary:
 # ===========================================================================
 .PHONY: ci
 
+# The function checks need only the sources, so they run beside the flow.
 ci:
-	signoff run signoff/brx_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
-	$(MAKE) --no-print-directory ci-flow
+	@mkdir -p build/signoff
+	signoff run signoff/brx_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function \
+	  > build/signoff/ci_function.log 2>&1 & function=$$!; \
+	flow=0; $(MAKE) --no-print-directory ci-flow || flow=$$?; \
+	function_status=0; wait $$function || function_status=$$?; \
+	cat build/signoff/ci_function.log; \
+	exit $$(( flow || function_status ))
 	signoff run signoff/brx_top.toml --early $(BRX_BUILD)/3_1_global_place.odb --out build/signoff/ci_early
 	$(MAKE) --no-print-directory reset-xcheck reset-xcheck-selftest
 

@@ -43,5 +43,6 @@ export ABC_AREA           = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8695
 export SYNTH_MEMORY_MAX_BITS = 8192
 
-# Applied by flow/floorplan.tcl, which takes the place of the ORFS floorplan.
+# Applied by scripts/synth_netlist.tcl, which writes the netlist that the
+# floorplan and sign-off read.
 export REMOVE_ABC_BUFFERS = 1

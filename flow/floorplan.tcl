@@ -7,13 +7,6 @@ load_stage $::env(BRX_SYNTH_DB)
 set block [ord::get_db_block]
 
 # ===========================================================================
-# Netlist clean-up
-# ===========================================================================
-# ABC's buffers go before the area is measured, as REMOVE_ABC_BUFFERS does
-# in the ORFS floorplan that this stage replaces.
-remove_buffers
-
-# ===========================================================================
 # Measured area
 # ===========================================================================
 # The scan stage swaps every flop for its larger twin, so that growth is

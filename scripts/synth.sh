@@ -12,10 +12,8 @@ results=build/synth/results/ihp-sg13g2/brx_top/base
 "${orfs[@]}" clean_synth
 "${orfs[@]}" synth
 
-# The synthesized netlist that sign-off reads
-cp "$results/1_2_yosys.v" "$BRX_BUILD/1_synth.v"
-
 python3 scripts/sync_cells.py "$results/1_1_yosys_canonicalize.rtlil" brx_top \
   > "$BRX_BUILD/synchronizers.txt"
 
-openroad -threads "$NUM_CORES" -exit -no_init -no_splash scripts/count_cells.tcl
+# The netlist that sign-off reads, without ABC's buffers
+openroad -threads "$NUM_CORES" -exit -no_init -no_splash scripts/synth_netlist.tcl

@@ -1,10 +1,24 @@
 # ---------------------------------------------------------------------------
-# count_cells.tcl : cell counts of the synthesized netlist
+# synth_netlist.tcl : ABC buffers removed, synthesized netlist counted
 # ---------------------------------------------------------------------------
 
 set build_dir $::env(BRX_BUILD)
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_db build/synth/results/ihp-sg13g2/brx_top/base/1_synth.odb
 set block [ord::get_db_block]
+
+# ===========================================================================
+# ABC buffers
+# ===========================================================================
+# ABC's area script ends with 'buffer -c', which put about 64,000 buffers
+# into a netlist of 61,000 logic cells. Placement and repair buffer the
+# netlist again from its placement, so they are removed here, and the
+# netlist that sign-off reads holds only the logic.
+set synthesized [llength [$block getInsts]]
+remove_buffers
+set abc_buffers [expr {$synthesized - [llength [$block getInsts]]}]
+write_db $build_dir/1_synth.odb
+write_verilog $build_dir/1_synth.v
 
 # ===========================================================================
 # Classes
@@ -49,7 +63,7 @@ regexp {CORR_TAPS\s*=\s*([0-9]+)} [read $package] -> taps
 close $package
 
 set report [open $build_dir/synth_cells.txt w]
-puts $report "# synthesized netlist, before ABC buffers are removed; CORR_TAPS = $taps"
+puts $report "# synthesized netlist after $abc_buffers ABC buffers were removed; CORR_TAPS = $taps"
 puts $report [format "%-34s %8s %14s" class cells "area (um2)"]
 foreach {class label} {
   all         "all cells"
