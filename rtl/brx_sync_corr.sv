@@ -128,6 +128,7 @@ module brx_sync_corr
   logic                            granted;
   logic                            port_free;
   logic                            issue_ok;
+  logic                            issue;
   logic                            returned;
   logic [47:0]                     return_word;
   logic [23:0]                     return_sample;
@@ -141,6 +142,7 @@ module brx_sync_corr
   assign granted          = |(rd_req & rd_gnt);
   assign port_free        = (rd_req == '0) | granted;
   assign issue_ok         = queue_valid[issue_ptr] & queue_unread[issue_ptr];
+  assign issue            = port_free & issue_ok;
   assign issue_word       = RING_ADDR_W'(queue_index[issue_ptr] >> 1) - (issue_far ? RING_ADDR_W'(32) : RING_ADDR_W'(2));
   assign returned         = |rd_valid;
   assign return_word      = rd_data[queue_chan[return_ptr]];
@@ -155,22 +157,13 @@ module brx_sync_corr
       queue_live      <= '0;
       queue_near_done <= '0;
       queue_far_done  <= '0;
-      queue_chan      <= '0;
-      queue_index     <= '0;
-      queue_i         <= '0;
-      queue_q         <= '0;
-      queue_near      <= '0;
-      queue_far       <= '0;
       queue_head      <= 1'b0;
       queue_tail      <= 1'b0;
       queue_count     <= '0;
       smp_ready       <= 1'b0;
       issue_ptr       <= 1'b0;
-      issue_far       <= 1'b0;
       return_ptr      <= 1'b0;
       return_far      <= 1'b0;
-      rd_req          <= '0;
-      rd_addr         <= '0;
       spacing         <= '0;
     end else begin
       queue_count <= queue_count_next;
@@ -188,37 +181,22 @@ module brx_sync_corr
         queue_live[queue_tail]      <= 1'b1;
         queue_near_done[queue_tail] <= 1'b0;
         queue_far_done[queue_tail]  <= 1'b0;
-        queue_chan[queue_tail]      <= smp_chan;
-        queue_index[queue_tail]     <= smp_index;
-        queue_i[queue_tail]         <= smp_i;
-        queue_q[queue_tail]         <= smp_q;
         queue_tail                  <= ~queue_tail;
       end
 
       // Read requests
-      if (port_free) begin
-        if (issue_ok) begin
-          rd_req    <= CHANNELS'(1) << queue_chan[issue_ptr];
-          rd_addr   <= issue_word;
-          issue_far <= ~issue_far;
-          if (issue_far) begin
-            queue_unread[issue_ptr] <= 1'b0;
-            issue_ptr               <= ~issue_ptr;
-          end
-        end else begin
-          rd_req <= '0;
-        end
+      if (issue && issue_far) begin
+        queue_unread[issue_ptr] <= 1'b0;
+        issue_ptr               <= ~issue_ptr;
       end
 
       // Read returns
       if (returned) begin
         return_far <= ~return_far;
         if (return_far) begin
-          queue_far[return_ptr]      <= return_sample;
           queue_far_done[return_ptr] <= 1'b1;
           return_ptr                 <= ~return_ptr;
         end else begin
-          queue_near[return_ptr]      <= return_sample;
           queue_near_done[return_ptr] <= 1'b1;
         end
       end
@@ -231,6 +209,115 @@ module brx_sync_corr
       end else if (spacing != '0) begin
         spacing <= spacing - SPACING_W'(1);
       end
+    end
+  end
+
+  // Queue entries
+  for (genvar slot = 0; slot < 2; slot++) begin : g_queue
+    logic                entry_clk;
+    logic                near_clk;
+    logic                far_clk;
+    logic [2:0]          chan;
+    logic [INDEX_W-1:0]  index;
+    logic [SAMPLE_W-1:0] sample_i;
+    logic [SAMPLE_W-1:0] sample_q;
+    logic [23:0]         near;
+    logic [23:0]         far;
+
+    brx_clock_gate u_entry_gate (
+      .clk     (clk),
+      .enable  (accept & (queue_tail == 1'(slot))),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    brx_clock_gate u_near_gate (
+      .clk     (clk),
+      .enable  (returned & ~return_far & (return_ptr == 1'(slot))),
+      .scan_en (scan_en),
+      .gclk    (near_clk)
+    );
+
+    brx_clock_gate u_far_gate (
+      .clk     (clk),
+      .enable  (returned & return_far & (return_ptr == 1'(slot))),
+      .scan_en (scan_en),
+      .gclk    (far_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        chan     <= '0;
+        index    <= '0;
+        sample_i <= '0;
+        sample_q <= '0;
+      end else begin
+        chan     <= smp_chan;
+        index    <= smp_index;
+        sample_i <= smp_i;
+        sample_q <= smp_q;
+      end
+    end
+
+    always_ff @(posedge near_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        near <= '0;
+      end else begin
+        near <= return_sample;
+      end
+    end
+
+    always_ff @(posedge far_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        far <= '0;
+      end else begin
+        far <= return_sample;
+      end
+    end
+
+    assign queue_chan[slot]  = chan;
+    assign queue_index[slot] = index;
+    assign queue_i[slot]     = sample_i;
+    assign queue_q[slot]     = sample_q;
+    assign queue_near[slot]  = near;
+    assign queue_far[slot]   = far;
+  end
+
+  // Read port
+  logic request_clk;
+  logic address_clk;
+
+  brx_clock_gate u_request_gate (
+    .clk     (clk),
+    .enable  (port_free),
+    .scan_en (scan_en),
+    .gclk    (request_clk)
+  );
+
+  brx_clock_gate u_address_gate (
+    .clk     (clk),
+    .enable  (issue),
+    .scan_en (scan_en),
+    .gclk    (address_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_req <= '0;
+    end else if (issue_ok) begin
+      rd_req <= CHANNELS'(1) << queue_chan[issue_ptr];
+    end else begin
+      rd_req <= '0;
+    end
+  end
+
+  always_ff @(posedge address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_addr   <= '0;
+      issue_far <= 1'b0;
+    end else begin
+      rd_addr   <= issue_word;
+      issue_far <= ~issue_far;
     end
   end
 
@@ -263,8 +350,29 @@ module brx_sync_corr
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      step         <= '0;
-      launch_live  <= 1'b0;
+      step        <= '0;
+      launch_live <= 1'b0;
+    end else begin
+      step <= {step[SPACING-2:0], launch};
+      if (launch) begin
+        launch_live <= queue_live[queue_head] & ~chan_restart[queue_chan[queue_head]];
+      end else begin
+        launch_live <= launch_live & ~chan_restart[launch_chan];
+      end
+    end
+  end
+
+  logic launch_clk;
+
+  brx_clock_gate u_launch_gate (
+    .clk     (clk),
+    .enable  (launch),
+    .scan_en (scan_en),
+    .gclk    (launch_clk)
+  );
+
+  always_ff @(posedge launch_clk or negedge rst_n) begin
+    if (!rst_n) begin
       launch_chan  <= '0;
       launch_index <= '0;
       new_i        <= '0;
@@ -272,18 +380,12 @@ module brx_sync_corr
       far_i        <= '0;
       far_q        <= '0;
     end else begin
-      step <= {step[SPACING-2:0], launch};
-      if (launch) begin
-        launch_live  <= queue_live[queue_head] & ~chan_restart[queue_chan[queue_head]];
-        launch_chan  <= queue_chan[queue_head];
-        launch_index <= queue_index[queue_head];
-        new_i        <= head_i;
-        new_q        <= head_q;
-        far_i        <= head_far[11:0];
-        far_q        <= head_far[23:12];
-      end else begin
-        launch_live <= launch_live & ~chan_restart[launch_chan];
-      end
+      launch_chan  <= queue_chan[queue_head];
+      launch_index <= queue_index[queue_head];
+      new_i        <= head_i;
+      new_q        <= head_q;
+      far_i        <= head_far[11:0];
+      far_q        <= head_far[23:12];
     end
   end
 
@@ -302,17 +404,32 @@ module brx_sync_corr
     if (!rst_n) begin
       product_first <= 1'b0;
       product_live  <= 1'b0;
-      product_chan  <= '0;
-      product_index <= '0;
     end else begin
       product_first <= step[0];
       if (step[0]) begin
-        product_live  <= launch_live & ~chan_restart[launch_chan];
-        product_chan  <= launch_chan;
-        product_index <= launch_index;
+        product_live <= launch_live & ~chan_restart[launch_chan];
       end else begin
         product_live <= product_live & ~chan_restart[product_chan];
       end
+    end
+  end
+
+  logic product_tag_clk;
+
+  brx_clock_gate u_product_tag_gate (
+    .clk     (clk),
+    .enable  (step[0]),
+    .scan_en (scan_en),
+    .gclk    (product_tag_clk)
+  );
+
+  always_ff @(posedge product_tag_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_chan  <= '0;
+      product_index <= '0;
+    end else begin
+      product_chan  <= launch_chan;
+      product_index <= launch_index;
     end
   end
 
@@ -336,15 +453,12 @@ module brx_sync_corr
     logic signed [23:0] product_2;
     logic signed [23:0] product_3;
     logic               product_second;
+    logic               factor_clk;
+    logic               diff_clk;
+    logic               power_pair_clk;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        factor_0       <= '0;
-        factor_1       <= '0;
-        factor_2a      <= '0;
-        factor_2b      <= '0;
-        factor_3a      <= '0;
-        factor_3b      <= '0;
         product_second <= 1'b0;
         product_0      <= '0;
         product_1      <= '0;
@@ -352,28 +466,7 @@ module brx_sync_corr
         product_3      <= '0;
         diff_valid     <= 1'b0;
         power_valid    <= 1'b0;
-        diff_i         <= '0;
-        diff_q         <= '0;
-        power_new      <= '0;
-        power_old      <= '0;
       end else begin
-        // d(n) first, then the powers
-        if (launch) begin
-          factor_0  <= head_near_i;
-          factor_1  <= head_near_q;
-          factor_2a <= head_q;
-          factor_2b <= head_near_i;
-          factor_3a <= head_i;
-          factor_3b <= head_near_q;
-        end else if (step[0]) begin
-          factor_0  <= new_i;
-          factor_1  <= new_q;
-          factor_2a <= far_i;
-          factor_2b <= far_i;
-          factor_3a <= far_q;
-          factor_3b <= far_q;
-        end
-
         product_second <= step[1];
         product_0      <= 24'(new_i) * 24'(factor_0);
         product_1      <= 24'(new_q) * 24'(factor_1);
@@ -382,14 +475,73 @@ module brx_sync_corr
 
         diff_valid  <= product_first;
         power_valid <= product_second;
-        if (product_first) begin
-          diff_i <= 25'(product_0) + 25'(product_1);
-          diff_q <= 25'(product_2) - 25'(product_3);
-        end
-        if (product_second) begin
-          power_new <= 24'(product_0) + 24'(product_1);
-          power_old <= 24'(product_2) + 24'(product_3);
-        end
+      end
+    end
+
+    brx_clock_gate u_factor_gate (
+      .clk     (clk),
+      .enable  (launch | step[0]),
+      .scan_en (scan_en),
+      .gclk    (factor_clk)
+    );
+
+    brx_clock_gate u_diff_gate (
+      .clk     (clk),
+      .enable  (product_first),
+      .scan_en (scan_en),
+      .gclk    (diff_clk)
+    );
+
+    brx_clock_gate u_power_pair_gate (
+      .clk     (clk),
+      .enable  (product_second),
+      .scan_en (scan_en),
+      .gclk    (power_pair_clk)
+    );
+
+    // d(n) first, then the powers
+    always_ff @(posedge factor_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        factor_0  <= '0;
+        factor_1  <= '0;
+        factor_2a <= '0;
+        factor_2b <= '0;
+        factor_3a <= '0;
+        factor_3b <= '0;
+      end else if (launch) begin
+        factor_0  <= head_near_i;
+        factor_1  <= head_near_q;
+        factor_2a <= head_q;
+        factor_2b <= head_near_i;
+        factor_3a <= head_i;
+        factor_3b <= head_near_q;
+      end else begin
+        factor_0  <= new_i;
+        factor_1  <= new_q;
+        factor_2a <= far_i;
+        factor_2b <= far_i;
+        factor_3a <= far_q;
+        factor_3b <= far_q;
+      end
+    end
+
+    always_ff @(posedge diff_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        diff_i <= '0;
+        diff_q <= '0;
+      end else begin
+        diff_i <= 25'(product_0) + 25'(product_1);
+        diff_q <= 25'(product_2) - 25'(product_3);
+      end
+    end
+
+    always_ff @(posedge power_pair_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        power_new <= '0;
+        power_old <= '0;
+      end else begin
+        power_new <= 24'(product_0) + 24'(product_1);
+        power_old <= 24'(product_2) + 24'(product_3);
       end
     end
   end else begin : g_two_products
@@ -400,62 +552,139 @@ module brx_sync_corr
     logic signed [23:0] product_0;
     logic signed [23:0] product_1;
     logic [3:1]         product_step;
+    logic               factor_a_clk;
+    logic               factor_b_clk;
+    logic               diff_i_clk;
+    logic               diff_q_clk;
+    logic               power_new_clk;
+    logic               power_old_clk;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        factor_0a    <= '0;
-        factor_0b    <= '0;
-        factor_1a    <= '0;
-        factor_1b    <= '0;
         product_step <= '0;
         product_0    <= '0;
         product_1    <= '0;
         diff_valid   <= 1'b0;
         power_valid  <= 1'b0;
-        diff_i       <= '0;
-        diff_q       <= '0;
-        power_new    <= '0;
-        power_old    <= '0;
       end else begin
-        // I I4 + Q Q4, Q I4 - I Q4, |x(n)|^2, |x(n-64)|^2
-        if (launch) begin
-          factor_0a <= head_i;
-          factor_0b <= head_near_i;
-          factor_1a <= head_q;
-          factor_1b <= head_near_q;
-        end else if (step[0]) begin
-          factor_0a <= new_q;
-          factor_1a <= new_i;
-        end else if (step[1]) begin
-          factor_0a <= new_i;
-          factor_0b <= new_i;
-          factor_1a <= new_q;
-          factor_1b <= new_q;
-        end else if (step[2]) begin
-          factor_0a <= far_i;
-          factor_0b <= far_i;
-          factor_1a <= far_q;
-          factor_1b <= far_q;
-        end
-
         product_step <= step[3:1];
         product_0    <= 24'(factor_0a) * 24'(factor_0b);
         product_1    <= 24'(factor_1a) * 24'(factor_1b);
 
         diff_valid  <= product_step[1];
         power_valid <= product_step[3];
-        if (product_first) begin
-          diff_i <= 25'(product_0) + 25'(product_1);
-        end
-        if (product_step[1]) begin
-          diff_q <= 25'(product_0) - 25'(product_1);
-        end
-        if (product_step[2]) begin
-          power_new <= 24'(product_0) + 24'(product_1);
-        end
-        if (product_step[3]) begin
-          power_old <= 24'(product_0) + 24'(product_1);
-        end
+      end
+    end
+
+    // I I4 + Q Q4, Q I4 - I Q4, |x(n)|^2, |x(n-64)|^2
+    brx_clock_gate u_factor_a_gate (
+      .clk     (clk),
+      .enable  (launch | step[0] | step[1] | step[2]),
+      .scan_en (scan_en),
+      .gclk    (factor_a_clk)
+    );
+
+    brx_clock_gate u_factor_b_gate (
+      .clk     (clk),
+      .enable  (launch | step[1] | step[2]),
+      .scan_en (scan_en),
+      .gclk    (factor_b_clk)
+    );
+
+    // A gate opens only on the steps in its enable, so the last branch is step[2].
+    always_ff @(posedge factor_a_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        factor_0a <= '0;
+        factor_1a <= '0;
+      end else if (launch) begin
+        factor_0a <= head_i;
+        factor_1a <= head_q;
+      end else if (step[0]) begin
+        factor_0a <= new_q;
+        factor_1a <= new_i;
+      end else if (step[1]) begin
+        factor_0a <= new_i;
+        factor_1a <= new_q;
+      end else begin
+        factor_0a <= far_i;
+        factor_1a <= far_q;
+      end
+    end
+
+    always_ff @(posedge factor_b_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        factor_0b <= '0;
+        factor_1b <= '0;
+      end else if (launch) begin
+        factor_0b <= head_near_i;
+        factor_1b <= head_near_q;
+      end else if (step[1]) begin
+        factor_0b <= new_i;
+        factor_1b <= new_q;
+      end else begin
+        factor_0b <= far_i;
+        factor_1b <= far_q;
+      end
+    end
+
+    // Sums
+    brx_clock_gate u_diff_i_gate (
+      .clk     (clk),
+      .enable  (product_first),
+      .scan_en (scan_en),
+      .gclk    (diff_i_clk)
+    );
+
+    brx_clock_gate u_diff_q_gate (
+      .clk     (clk),
+      .enable  (product_step[1]),
+      .scan_en (scan_en),
+      .gclk    (diff_q_clk)
+    );
+
+    brx_clock_gate u_power_new_gate (
+      .clk     (clk),
+      .enable  (product_step[2]),
+      .scan_en (scan_en),
+      .gclk    (power_new_clk)
+    );
+
+    brx_clock_gate u_power_old_gate (
+      .clk     (clk),
+      .enable  (product_step[3]),
+      .scan_en (scan_en),
+      .gclk    (power_old_clk)
+    );
+
+    always_ff @(posedge diff_i_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        diff_i <= '0;
+      end else begin
+        diff_i <= 25'(product_0) + 25'(product_1);
+      end
+    end
+
+    always_ff @(posedge diff_q_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        diff_q <= '0;
+      end else begin
+        diff_q <= 25'(product_0) - 25'(product_1);
+      end
+    end
+
+    always_ff @(posedge power_new_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        power_new <= '0;
+      end else begin
+        power_new <= 24'(product_0) + 24'(product_1);
+      end
+    end
+
+    always_ff @(posedge power_old_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        power_old <= '0;
+      end else begin
+        power_old <= 24'(product_0) + 24'(product_1);
       end
     end
   end
@@ -503,7 +732,25 @@ module brx_sync_corr
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      coarse_live    <= 1'b0;
+      coarse_live <= 1'b0;
+    end else if (diff_valid) begin
+      coarse_live <= product_live & ~chan_restart[product_chan];
+    end else begin
+      coarse_live <= coarse_live & ~chan_restart[coarse_chan];
+    end
+  end
+
+  logic coarse_clk;
+
+  brx_clock_gate u_coarse_gate (
+    .clk     (clk),
+    .enable  (diff_valid),
+    .scan_en (scan_en),
+    .gclk    (coarse_clk)
+  );
+
+  always_ff @(posedge coarse_clk or negedge rst_n) begin
+    if (!rst_n) begin
       coarse_chan    <= '0;
       coarse_index   <= '0;
       coarse_i       <= '0;
@@ -513,19 +760,14 @@ module brx_sync_corr
       coarse_full    <= 1'b0;
       coarse_allowed <= 1'b0;
     end else begin
-      if (diff_valid) begin
-        coarse_live    <= product_live & ~chan_restart[product_chan];
-        coarse_chan    <= product_chan;
-        coarse_index   <= product_index;
-        coarse_i       <= diff_i[24] ? -13'(diff_i_size >> 12) : 13'(diff_i_size >> 12);
-        coarse_q       <= diff_q[24] ? -13'(diff_q_size >> 12) : 13'(diff_q_size >> 12);
-        coarse_exp     <= exponent;
-        coarse_power   <= power[product_chan];
-        coarse_full    <= product_fill[6];
-        coarse_allowed <= product_fill >= 7'd63;
-      end else begin
-        coarse_live <= coarse_live & ~chan_restart[coarse_chan];
-      end
+      coarse_chan    <= product_chan;
+      coarse_index   <= product_index;
+      coarse_i       <= diff_i[24] ? -13'(diff_i_size >> 12) : 13'(diff_i_size >> 12);
+      coarse_q       <= diff_q[24] ? -13'(diff_q_size >> 12) : 13'(diff_q_size >> 12);
+      coarse_exp     <= exponent;
+      coarse_power   <= power[product_chan];
+      coarse_full    <= product_fill[6];
+      coarse_allowed <= product_fill >= 7'd63;
     end
   end
 
@@ -571,39 +813,73 @@ module brx_sync_corr
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      power        <= '0;
-      fill         <= '0;
-      corr_fresh   <= 1'b0;
-      corr_live    <= 1'b0;
+      fill       <= '0;
+      corr_fresh <= 1'b0;
+      corr_live  <= 1'b0;
+    end else begin
+      for (int chan = 0; chan < CHANNELS; chan++) begin
+        if (chan_restart[chan]) begin
+          fill[chan] <= '0;
+        end else if (power_valid && coarse_kept && coarse_chan == 3'(chan) && !coarse_full) begin
+          fill[chan] <= fill[chan] + 7'd1;
+        end
+      end
+
+      corr_fresh <= power_valid;
+      if (power_valid) begin
+        corr_live <= coarse_kept;
+      end else begin
+        corr_live <= corr_live & ~chan_restart[corr_chan];
+      end
+    end
+  end
+
+  for (genvar chan = 0; chan < CHANNELS; chan++) begin : g_power
+    logic               power_clk;
+    logic [POWER_W-1:0] sum;
+
+    brx_clock_gate u_power_gate (
+      .clk     (clk),
+      .enable  (chan_restart[chan] | (power_valid & coarse_kept & (coarse_chan == 3'(chan)))),
+      .scan_en (scan_en),
+      .gclk    (power_clk)
+    );
+
+    always_ff @(posedge power_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        sum <= '0;
+      end else if (chan_restart[chan]) begin
+        sum <= '0;
+      end else begin
+        sum <= power_next;
+      end
+    end
+
+    assign power[chan] = sum;
+  end
+
+  logic corr_clk;
+
+  brx_clock_gate u_corr_gate (
+    .clk     (clk),
+    .enable  (power_valid),
+    .scan_en (scan_en),
+    .gclk    (corr_clk)
+  );
+
+  always_ff @(posedge corr_clk or negedge rst_n) begin
+    if (!rst_n) begin
       corr_allowed <= 1'b0;
       corr_chan    <= '0;
       corr_index   <= '0;
       corr_entry   <= '0;
       corr_power   <= '0;
     end else begin
-      for (int chan = 0; chan < CHANNELS; chan++) begin
-        if (chan_restart[chan]) begin
-          power[chan] <= '0;
-          fill[chan]  <= '0;
-        end else if (power_valid && coarse_kept && coarse_chan == 3'(chan)) begin
-          power[chan] <= power_next;
-          if (!coarse_full) begin
-            fill[chan] <= fill[chan] + 7'd1;
-          end
-        end
-      end
-
-      corr_fresh <= power_valid;
-      if (power_valid) begin
-        corr_live    <= coarse_kept;
-        corr_allowed <= coarse_allowed;
-        corr_chan    <= coarse_chan;
-        corr_index   <= coarse_index;
-        corr_entry   <= {fine_i, fine_q, coarse_exp};
-        corr_power   <= power_next;
-      end else begin
-        corr_live <= corr_live & ~chan_restart[corr_chan];
-      end
+      corr_allowed <= coarse_allowed;
+      corr_chan    <= coarse_chan;
+      corr_index   <= coarse_index;
+      corr_entry   <= {fine_i, fine_q, coarse_exp};
+      corr_power   <= power_next;
     end
   end
 
@@ -615,22 +891,46 @@ module brx_sync_corr
   logic [33:0]         thresh_high;
   logic                thresh_second;
   logic [THRESH_W-1:0] corr_thresh;
+  logic                thresh_part_clk;
+  logic                thresh_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      thresh_low    <= '0;
-      thresh_high   <= '0;
       thresh_second <= 1'b0;
-      corr_thresh   <= '0;
     end else begin
       thresh_second <= corr_fresh;
-      if (corr_fresh) begin
-        thresh_low  <= 34'(thresh_gain[3:0]) * 34'(corr_power);
-        thresh_high <= 34'(thresh_gain[7:4]) * 34'(corr_power);
-      end
-      if (thresh_second) begin
-        corr_thresh <= THRESH_W'(({thresh_high, 4'h0} + 38'(thresh_low)) >> 20);
-      end
+    end
+  end
+
+  brx_clock_gate u_thresh_part_gate (
+    .clk     (clk),
+    .enable  (corr_fresh),
+    .scan_en (scan_en),
+    .gclk    (thresh_part_clk)
+  );
+
+  brx_clock_gate u_thresh_gate (
+    .clk     (clk),
+    .enable  (thresh_second),
+    .scan_en (scan_en),
+    .gclk    (thresh_clk)
+  );
+
+  always_ff @(posedge thresh_part_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      thresh_low  <= '0;
+      thresh_high <= '0;
+    end else begin
+      thresh_low  <= 34'(thresh_gain[3:0]) * 34'(corr_power);
+      thresh_high <= 34'(thresh_gain[7:4]) * 34'(corr_power);
+    end
+  end
+
+  always_ff @(posedge thresh_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      corr_thresh <= '0;
+    end else begin
+      corr_thresh <= THRESH_W'(({thresh_high, 4'h0} + 38'(thresh_low)) >> 20);
     end
   end
 
@@ -720,6 +1020,8 @@ module brx_sync_corr
   logic                            tap_allowed;
   logic [2:0]                      tap_chan;
   logic [INDEX_W-1:0]              tap_index;
+  logic                            tap_clk;
+  logic                            tap_tag_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -728,13 +1030,7 @@ module brx_sync_corr
       tap_valid    <= 1'b0;
       tap_first    <= 1'b0;
       tap_last     <= 1'b0;
-      tap          <= '0;
-      tap_turn1    <= '0;
-      tap_turn2    <= '0;
       tap_live     <= 1'b0;
-      tap_allowed  <= 1'b0;
-      tap_chan     <= '0;
-      tap_index    <= '0;
     end else begin
       if (power_valid) begin
         corr_reading <= 1'b1;
@@ -747,20 +1043,50 @@ module brx_sync_corr
       tap_valid <= corr_reading;
       tap_first <= corr_group == '0;
       tap_last  <= corr_last;
-      if (corr_reading) begin
-        tap       <= tap_next;
-        tap_turn1 <= turn1_next;
-        tap_turn2 <= turn2_next;
-      end
 
       if (corr_reading && corr_last) begin
-        tap_live    <= corr_live & ~chan_restart[corr_chan];
-        tap_allowed <= corr_allowed;
-        tap_chan    <= corr_chan;
-        tap_index   <= corr_index;
+        tap_live <= corr_live & ~chan_restart[corr_chan];
       end else begin
         tap_live <= tap_live & ~chan_restart[tap_chan];
       end
+    end
+  end
+
+  brx_clock_gate u_tap_gate (
+    .clk     (clk),
+    .enable  (corr_reading),
+    .scan_en (scan_en),
+    .gclk    (tap_clk)
+  );
+
+  brx_clock_gate u_tap_tag_gate (
+    .clk     (clk),
+    .enable  (corr_reading & corr_last),
+    .scan_en (scan_en),
+    .gclk    (tap_tag_clk)
+  );
+
+  always_ff @(posedge tap_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tap       <= '0;
+      tap_turn1 <= '0;
+      tap_turn2 <= '0;
+    end else begin
+      tap       <= tap_next;
+      tap_turn1 <= turn1_next;
+      tap_turn2 <= turn2_next;
+    end
+  end
+
+  always_ff @(posedge tap_tag_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tap_allowed <= 1'b0;
+      tap_chan    <= '0;
+      tap_index   <= '0;
+    end else begin
+      tap_allowed <= corr_allowed;
+      tap_chan    <= corr_chan;
+      tap_index   <= corr_index;
     end
   end
 
@@ -836,10 +1162,39 @@ module brx_sync_corr
   logic                    acc_allowed;
   logic [2:0]              acc_chan;
   logic [INDEX_W-1:0]      acc_index;
+  logic                    acc_clk;
+  logic                    acc_tag_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      acc_done    <= 1'b0;
+      acc_done <= 1'b0;
+      acc_live <= 1'b0;
+    end else begin
+      acc_done <= tap_valid & tap_last;
+      if (tap_valid && tap_last) begin
+        acc_live <= tap_live & ~chan_restart[tap_chan];
+      end else begin
+        acc_live <= acc_live & ~chan_restart[acc_chan];
+      end
+    end
+  end
+
+  brx_clock_gate u_acc_gate (
+    .clk     (clk),
+    .enable  (tap_valid),
+    .scan_en (scan_en),
+    .gclk    (acc_clk)
+  );
+
+  brx_clock_gate u_acc_tag_gate (
+    .clk     (clk),
+    .enable  (tap_valid & tap_last),
+    .scan_en (scan_en),
+    .gclk    (acc_tag_clk)
+  );
+
+  always_ff @(posedge acc_clk or negedge rst_n) begin
+    if (!rst_n) begin
       acc_even1_i <= '0;
       acc_even1_q <= '0;
       acc_odd1_i  <= '0;
@@ -848,30 +1203,27 @@ module brx_sync_corr
       acc_even2_q <= '0;
       acc_odd2_i  <= '0;
       acc_odd2_q  <= '0;
-      acc_live    <= 1'b0;
+    end else begin
+      acc_even1_i <= (tap_first ? ACC_W'(FLIPS_EVEN1_I) : acc_even1_i) + sum_even1_i;
+      acc_even1_q <= (tap_first ? ACC_W'(FLIPS_EVEN1_Q) : acc_even1_q) + sum_even1_q;
+      acc_odd1_i  <= (tap_first ? ACC_W'(FLIPS_ODD1_I) : acc_odd1_i)  + sum_odd1_i;
+      acc_odd1_q  <= (tap_first ? ACC_W'(FLIPS_ODD1_Q) : acc_odd1_q)  + sum_odd1_q;
+      acc_even2_i <= (tap_first ? ACC_W'(FLIPS_EVEN2_I) : acc_even2_i) + sum_even2_i;
+      acc_even2_q <= (tap_first ? ACC_W'(FLIPS_EVEN2_Q) : acc_even2_q) + sum_even2_q;
+      acc_odd2_i  <= (tap_first ? ACC_W'(FLIPS_ODD2_I) : acc_odd2_i)  + sum_odd2_i;
+      acc_odd2_q  <= (tap_first ? ACC_W'(FLIPS_ODD2_Q) : acc_odd2_q)  + sum_odd2_q;
+    end
+  end
+
+  always_ff @(posedge acc_tag_clk or negedge rst_n) begin
+    if (!rst_n) begin
       acc_allowed <= 1'b0;
       acc_chan    <= '0;
       acc_index   <= '0;
     end else begin
-      acc_done <= tap_valid & tap_last;
-      if (tap_valid) begin
-        acc_even1_i <= (tap_first ? ACC_W'(FLIPS_EVEN1_I) : acc_even1_i) + sum_even1_i;
-        acc_even1_q <= (tap_first ? ACC_W'(FLIPS_EVEN1_Q) : acc_even1_q) + sum_even1_q;
-        acc_odd1_i  <= (tap_first ? ACC_W'(FLIPS_ODD1_I) : acc_odd1_i)  + sum_odd1_i;
-        acc_odd1_q  <= (tap_first ? ACC_W'(FLIPS_ODD1_Q) : acc_odd1_q)  + sum_odd1_q;
-        acc_even2_i <= (tap_first ? ACC_W'(FLIPS_EVEN2_I) : acc_even2_i) + sum_even2_i;
-        acc_even2_q <= (tap_first ? ACC_W'(FLIPS_EVEN2_Q) : acc_even2_q) + sum_even2_q;
-        acc_odd2_i  <= (tap_first ? ACC_W'(FLIPS_ODD2_I) : acc_odd2_i)  + sum_odd2_i;
-        acc_odd2_q  <= (tap_first ? ACC_W'(FLIPS_ODD2_Q) : acc_odd2_q)  + sum_odd2_q;
-      end
-      if (tap_valid && tap_last) begin
-        acc_live    <= tap_live & ~chan_restart[tap_chan];
-        acc_allowed <= tap_allowed;
-        acc_chan    <= tap_chan;
-        acc_index   <= tap_index;
-      end else begin
-        acc_live <= acc_live & ~chan_restart[acc_chan];
-      end
+      acc_allowed <= tap_allowed;
+      acc_chan    <= tap_chan;
+      acc_index   <= tap_index;
     end
   end
 
@@ -910,10 +1262,25 @@ module brx_sync_corr
   logic signed [15:0]  val1_q;
   logic signed [15:0]  val2_i;
   logic signed [15:0]  val2_q;
+  logic                val_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      val_live    <= 1'b0;
+      val_live <= 1'b0;
+    end else begin
+      val_live <= acc_done & acc_live & ~chan_restart[acc_chan];
+    end
+  end
+
+  brx_clock_gate u_val_gate (
+    .clk     (clk),
+    .enable  (acc_done),
+    .scan_en (scan_en),
+    .gclk    (val_clk)
+  );
+
+  always_ff @(posedge val_clk or negedge rst_n) begin
+    if (!rst_n) begin
       val_allowed <= 1'b0;
       val_chan    <= '0;
       val_index   <= '0;
@@ -923,17 +1290,14 @@ module brx_sync_corr
       val2_i      <= '0;
       val2_q      <= '0;
     end else begin
-      val_live <= acc_done & acc_live & ~chan_restart[acc_chan];
-      if (acc_done) begin
-        val_allowed <= acc_allowed;
-        val_chan    <= acc_chan;
-        val_index   <= acc_index;
-        val_thresh  <= corr_thresh;
-        val1_i      <= combine(acc_even1_i, acc_odd1_i, acc_odd1_q, 1'b0);
-        val1_q      <= combine(acc_even1_q, acc_odd1_i, acc_odd1_q, 1'b1);
-        val2_i      <= combine(acc_even2_i, acc_odd2_i, acc_odd2_q, 1'b0);
-        val2_q      <= combine(acc_even2_q, acc_odd2_i, acc_odd2_q, 1'b1);
-      end
+      val_allowed <= acc_allowed;
+      val_chan    <= acc_chan;
+      val_index   <= acc_index;
+      val_thresh  <= corr_thresh;
+      val1_i      <= combine(acc_even1_i, acc_odd1_i, acc_odd1_q, 1'b0);
+      val1_q      <= combine(acc_even1_q, acc_odd1_i, acc_odd1_q, 1'b1);
+      val2_i      <= combine(acc_even2_i, acc_odd2_i, acc_odd2_q, 1'b0);
+      val2_q      <= combine(acc_even2_q, acc_odd2_i, acc_odd2_q, 1'b1);
     end
   end
 
@@ -1133,39 +1497,17 @@ module brx_sync_corr
       search      <= '0;
       search_left <= '0;
       blank       <= '0;
-      peak_mag    <= '0;
-      peak_index  <= '0;
-      peak_i      <= '0;
-      peak_q      <= '0;
-      peak_class  <= '0;
       det_valid   <= 1'b0;
-      det_chan    <= '0;
-      det_class   <= '0;
-      det_index   <= '0;
-      det_corr_i  <= '0;
-      det_corr_q  <= '0;
     end else begin
       det_valid <= 1'b0;
 
       if (this_live) begin
         if (cmp_search) begin
-          if (cmp_better) begin
-            peak_mag[cmp_chan]   <= this_mag;
-            peak_index[cmp_chan] <= cmp_index;
-            peak_i[cmp_chan]     <= this_i;
-            peak_q[cmp_chan]     <= this_q;
-            peak_class[cmp_chan] <= this_class;
-          end
           search_left[cmp_chan] <= search_left[cmp_chan] - 7'd1;
           if (cmp_search_end) begin
             search[cmp_chan] <= 1'b0;
             blank[cmp_chan]  <= 1'b1;
             det_valid        <= 1'b1;
-            det_chan         <= cmp_chan;
-            det_class        <= cmp_better ? this_class : peak_class[cmp_chan];
-            det_index        <= cmp_better ? cmp_index  : peak_index[cmp_chan];
-            det_corr_i       <= cmp_better ? this_i     : peak_i[cmp_chan];
-            det_corr_q       <= cmp_better ? this_q     : peak_q[cmp_chan];
           end
         end else begin
           if (cmp_blank_over) begin
@@ -1174,11 +1516,6 @@ module brx_sync_corr
           if (cmp_cross && !cmp_blanked) begin
             search[cmp_chan]      <= 1'b1;
             search_left[cmp_chan] <= 7'(PEAK_SPAN);
-            peak_mag[cmp_chan]    <= this_mag;
-            peak_index[cmp_chan]  <= cmp_index;
-            peak_i[cmp_chan]      <= this_i;
-            peak_q[cmp_chan]      <= this_q;
-            peak_class[cmp_chan]  <= this_class;
           end
         end
       end
@@ -1189,6 +1526,71 @@ module brx_sync_corr
           blank[chan]  <= 1'b0;
         end
       end
+    end
+  end
+
+  // Peak per channel
+  for (genvar chan = 0; chan < CHANNELS; chan++) begin : g_peak
+    logic               peak_clk;
+    logic [15:0]        mag;
+    logic [INDEX_W-1:0] index;
+    logic signed [15:0] value_i;
+    logic signed [15:0] value_q;
+    logic [1:0]         burst_class;
+
+    brx_clock_gate u_peak_gate (
+      .clk     (clk),
+      .enable  (this_live & (cmp_chan == 3'(chan)) & (cmp_search ? cmp_better : cmp_cross & ~cmp_blanked)),
+      .scan_en (scan_en),
+      .gclk    (peak_clk)
+    );
+
+    always_ff @(posedge peak_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        mag         <= '0;
+        index       <= '0;
+        value_i     <= '0;
+        value_q     <= '0;
+        burst_class <= '0;
+      end else begin
+        mag         <= this_mag;
+        index       <= cmp_index;
+        value_i     <= this_i;
+        value_q     <= this_q;
+        burst_class <= this_class;
+      end
+    end
+
+    assign peak_mag[chan]   = mag;
+    assign peak_index[chan] = index;
+    assign peak_i[chan]     = value_i;
+    assign peak_q[chan]     = value_q;
+    assign peak_class[chan] = burst_class;
+  end
+
+  // Declaration
+  logic det_clk;
+
+  brx_clock_gate u_det_gate (
+    .clk     (clk),
+    .enable  (this_live & cmp_search & cmp_search_end),
+    .scan_en (scan_en),
+    .gclk    (det_clk)
+  );
+
+  always_ff @(posedge det_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      det_chan   <= '0;
+      det_class  <= '0;
+      det_index  <= '0;
+      det_corr_i <= '0;
+      det_corr_q <= '0;
+    end else begin
+      det_chan   <= cmp_chan;
+      det_class  <= cmp_better ? this_class : peak_class[cmp_chan];
+      det_index  <= cmp_better ? cmp_index  : peak_index[cmp_chan];
+      det_corr_i <= cmp_better ? this_i     : peak_i[cmp_chan];
+      det_corr_q <= cmp_better ? this_q     : peak_q[cmp_chan];
     end
   end
 
