@@ -62,6 +62,7 @@ module brx_burst_demod
   brx_burst_queue u_queue (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .det_valid   (det_valid),
     .det_chan    (det_chan),
     .det_class   (det_class),
@@ -96,8 +97,16 @@ module brx_burst_demod
   logic [13:0] burst_corr_q;
   logic [15:0] burst_pos;
   logic [7:0]  burst_slot;
+  logic        burst_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  brx_clock_gate u_burst_gate (
+    .clk     (clk),
+    .enable  (head_take),
+    .scan_en (scan_en),
+    .gclk    (burst_clk)
+  );
+
+  always_ff @(posedge burst_clk or negedge rst_n) begin
     if (!rst_n) begin
       burst_chan   <= '0;
       burst_class  <= '0;
@@ -105,7 +114,7 @@ module brx_burst_demod
       burst_corr_q <= '0;
       burst_pos    <= '0;
       burst_slot   <= '0;
-    end else if (head_take) begin
+    end else begin
       burst_chan   <= head_chan;
       burst_class  <= head_class;
       burst_corr_i <= head_corr_i;
@@ -130,6 +139,7 @@ module brx_burst_demod
   brx_demod_fetch u_fetch (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .head_valid (head_valid),
     .head_chan  (head_chan),
     .head_class (head_class),
@@ -206,6 +216,7 @@ module brx_burst_demod
   brx_timing_loop u_timing (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .cor_valid  (cor_valid),
     .cor_kind   (cor_tag[1:0]),
     .cor_flags  (cor_tag[6:2]),
@@ -220,6 +231,7 @@ module brx_burst_demod
   brx_demod_decide u_decide (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .afc_limit   (afc_limit),
     .chan_cancel (chan_cancel),
     .burst_chan  (burst_chan),

@@ -6,6 +6,7 @@ module brx_burst_queue
 (
   input  logic                             clk,
   input  logic                             rst_n,
+  input  logic                             scan_en,
 
   // Detections from the sync correlator
   input  logic                             det_valid,
@@ -114,8 +115,15 @@ module brx_burst_queue
   assign cancelled   = chan_cancel & entry_valid & ~entry_queued;
 
   for (genvar chan = 0; chan < CHANNELS; chan++) begin : g_entry
-    logic write;
-    logic take;
+    logic               write;
+    logic               take;
+    logic               entry_clk;
+    logic [1:0]         stored_class;
+    logic [INDEX_W-1:0] stored_index;
+    logic [13:0]        stored_corr_i;
+    logic [13:0]        stored_corr_q;
+    logic [15:0]        stored_pos;
+    logic [7:0]         stored_slot;
 
     assign write = accept && capture_chan == 3'(chan);
     assign take  = head_take && head_chan == 3'(chan);
@@ -135,23 +143,37 @@ module brx_burst_queue
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    brx_clock_gate u_entry_gate (
+      .clk     (clk),
+      .enable  (write),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
       if (!rst_n) begin
-        entry_class[chan]  <= '0;
-        entry_index[chan]  <= '0;
-        entry_corr_i[chan] <= '0;
-        entry_corr_q[chan] <= '0;
-        entry_pos[chan]    <= '0;
-        entry_slot[chan]   <= '0;
-      end else if (write) begin
-        entry_class[chan]  <= capture_class;
-        entry_index[chan]  <= capture_index;
-        entry_corr_i[chan] <= corr_i;
-        entry_corr_q[chan] <= corr_q;
-        entry_pos[chan]    <= capture_pos;
-        entry_slot[chan]   <= slot_count[capture_chan];
+        stored_class  <= '0;
+        stored_index  <= '0;
+        stored_corr_i <= '0;
+        stored_corr_q <= '0;
+        stored_pos    <= '0;
+        stored_slot   <= '0;
+      end else begin
+        stored_class  <= capture_class;
+        stored_index  <= capture_index;
+        stored_corr_i <= corr_i;
+        stored_corr_q <= corr_q;
+        stored_pos    <= capture_pos;
+        stored_slot   <= slot_count[capture_chan];
       end
     end
+
+    assign entry_class[chan]  = stored_class;
+    assign entry_index[chan]  = stored_index;
+    assign entry_corr_i[chan] = stored_corr_i;
+    assign entry_corr_q[chan] = stored_corr_q;
+    assign entry_pos[chan]    = stored_pos;
+    assign entry_slot[chan]   = stored_slot;
   end
 
   // -------------------------------------------------------------------------
@@ -205,21 +227,33 @@ module brx_burst_queue
   logic [3:0]               ready_read;
   logic [3:0]               next_write;
   logic [3:0]               next_read;
+  logic                     ready_clk;
 
   assign next_write = ready_write + {3'b000, push};
   assign next_read  = ready_read + {3'b000, head_take};
 
+  brx_clock_gate u_ready_gate (
+    .clk     (clk),
+    .enable  (push),
+    .scan_en (scan_en),
+    .gclk    (ready_clk)
+  );
+
+  always_ff @(posedge ready_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_chan <= '0;
+    end else begin
+      ready_chan[ready_write[2:0]] <= push_chan;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ready_chan  <= '0;
       ready_write <= '0;
       ready_read  <= '0;
       head_valid  <= 1'b0;
       head_chan   <= '0;
     end else begin
-      if (push) begin
-        ready_chan[ready_write[2:0]] <= push_chan;
-      end
       ready_write <= next_write;
       ready_read  <= next_read;
       head_valid  <= next_write != next_read;

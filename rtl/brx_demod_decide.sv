@@ -6,6 +6,7 @@ module brx_demod_decide
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic [7:0]           afc_limit,
   input  logic [CHANNELS-1:0]  chan_cancel,
 
@@ -70,19 +71,42 @@ module brx_demod_decide
   logic [7:0]           record_slot;
 
   for (genvar chan = 0; chan < CHANNELS; chan++) begin : g_estimate
+    logic               store;
+    logic               estimate_clk;
+    logic [PHASE_W-1:0] stored_theta;
+    logic [7:0]         stored_slot;
+
+    assign store = store_estimate && record_chan == 3'(chan);
+
+    brx_clock_gate u_estimate_gate (
+      .clk     (clk),
+      .enable  (store),
+      .scan_en (scan_en),
+      .gclk    (estimate_clk)
+    );
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         estimate_valid[chan] <= 1'b0;
-        estimate_theta[chan] <= '0;
-        estimate_slot[chan]  <= '0;
-      end else if (store_estimate && record_chan == 3'(chan)) begin
+      end else if (store) begin
         estimate_valid[chan] <= 1'b1;
-        estimate_theta[chan] <= theta_updated;
-        estimate_slot[chan]  <= record_slot;
       end else if (chan_cancel[chan]) begin
         estimate_valid[chan] <= 1'b0;
       end
     end
+
+    always_ff @(posedge estimate_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stored_theta <= '0;
+        stored_slot  <= '0;
+      end else begin
+        stored_theta <= theta_updated;
+        stored_slot  <= record_slot;
+      end
+    end
+
+    assign estimate_theta[chan] = stored_theta;
+    assign estimate_slot[chan]  = stored_slot;
   end
 
   // -------------------------------------------------------------------------
@@ -103,10 +127,25 @@ module brx_demod_decide
   logic [PHASE_W-1:0] start_theta;
   logic [PHASE_W-1:0] start_diff;
   logic               start_candidate;
+  logic               start_clk;
+
+  brx_clock_gate u_start_gate (
+    .clk     (clk),
+    .enable  (correlation),
+    .scan_en (scan_en),
+    .gclk    (start_clk)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      start_valid     <= 1'b0;
+      start_valid <= 1'b0;
+    end else begin
+      start_valid <= correlation;
+    end
+  end
+
+  always_ff @(posedge start_clk or negedge rst_n) begin
+    if (!rst_n) begin
       start_theta     <= '0;
       start_diff      <= '0;
       start_candidate <= 1'b0;
@@ -114,15 +153,12 @@ module brx_demod_decide
       record_class    <= '0;
       record_slot     <= '0;
     end else begin
-      start_valid <= correlation;
-      if (correlation) begin
-        start_theta     <= own_theta;
-        start_diff      <= own_diff;
-        start_candidate <= own_candidate;
-        record_chan     <= burst_chan;
-        record_class    <= burst_class;
-        record_slot     <= burst_slot;
-      end
+      start_theta     <= own_theta;
+      start_diff      <= own_diff;
+      start_candidate <= own_candidate;
+      record_chan     <= burst_chan;
+      record_class    <= burst_class;
+      record_slot     <= burst_slot;
     end
   end
 
@@ -143,20 +179,32 @@ module brx_demod_decide
   logic               change_valid;
   logic [4:0]         change_flags;
   logic [PHASE_W-1:0] change;
+  logic               previous_clk;
+
+  brx_clock_gate u_previous_gate (
+    .clk     (clk),
+    .enable  (on_time),
+    .scan_en (scan_en),
+    .gclk    (previous_clk)
+  );
+
+  always_ff @(posedge previous_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      previous_phase <= '0;
+    end else begin
+      previous_phase <= cor_phase;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      previous_phase <= '0;
-      change_valid   <= 1'b0;
-      change_flags   <= '0;
-      change         <= '0;
+      change_valid <= 1'b0;
+      change_flags <= '0;
+      change       <= '0;
     end else begin
       change_valid <= on_time && !reference;
       change_flags <= cor_flags;
       change       <= cor_phase - previous_phase;
-      if (on_time) begin
-        previous_phase <= cor_phase;
-      end
     end
   end
 
@@ -199,18 +247,30 @@ module brx_demod_decide
   logic [12:0] error_sum;
   logic        sum_valid;
   logic [4:0]  sum_flags;
+  logic        sum_clk;
+
+  brx_clock_gate u_sum_gate (
+    .clk     (clk),
+    .enable  (delta_valid),
+    .scan_en (scan_en),
+    .gclk    (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error_sum <= '0;
+    end else begin
+      error_sum <= (delta_flags[FLAG_START] ? 13'd8 : error_sum) + {{4{error[8]}}, error};
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      error_sum <= '0;
       sum_valid <= 1'b0;
       sum_flags <= '0;
     end else begin
       sum_valid <= delta_valid;
       sum_flags <= delta_flags;
-      if (delta_valid) begin
-        error_sum <= (delta_flags[FLAG_START] ? 13'd8 : error_sum) + {{4{error[8]}}, error};
-      end
     end
   end
 
@@ -218,17 +278,27 @@ module brx_demod_decide
   // Theta update
   // -------------------------------------------------------------------------
   logic theta_step;
+  logic theta_load;
+  logic theta_clk;
 
   assign theta_step     = sum_valid && sum_flags[FLAG_END];
   assign theta_updated  = theta + {{3{error_sum[12]}}, error_sum[12:4]};
   assign store_estimate = theta_step && sum_flags[FLAG_LAST] && record_class != CLASS_VD_S2;
+  assign theta_load     = start_valid || theta_step;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  brx_clock_gate u_theta_gate (
+    .clk     (clk),
+    .enable  (theta_load),
+    .scan_en (scan_en),
+    .gclk    (theta_clk)
+  );
+
+  always_ff @(posedge theta_clk or negedge rst_n) begin
     if (!rst_n) begin
       theta <= '0;
     end else if (start_valid) begin
       theta <= first_theta;
-    end else if (theta_step) begin
+    end else begin
       theta <= theta_updated;
     end
   end
@@ -243,13 +313,30 @@ module brx_demod_decide
   assign dm_pos   = burst_pos;
   assign dm_slot  = record_slot;
 
+  logic header_clk;
+
+  brx_clock_gate u_header_gate (
+    .clk     (clk),
+    .enable  (start_valid),
+    .scan_en (scan_en),
+    .gclk    (header_clk)
+  );
+
+  always_ff @(posedge header_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dm_freq   <= '0;
+      dm_m_used <= 1'b0;
+    end else begin
+      dm_freq   <= first_theta;
+      dm_m_used <= agree;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dm_valid  <= 1'b0;
       dm_first  <= 1'b0;
       dm_last   <= 1'b0;
-      dm_freq   <= '0;
-      dm_m_used <= 1'b0;
       dm_symbol <= '0;
       dm_conf   <= '0;
     end else begin
@@ -257,8 +344,6 @@ module brx_demod_decide
       dm_first <= start_valid;
       dm_last  <= delta_valid && delta_flags[FLAG_LAST];
       if (start_valid) begin
-        dm_freq   <= first_theta;
-        dm_m_used <= agree;
         dm_symbol <= '0;
         dm_conf   <= '0;
       end else if (delta_valid) begin

@@ -6,6 +6,7 @@ module brx_demod_fetch
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
 
   // Ready burst at the head of the queue
   input  logic                      head_valid,
@@ -133,40 +134,76 @@ module brx_demod_fetch
     flags[FLAG_LAST]   = burst_long ? symbol == 8'd200 : symbol == 8'd16;
   end
 
-  // Burst and strobe state
+  // Burst state
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      burst_active      <= 1'b0;
-      burst_chan        <= '0;
-      burst_long        <= 1'b0;
-      symbol            <= '0;
-      symbol_base       <= '0;
+      burst_active <= 1'b0;
+      burst_chan   <= '0;
+      burst_long   <= 1'b0;
+    end else if (head_take) begin
+      burst_active <= 1'b1;
+      burst_chan   <= head_chan;
+      burst_long   <= head_class == CLASS_VD_S2;
+    end else if (generate_symbol && flags[FLAG_LAST]) begin
+      burst_active <= 1'b0;
+    end
+  end
+
+  // Symbol count
+  logic symbol_load;
+  logic symbol_clk;
+
+  assign symbol_load = head_take || generate_symbol;
+
+  brx_clock_gate u_symbol_gate (
+    .clk     (clk),
+    .enable  (symbol_load),
+    .scan_en (scan_en),
+    .gclk    (symbol_clk)
+  );
+
+  always_ff @(posedge symbol_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      symbol      <= '0;
+      symbol_base <= '0;
+    end else if (head_take) begin
+      symbol      <= 8'd0;
+      symbol_base <= head_index;
+    end else begin
+      symbol      <= symbol + 8'd1;
+      symbol_base <= symbol_base + 10'd4;
+    end
+  end
+
+  // Strobe adjustment in use
+  logic adjust_load;
+  logic adjust_clk;
+
+  assign adjust_load = head_take || (generate_symbol && apply_point);
+
+  brx_clock_gate u_adjust_gate (
+    .clk     (clk),
+    .enable  (adjust_load),
+    .scan_en (scan_en),
+    .gclk    (adjust_clk)
+  );
+
+  always_ff @(posedge adjust_clk or negedge rst_n) begin
+    if (!rst_n) begin
       adjust            <= '0;
       adjust_offset     <= '0;
       adjust_offset_far <= '0;
       adjust_quarter    <= '0;
     end else if (head_take) begin
-      burst_active      <= 1'b1;
-      burst_chan        <= head_chan;
-      burst_long        <= head_class == CLASS_VD_S2;
-      symbol            <= 8'd0;
-      symbol_base       <= head_index;
       adjust            <= 5'd0;
       adjust_offset     <= 3'h7;
       adjust_offset_far <= 3'd1;
       adjust_quarter    <= 2'd2;
-    end else if (generate_symbol) begin
-      symbol      <= symbol + 8'd1;
-      symbol_base <= symbol_base + 10'd4;
-      if (flags[FLAG_LAST]) begin
-        burst_active <= 1'b0;
-      end
-      if (apply_point) begin
-        adjust            <= next_adjust;
-        adjust_offset     <= next_offset;
-        adjust_offset_far <= next_offset_far;
-        adjust_quarter    <= next_quarter;
-      end
+    end else begin
+      adjust            <= next_adjust;
+      adjust_offset     <= next_offset;
+      adjust_offset_far <= next_offset_far;
+      adjust_quarter    <= next_quarter;
     end
   end
 
@@ -196,25 +233,40 @@ module brx_demod_fetch
   end
 
   // Descriptor register
+  logic descriptor_clk;
+
+  brx_clock_gate u_descriptor_gate (
+    .clk     (clk),
+    .enable  (generate_symbol),
+    .scan_en (scan_en),
+    .gclk    (descriptor_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      next_valid    <= 1'b0;
+      next_valid <= 1'b0;
+    end else if (generate_symbol) begin
+      next_valid <= 1'b1;
+    end else if (next_take) begin
+      next_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge descriptor_clk or negedge rst_n) begin
+    if (!rst_n) begin
       next_chan     <= '0;
       next_word     <= '0;
       next_word_far <= '0;
       next_odd      <= 1'b0;
       next_u        <= '0;
       next_flags    <= '0;
-    end else if (generate_symbol) begin
-      next_valid    <= 1'b1;
+    end else begin
       next_chan     <= burst_chan;
       next_word     <= first_index[9:1];
       next_word_far <= far_word;
       next_odd      <= first_index[0];
       next_u        <= use_quarter;
       next_flags    <= flags;
-    end else if (next_take) begin
-      next_valid    <= 1'b0;
     end
   end
 
@@ -251,21 +303,75 @@ module brx_demod_fetch
   assign load_first     = port_free && !second_waiting && next_valid;
   assign next_take      = load_first;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Request register
+  logic request_clk;
+  logic address_load;
+  logic address_clk;
+
+  assign address_load = load_second || load_first;
+
+  brx_clock_gate u_request_gate (
+    .clk     (clk),
+    .enable  (port_free),
+    .scan_en (scan_en),
+    .gclk    (request_clk)
+  );
+
+  brx_clock_gate u_address_gate (
+    .clk     (clk),
+    .enable  (address_load),
+    .scan_en (scan_en),
+    .gclk    (address_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
     if (!rst_n) begin
-      rd_req     <= '0;
+      rd_req <= '0;
+    end else if (load_second) begin
+      rd_req <= CHANNELS'(1) << current_chan;
+    end else if (load_first) begin
+      rd_req <= CHANNELS'(1) << next_chan;
+    end else begin
+      rd_req <= '0;
+    end
+  end
+
+  always_ff @(posedge address_clk or negedge rst_n) begin
+    if (!rst_n) begin
       rd_addr    <= '0;
       req_second <= 1'b0;
     end else if (load_second) begin
-      rd_req     <= CHANNELS'(1) << current_chan;
       rd_addr    <= current_word_far;
       req_second <= 1'b1;
-    end else if (load_first) begin
-      rd_req     <= CHANNELS'(1) << next_chan;
+    end else begin
       rd_addr    <= next_word;
       req_second <= 1'b0;
-    end else if (port_free) begin
-      rd_req     <= '0;
+    end
+  end
+
+  // Symbol in flight
+  logic current_clk;
+
+  brx_clock_gate u_current_gate (
+    .clk     (clk),
+    .enable  (load_first),
+    .scan_en (scan_en),
+    .gclk    (current_clk)
+  );
+
+  always_ff @(posedge current_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current_chan     <= '0;
+      current_word_far <= '0;
+      current_odd      <= 1'b0;
+      current_u        <= '0;
+      current_flags    <= '0;
+    end else begin
+      current_chan     <= next_chan;
+      current_word_far <= next_word_far;
+      current_odd      <= next_odd;
+      current_u        <= next_u;
+      current_flags    <= next_flags;
     end
   end
 
@@ -273,20 +379,10 @@ module brx_demod_fetch
     if (!rst_n) begin
       current_valid      <= 1'b0;
       current_first_done <= 1'b0;
-      current_chan       <= '0;
-      current_word_far   <= '0;
-      current_odd        <= 1'b0;
-      current_u          <= '0;
-      current_flags      <= '0;
     end else begin
       if (load_first) begin
         current_valid      <= 1'b1;
         current_first_done <= 1'b0;
-        current_chan       <= next_chan;
-        current_word_far   <= next_word_far;
-        current_odd        <= next_odd;
-        current_u          <= next_u;
-        current_flags      <= next_flags;
       end else begin
         if (second_granted) begin
           current_valid <= 1'b0;
@@ -320,6 +416,11 @@ module brx_demod_fetch
   logic [47:0] first_word;
   logic [47:0] read_word;
   logic        read_arrived;
+  logic        first_arrived;
+  logic        second_arrived;
+  logic        granted_clk;
+  logic        first_clk;
+  logic        sample_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -327,29 +428,49 @@ module brx_demod_fetch
       returned_second[1] <= 1'b0;
       returned_chan[0]   <= '0;
       returned_chan[1]   <= '0;
-      symbol_odd         <= 1'b0;
-      symbol_u           <= '0;
-      symbol_flags       <= '0;
     end else begin
       returned_second[0] <= second_granted;
       returned_second[1] <= returned_second[0];
       returned_chan[0]   <= current_chan;
       returned_chan[1]   <= returned_chan[0];
-      if (second_granted) begin
-        symbol_odd   <= current_odd;
-        symbol_u     <= current_u;
-        symbol_flags <= current_flags;
-      end
     end
   end
 
-  assign read_word    = rd_data[returned_chan[1]];
-  assign read_arrived = |rd_valid;
+  brx_clock_gate u_granted_gate (
+    .clk     (clk),
+    .enable  (second_granted),
+    .scan_en (scan_en),
+    .gclk    (granted_clk)
+  );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge granted_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      symbol_odd   <= 1'b0;
+      symbol_u     <= '0;
+      symbol_flags <= '0;
+    end else begin
+      symbol_odd   <= current_odd;
+      symbol_u     <= current_u;
+      symbol_flags <= current_flags;
+    end
+  end
+
+  assign read_word      = rd_data[returned_chan[1]];
+  assign read_arrived   = |rd_valid;
+  assign first_arrived  = read_arrived && !returned_second[1];
+  assign second_arrived = read_arrived && returned_second[1];
+
+  brx_clock_gate u_first_gate (
+    .clk     (clk),
+    .enable  (first_arrived),
+    .scan_en (scan_en),
+    .gclk    (first_clk)
+  );
+
+  always_ff @(posedge first_clk or negedge rst_n) begin
     if (!rst_n) begin
       first_word <= '0;
-    end else if (read_arrived && !returned_second[1]) begin
+    end else begin
       first_word <= read_word;
     end
   end
@@ -357,28 +478,39 @@ module brx_demod_fetch
   // -------------------------------------------------------------------------
   // Sample registers
   // -------------------------------------------------------------------------
+  brx_clock_gate u_sample_gate (
+    .clk     (clk),
+    .enable  (second_arrived),
+    .scan_en (scan_en),
+    .gclk    (sample_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      smp_load  <= 1'b0;
+      smp_load <= 1'b0;
+    end else begin
+      smp_load <= second_arrived;
+    end
+  end
+
+  always_ff @(posedge sample_clk or negedge rst_n) begin
+    if (!rst_n) begin
       smp_x0    <= '0;
       smp_x1    <= '0;
       smp_x2    <= '0;
       smp_u     <= '0;
       smp_flags <= '0;
     end else begin
-      smp_load <= read_arrived && returned_second[1];
-      if (read_arrived && returned_second[1]) begin
-        smp_u     <= symbol_u;
-        smp_flags <= symbol_flags;
-        if (symbol_odd) begin
-          smp_x0 <= first_word[47:24];
-          smp_x1 <= read_word[23:0];
-          smp_x2 <= read_word[47:24];
-        end else begin
-          smp_x0 <= first_word[23:0];
-          smp_x1 <= first_word[47:24];
-          smp_x2 <= read_word[23:0];
-        end
+      smp_u     <= symbol_u;
+      smp_flags <= symbol_flags;
+      if (symbol_odd) begin
+        smp_x0 <= first_word[47:24];
+        smp_x1 <= read_word[23:0];
+        smp_x2 <= read_word[47:24];
+      end else begin
+        smp_x0 <= first_word[23:0];
+        smp_x1 <= first_word[47:24];
+        smp_x2 <= read_word[23:0];
       end
     end
   end

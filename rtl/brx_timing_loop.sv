@@ -4,6 +4,7 @@
 module brx_timing_loop (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // CORDIC results
   input  logic        cor_valid,
@@ -31,20 +32,49 @@ module brx_timing_loop (
   logic [14:0] early_sum;
   logic [14:0] late_sum;
   logic        compare_go;
+  logic        early_valid;
+  logic        late_valid;
+  logic        early_clk;
+  logic        late_clk;
+
+  assign early_valid = cor_valid && cor_kind == KIND_EARLY;
+  assign late_valid  = cor_valid && cor_kind == KIND_LATE;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      early_sum  <= '0;
-      late_sum   <= '0;
       compare_go <= 1'b0;
     end else begin
-      compare_go <= cor_valid && cor_kind == KIND_LATE && cor_flags[FLAG_REPORT];
-      if (cor_valid && cor_kind == KIND_EARLY) begin
-        early_sum <= (cor_flags[FLAG_START] ? 15'd0 : early_sum) + {3'b000, cor_mag};
-      end
-      if (cor_valid && cor_kind == KIND_LATE) begin
-        late_sum <= (cor_flags[FLAG_START] ? 15'd0 : late_sum) + {3'b000, cor_mag};
-      end
+      compare_go <= late_valid && cor_flags[FLAG_REPORT];
+    end
+  end
+
+  brx_clock_gate u_early_gate (
+    .clk     (clk),
+    .enable  (early_valid),
+    .scan_en (scan_en),
+    .gclk    (early_clk)
+  );
+
+  always_ff @(posedge early_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      early_sum <= '0;
+    end else begin
+      early_sum <= (cor_flags[FLAG_START] ? 15'd0 : early_sum) + {3'b000, cor_mag};
+    end
+  end
+
+  brx_clock_gate u_late_gate (
+    .clk     (clk),
+    .enable  (late_valid),
+    .scan_en (scan_en),
+    .gclk    (late_clk)
+  );
+
+  always_ff @(posedge late_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      late_sum <= '0;
+    end else begin
+      late_sum <= (cor_flags[FLAG_START] ? 15'd0 : late_sum) + {3'b000, cor_mag};
     end
   end
 
