@@ -172,6 +172,10 @@ check-floorplan:
 check-floorplan-selftest: global_place
 	scripts/check_floorplan_selftest.sh
 
+.PHONY: cell-count
+cell-count:
+	env BRX_CHECK_DB=$(CHECK_DB) $(OPENROAD) scripts/count_placed.tcl | tee $(BRX_BUILD)/logs/cell_count.log
+
 flow-summary:
 	@cat $(BRX_BUILD)/synth_cells.txt $(BRX_BUILD)/floorplan.txt $(BRX_BUILD)/place_timing.txt
 	@for stage in synth floorplan scan pdn global_place place; do \
