@@ -20,9 +20,9 @@ set corners {
 }
 
 # The timing model leaves out the 5% OCV derate and the input driver that
-# sign-off applies, so its port slack lies above sign-off's. On this block
-# that is up to about 0.15 ns for setup and 0.3 ns for hold at the slow
-# corner, where hold takes the derate on both the data and the clock.
+# sign-off applies, so its port slack lies above sign-off's. On R4 that came
+# to 0.14 ns for setup and 0.29 ns for hold at the slow corner, where hold
+# takes the derate on both the data and the clock.
 set setup_window 0.25
 set hold_window  0.35
 
