@@ -55,9 +55,16 @@ module brx_frame_asm
   logic [3:0]         rs_thresh;
   logic               header_beat;
   logic               symbol_beat;
+  logic               header_clk;
+  logic               in_reset;
 
   assign header_beat = dm_valid && dm_first;
   assign symbol_beat = dm_valid && !dm_first;
+
+  // Every gate is open during reset. In simulation the synchronized reset
+  // starts low with no falling edge, so a gated register would keep its
+  // start value instead of taking its reset value.
+  assign in_reset = !rst_n;
 
   // The symbol count closes each burst, so dm_last carries nothing new.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -65,7 +72,14 @@ module brx_frame_asm
   assign last_unused = dm_last;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  brx_clock_gate u_header_gate (
+    .clk     (clk),
+    .enable  (header_beat || in_reset),
+    .scan_en (scan_en),
+    .gclk    (header_clk)
+  );
+
+  always_ff @(posedge header_clk or negedge rst_n) begin
     if (!rst_n) begin
       vd          <= 1'b0;
       head_class  <= '0;
@@ -76,7 +90,7 @@ module brx_frame_asm
       head_m_used <= 1'b0;
       rs_limit    <= '0;
       rs_thresh   <= '0;
-    end else if (header_beat) begin
+    end else begin
       vd          <= dm_class == CLASS_VD_S2;
       head_class  <= dm_class;
       head_chan   <= dm_chan;
@@ -126,12 +140,46 @@ module brx_frame_asm
   logic [1:0] octet_window;
   logic [3:0] octet_conf;
   logic       octet_last;
+  logic       beat_clk;
+  logic       bits_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  brx_clock_gate u_beat_gate (
+    .clk     (clk),
+    .enable  (dm_valid || in_reset),
+    .scan_en (scan_en),
+    .gclk    (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk or negedge rst_n) begin
     if (!rst_n) begin
       symbol_count <= '0;
       scrambler    <= SCRAMBLER_SEED;
-      bits         <= '0;
+    end else if (header_beat) begin
+      symbol_count <= '0;
+      scrambler    <= SCRAMBLER_SEED;
+    end else begin
+      symbol_count <= symbol_count + 8'd1;
+      scrambler    <= scrambler_3;
+    end
+  end
+
+  brx_clock_gate u_bits_gate (
+    .clk     (clk),
+    .enable  (symbol_beat || in_reset),
+    .scan_en (scan_en),
+    .gclk    (bits_clk)
+  );
+
+  always_ff @(posedge bits_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bits <= '0;
+    end else begin
+      bits <= {bits[20:0], data_bits};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       conf_min     <= 4'hF;
       golay_go     <= 1'b0;
       golay_final  <= 1'b0;
@@ -144,14 +192,8 @@ module brx_frame_asm
       octet_go <= 1'b0;
 
       if (header_beat) begin
-        symbol_count <= '0;
-        scrambler    <= SCRAMBLER_SEED;
-        conf_min     <= 4'hF;
+        conf_min <= 4'hF;
       end else if (symbol_beat) begin
-        symbol_count <= symbol_count + 8'd1;
-        scrambler    <= scrambler_3;
-        bits         <= {bits[20:0], data_bits};
-
         // Golay codewords end at symbols 7 and 15
         if ((symbol_count == 8'd7) || (!vd && (symbol_count == 8'd15))) begin
           golay_go    <= 1'b1;
@@ -183,6 +225,7 @@ module brx_frame_asm
   brx_golay_dec u_golay_dec (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .start     (golay_go),
     .code      (bits),
     .done      (golay_done),
@@ -204,43 +247,71 @@ module brx_frame_asm
   logic [11:0]        first_info;
   logic               first_fail;
   logic [1:0]         first_corrected;
+  logic               stage_load;
+  logic               stage_clk;
+  logic               first_load;
+  logic               first_clk;
+
+  assign stage_load = golay_go && golay_final;
+  assign first_load = golay_done && !decoding_final;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      decoding_final  <= 1'b0;
-      stage_m         <= 1'b0;
-      stage_class     <= '0;
-      stage_chan      <= '0;
-      stage_pos       <= '0;
-      stage_slot      <= '0;
-      stage_freq      <= '0;
-      stage_m_used    <= 1'b0;
-      first_info      <= '0;
-      first_fail      <= 1'b0;
-      first_corrected <= '0;
-      ev_golay_fail   <= 1'b0;
+      decoding_final <= 1'b0;
+      ev_golay_fail  <= 1'b0;
     end else begin
       ev_golay_fail <= golay_done && golay_fail;
 
       if (golay_go) begin
         decoding_final <= golay_final;
       end
+    end
+  end
 
-      if (golay_go && golay_final) begin
-        stage_m      <= !vd;
-        stage_class  <= head_class;
-        stage_chan   <= head_chan;
-        stage_pos    <= head_pos;
-        stage_slot   <= head_slot;
-        stage_freq   <= head_freq;
-        stage_m_used <= head_m_used;
-      end
+  brx_clock_gate u_stage_gate (
+    .clk     (clk),
+    .enable  (stage_load || in_reset),
+    .scan_en (scan_en),
+    .gclk    (stage_clk)
+  );
 
-      if (golay_done && !decoding_final) begin
-        first_info      <= golay_info;
-        first_fail      <= golay_fail;
-        first_corrected <= golay_corrected;
-      end
+  always_ff @(posedge stage_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_m      <= 1'b0;
+      stage_class  <= '0;
+      stage_chan   <= '0;
+      stage_pos    <= '0;
+      stage_slot   <= '0;
+      stage_freq   <= '0;
+      stage_m_used <= 1'b0;
+    end else begin
+      stage_m      <= !vd;
+      stage_class  <= head_class;
+      stage_chan   <= head_chan;
+      stage_pos    <= head_pos;
+      stage_slot   <= head_slot;
+      stage_freq   <= head_freq;
+      stage_m_used <= head_m_used;
+    end
+  end
+
+  // First codeword of an M burst
+  brx_clock_gate u_first_gate (
+    .clk     (clk),
+    .enable  (first_load || in_reset),
+    .scan_en (scan_en),
+    .gclk    (first_clk)
+  );
+
+  always_ff @(posedge first_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_info      <= '0;
+      first_fail      <= 1'b0;
+      first_corrected <= '0;
+    end else begin
+      first_info      <= golay_info;
+      first_fail      <= golay_fail;
+      first_corrected <= golay_corrected;
     end
   end
 
@@ -272,6 +343,9 @@ module brx_frame_asm
   logic        word_go;
   logic        word_tail;
   logic        data_octet;
+  logic        octet_clk;
+  logic        pack_load;
+  logic        pack_clk;
 
   always_comb begin
     case (octet_window)
@@ -282,23 +356,46 @@ module brx_frame_asm
   end
 
   assign data_octet = octet_index < 7'd62;
+  assign pack_load  = octet_go && data_octet;
 
-  // Data octets are packed four to a word, the last word holding two
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      octet_index <= '0;
-      pack        <= '0;
-      word_go     <= 1'b0;
-      word_tail   <= 1'b0;
+      word_go <= 1'b0;
     end else begin
       word_go <= octet_go && data_octet && ((octet_index[1:0] == 2'd3) || (octet_index == 7'd61));
-      if (octet_go) begin
-        octet_index <= octet_last ? 7'd0 : octet_index + 7'd1;
-        word_tail   <= octet_index == 7'd61;
-        if (data_octet) begin
-          pack <= {pack[23:0], octet};
-        end
-      end
+    end
+  end
+
+  brx_clock_gate u_octet_gate (
+    .clk     (clk),
+    .enable  (octet_go || in_reset),
+    .scan_en (scan_en),
+    .gclk    (octet_clk)
+  );
+
+  always_ff @(posedge octet_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      octet_index <= '0;
+      word_tail   <= 1'b0;
+    end else begin
+      octet_index <= octet_last ? 7'd0 : octet_index + 7'd1;
+      word_tail   <= octet_index == 7'd61;
+    end
+  end
+
+  // Data octets are packed four to a word, the last word holding two
+  brx_clock_gate u_pack_gate (
+    .clk     (clk),
+    .enable  (pack_load || in_reset),
+    .scan_en (scan_en),
+    .gclk    (pack_clk)
+  );
+
+  always_ff @(posedge pack_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pack <= '0;
+    end else begin
+      pack <= {pack[23:0], octet};
     end
   end
 
@@ -316,6 +413,7 @@ module brx_frame_asm
   brx_rs_dec u_rs_dec (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .oct_valid    (octet_go),
     .oct_data     (octet),
     .oct_conf     (octet_conf),
@@ -395,10 +493,25 @@ module brx_frame_asm
   end
 
   // Wide store, written before it is read, so it has no reset
-  always_ff @(posedge clk) begin
-    if (push) begin
-      buffer[buffer_write] <= push_word;
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_entry
+    logic        entry_write;
+    logic        entry_clk;
+    logic [31:0] stored;
+
+    assign entry_write = push && (buffer_write == 5'(slot));
+
+    brx_clock_gate u_entry_gate (
+      .clk     (clk),
+      .enable  (entry_write),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= push_word;
     end
+
+    assign buffer[slot] = stored;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -439,6 +552,10 @@ module brx_frame_asm
   logic [31:0] out_word;
   logic        fix_hit;
   logic        record_done;
+  logic        word_write;
+  logic        patch_load;
+  logic        patch_clk;
+  logic        word_clk;
 
   assign head_vd      = head[31:30] == CLASS_VD_S2;
   assign record_ready = (buffer_count != 5'd0) && !q_wr_valid &&
@@ -446,7 +563,9 @@ module brx_frame_asm
   assign fix_hit      = (writer == WRITE) && record_vd && !rs_res_fail && fix_valid &&
                         ((5'(fix_index[5:2]) + 5'd3) == word_index);
   assign fix_pop      = fix_hit;
-  assign pop          = ((writer == WRITE) && !fix_hit) || (writer == DROP);
+  assign word_write   = (writer == WRITE) && !fix_hit;
+  assign patch_load   = ((writer == WAIT) && record_ready) || (writer == WRITE);
+  assign pop          = word_write || (writer == DROP);
   assign record_done  = pop && (word_index == record_end);
   assign rs_ack       = record_done && record_vd;
 
@@ -466,9 +585,7 @@ module brx_frame_asm
       record_vd      <= 1'b0;
       record_end     <= '0;
       word_index     <= '0;
-      patch          <= '0;
       q_wr_valid     <= 1'b0;
-      q_wr_data      <= '0;
       ev_record      <= 1'b0;
       ev_record_drop <= 1'b0;
       ev_rs_fail     <= 1'b0;
@@ -484,7 +601,6 @@ module brx_frame_asm
             record_vd  <= head_vd;
             record_end <= head_vd ? 5'(VD_RECORD_WORDS - 1) : 5'(M_RECORD_WORDS - 1);
             word_index <= '0;
-            patch      <= '0;
             if (q_free >= (head_vd ? 9'(VD_RECORD_WORDS) : 9'(M_RECORD_WORDS))) begin
               writer <= WRITE;
             end else begin
@@ -495,12 +611,8 @@ module brx_frame_asm
         end
 
         WRITE: begin
-          if (fix_hit) begin
-            patch <= patch ^ (32'(fix_value) << {~fix_index[1:0], 3'b000});
-          end else begin
+          if (!fix_hit) begin
             q_wr_valid <= 1'b1;
-            q_wr_data  <= out_word;
-            patch      <= '0;
             word_index <= word_index + 5'd1;
           end
           if (record_done) begin
@@ -516,6 +628,39 @@ module brx_frame_asm
           end
         end
       endcase
+    end
+  end
+
+  // Correction patch, cleared at each record start and each word written
+  brx_clock_gate u_patch_gate (
+    .clk     (clk),
+    .enable  (patch_load || in_reset),
+    .scan_en (scan_en),
+    .gclk    (patch_clk)
+  );
+
+  always_ff @(posedge patch_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      patch <= '0;
+    end else if (fix_hit) begin
+      patch <= patch ^ (32'(fix_value) << {~fix_index[1:0], 3'b000});
+    end else begin
+      patch <= '0;
+    end
+  end
+
+  brx_clock_gate u_word_gate (
+    .clk     (clk),
+    .enable  (word_write || in_reset),
+    .scan_en (scan_en),
+    .gclk    (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      q_wr_data <= '0;
+    end else begin
+      q_wr_data <= out_word;
     end
   end
 

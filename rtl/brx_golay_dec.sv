@@ -4,6 +4,7 @@
 module brx_golay_dec (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [23:0] code,
   output logic        done,
@@ -134,59 +135,116 @@ module brx_golay_dec (
   assign check_match   = check_weight <= limit;
   assign last_step     = step == 4'd12;
 
+  // -------------------------------------------------------------------------
+  // Decoder sequence
+  // -------------------------------------------------------------------------
+  logic code_load;
+  logic code_clk;
+  logic cross_load;
+  logic cross_clk;
+  logic result_load;
+  logic result_clk;
+  logic in_reset;
+
+  assign code_load   = (phase == IDLE) && start;
+  assign cross_load  = phase == TRANSPOSE;
+  assign result_load = (phase == SEARCH) && (info_match || check_match || last_step);
+
+  // Every gate is open during reset. In simulation the synchronized reset
+  // starts low with no falling edge, so a gated register would keep its
+  // start value instead of taking its reset value.
+  assign in_reset = !rst_n;
+
+  brx_clock_gate u_code_gate (
+    .clk     (clk),
+    .enable  (code_load || in_reset),
+    .scan_en (scan_en),
+    .gclk    (code_clk)
+  );
+
+  brx_clock_gate u_cross_gate (
+    .clk     (clk),
+    .enable  (cross_load || in_reset),
+    .scan_en (scan_en),
+    .gclk    (cross_clk)
+  );
+
+  brx_clock_gate u_result_gate (
+    .clk     (clk),
+    .enable  (result_load || in_reset),
+    .scan_en (scan_en),
+    .gclk    (result_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      phase      <= IDLE;
-      step       <= '0;
-      received   <= '0;
-      syndrome   <= '0;
-      cross_syndrome <= '0;
-      done       <= 1'b0;
-      fail       <= 1'b0;
-      corrected  <= '0;
-      info       <= '0;
+      phase <= IDLE;
+      step  <= '0;
+      done  <= 1'b0;
     end else begin
       done <= 1'b0;
 
       case (phase)
         IDLE: begin
           if (start) begin
-            received <= code[23:12];
-            syndrome <= code_syndrome;
-            phase    <= TRANSPOSE;
+            phase <= TRANSPOSE;
           end
         end
 
         TRANSPOSE: begin
-          cross_syndrome <= cross_next;
-          step       <= '0;
-          phase      <= SEARCH;
+          step  <= '0;
+          phase <= SEARCH;
         end
 
         default: begin
-          if (info_match) begin
-            info      <= received ^ UNIT_ROW[step * 12 +: 12];
-            corrected <= 2'(info_weight + extra);
-            fail      <= 1'b0;
-            done      <= 1'b1;
-            phase     <= IDLE;
-          end else if (check_match) begin
-            info      <= received ^ check_pattern;
-            corrected <= 2'(check_weight + extra);
-            fail      <= 1'b0;
-            done      <= 1'b1;
-            phase     <= IDLE;
-          end else if (last_step) begin
-            info      <= received;
-            corrected <= '0;
-            fail      <= 1'b1;
-            done      <= 1'b1;
-            phase     <= IDLE;
+          if (info_match || check_match || last_step) begin
+            done  <= 1'b1;
+            phase <= IDLE;
           end else begin
             step <= step + 4'd1;
           end
         end
       endcase
+    end
+  end
+
+  // Received word
+  always_ff @(posedge code_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      received <= '0;
+      syndrome <= '0;
+    end else begin
+      received <= code[23:12];
+      syndrome <= code_syndrome;
+    end
+  end
+
+  always_ff @(posedge cross_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cross_syndrome <= '0;
+    end else begin
+      cross_syndrome <= cross_next;
+    end
+  end
+
+  // Decoded word
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      info      <= '0;
+      corrected <= '0;
+      fail      <= 1'b0;
+    end else if (info_match) begin
+      info      <= received ^ UNIT_ROW[step * 12 +: 12];
+      corrected <= 2'(info_weight + extra);
+      fail      <= 1'b0;
+    end else if (check_match) begin
+      info      <= received ^ check_pattern;
+      corrected <= 2'(check_weight + extra);
+      fail      <= 1'b0;
+    end else begin
+      info      <= received;
+      corrected <= '0;
+      fail      <= 1'b1;
     end
   end
 

@@ -4,6 +4,7 @@
 module brx_rs_dec (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
 
   // Octets in order of transmission, confidence for erasure selection
   input  logic       oct_valid,
@@ -124,6 +125,8 @@ module brx_rs_dec (
   logic [9:0][7:0] syndrome_next;
   logic            codeword_start;
   logic [7:0]      locator;
+  logic            syndrome_clk;
+  logic            in_reset;
 
   always_comb begin
     for (int k = 0; k < PARITY; k++) begin
@@ -135,13 +138,25 @@ module brx_rs_dec (
     end
   end
 
+  // Every gate is open during reset. In simulation the synchronized reset
+  // starts low with no falling edge, so a gated register would keep its
+  // start value instead of taking its reset value.
+  assign in_reset = !rst_n;
+
+  brx_clock_gate u_syndrome_gate (
+    .clk     (clk),
+    .enable  (oct_valid || in_reset),
+    .scan_en (scan_en),
+    .gclk    (syndrome_clk)
+  );
+
   // The locator of octet i is alpha^(71 - i)
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge syndrome_clk or negedge rst_n) begin
     if (!rst_n) begin
       syndrome       <= '0;
       codeword_start <= 1'b1;
       locator        <= LOCATOR_0;
-    end else if (oct_valid) begin
+    end else begin
       syndrome       <= syndrome_next;
       codeword_start <= oct_last;
       locator        <= oct_last ? LOCATOR_0 : gf_mul(locator, ALPHA_INV);
@@ -173,11 +188,14 @@ module brx_rs_dec (
   logic            room;
   logic            insert;
   logic            erase_step;
+  logic            erase_load;
+  logic            erase_clk;
 
   assign erase_limit = (max_erase > 4'd10) ? 4'd10 : max_erase;
   assign room        = (erase_limit != 4'd0) && behind[erase_limit - 4'd1];
   assign insert      = oct_valid && (oct_conf < conf_thresh) && room;
   assign erase_step  = (phase == ERASE) && (erase_count != 4'd0);
+  assign erase_load  = erase_step || insert;
 
   always_comb begin
     for (int j = 0; j < 10; j++) begin
@@ -189,7 +207,14 @@ module brx_rs_dec (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  brx_clock_gate u_erase_gate (
+    .clk     (clk),
+    .enable  (erase_load || in_reset),
+    .scan_en (scan_en),
+    .gclk    (erase_clk)
+  );
+
+  always_ff @(posedge erase_clk or negedge rst_n) begin
     if (!rst_n) begin
       erase_conf  <= '0;
       erase_loc   <= '0;
@@ -200,7 +225,7 @@ module brx_rs_dec (
         erase_loc[j]  <= erase_loc[j + 1];
       end
       erase_count <= erase_count - 4'd1;
-    end else if (insert) begin
+    end else begin
       if (opening[0]) begin
         erase_conf[0] <= oct_conf;
         erase_loc[0]  <= locator;
@@ -337,32 +362,47 @@ module brx_rs_dec (
   // -------------------------------------------------------------------------
   // Decoder sequence
   // -------------------------------------------------------------------------
+  logic codeword_end;
+  logic lambda_load;
+  logic lambda_clk;
+  logic prior_load;
+  logic prior_clk;
+  logic rotor_load;
+  logic rotor_clk;
+  logic window_load;
+  logic window_clk;
+  logic inverse_load;
+  logic inverse_clk;
+  logic delta_load;
+  logic delta_clk;
+  logic coef_load;
+  logic coef_clk;
+  logic forney_load;
+  logic forney_clk;
+  logic result_load;
+  logic result_clk;
+
+  assign codeword_end = oct_valid && oct_last;
+  assign lambda_load  = codeword_end || erase_step || (phase == UPDATE) || (phase == CHIEN);
+  assign prior_load   = codeword_end || erase_step || (phase == UPDATE) || (phase == OMEGA) || (phase == CHIEN);
+  assign rotor_load   = codeword_end || erase_step || (phase == UPDATE) || (phase == OMEGA);
+  assign window_load  = rotor_load || ((phase == ERASE) && (step == 4'd10));
+  assign inverse_load = codeword_end || ((phase == UPDATE) && lengthen);
+  assign delta_load   = !codeword_end && (phase == DISC);
+  assign coef_load    = !codeword_end && (phase == COEF);
+  assign forney_load  = !codeword_end && (phase == CHIEN);
+  assign result_load  = forney_load && (position == 7'(LENGTH));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      phase         <= IDLE;
-      rotor         <= '0;
-      window        <= '0;
-      step          <= '0;
-      erasures      <= '0;
-      degree        <= '0;
-      lambda        <= '0;
-      prior         <= '0;
-      delta         <= '0;
-      coef          <= '0;
-      prior_inv     <= '0;
-      lengthen      <= 1'b0;
-      excess        <= 1'b0;
-      position      <= '0;
-      forney_num    <= '0;
-      forney_inv    <= '0;
-      root_found    <= 1'b0;
-      root_position <= '0;
-      roots         <= '0;
-      done          <= 1'b0;
-      res_valid     <= 1'b0;
-      res_fail      <= 1'b0;
-      res_count     <= '0;
-      res_erasures  <= '0;
+      phase     <= IDLE;
+      erasures  <= '0;
+      degree    <= '0;
+      excess    <= 1'b0;
+      position  <= '0;
+      roots     <= '0;
+      done      <= 1'b0;
+      res_valid <= 1'b0;
     end else begin
       done <= 1'b0;
 
@@ -370,35 +410,19 @@ module brx_rs_dec (
         res_valid <= 1'b0;
       end
 
-      if (oct_valid && oct_last) begin
-        phase     <= ERASE;
-        rotor[0]  <= syndrome_next[0];
-        for (int m = 1; m < 10; m++) begin
-          rotor[m] <= syndrome_next[10 - m];
-        end
-        window    <= 10'd1;
-        step      <= '0;
-        erasures  <= '0;
-        degree    <= '0;
-        lambda    <= 88'd1;
-        prior     <= 88'd1;
-        prior_inv <= 8'h01;
+      if (codeword_end) begin
+        phase    <= ERASE;
+        erasures <= '0;
+        degree   <= '0;
       end else begin
         case (phase)
           // Erasure locator, one erasure per cycle
           ERASE: begin
             if (erase_step) begin
-              lambda   <= lambda_sum;
-              prior    <= lambda_sum;
-              rotor    <= {rotor[8:0], rotor[9]};
-              window   <= {window[8:0], 1'b1};
-              step     <= step + 4'd1;
               erasures <= erasures + 4'd1;
               degree   <= degree + 4'd1;
             end else if (step == 4'd10) begin
-              window <= 10'd1;
-              step   <= '0;
-              phase  <= OMEGA;
+              phase <= OMEGA;
             end else begin
               phase <= DISC;
             end
@@ -406,43 +430,27 @@ module brx_rs_dec (
 
           // Berlekamp-Massey, three cycles per step
           DISC: begin
-            delta <= inner;
             phase <= COEF;
           end
 
           COEF: begin
-            coef     <= product[0];
-            lengthen <= (delta != 8'h00) && ({1'b0, degree, 1'b0} <= (6'(step) + 6'(erasures)));
-            phase    <= UPDATE;
+            phase <= UPDATE;
           end
 
           UPDATE: begin
-            lambda <= lambda_sum;
-            rotor  <= {rotor[8:0], rotor[9]};
             if (lengthen) begin
-              prior     <= lambda;
-              prior_inv <= inverse;
-              degree    <= step + 4'd1 + erasures - degree;
-            end else begin
-              prior <= {prior[9:0], 8'h00};
+              degree <= step + 4'd1 + erasures - degree;
             end
             if (step == 4'd9) begin
-              window <= 10'd1;
-              step   <= '0;
-              phase  <= OMEGA;
+              phase <= OMEGA;
             end else begin
-              window <= {window[8:0], 1'b1};
-              step   <= step + 4'd1;
-              phase  <= DISC;
+              phase <= DISC;
             end
           end
 
           // Evaluator omega(x) = S(x) lambda(x) mod x^10, shifted into prior
           // from omega_0 up, so prior[j] ends as omega_(9 - j)
           OMEGA: begin
-            prior  <= {prior[9:0], inner};
-            rotor  <= {rotor[8:0], rotor[9]};
-            window <= {window[8:0], 1'b1};
             excess <= 1'b0;
             for (int j = 1; j < 11; j++) begin
               if ((lambda[j] != 8'h00) && (4'(j) > degree)) begin
@@ -453,34 +461,19 @@ module brx_rs_dec (
               position <= '0;
               roots    <= '0;
               phase    <= CHIEN;
-            end else begin
-              step <= step + 4'd1;
             end
           end
 
           // One position per cycle, Forney two cycles behind
           CHIEN: begin
-            for (int j = 1; j < 11; j++) begin
-              lambda[j] <= gf_mul(lambda[j], CHIEN_STEP[j * 8 +: 8]);
-            end
-            for (int j = 0; j < 10; j++) begin
-              prior[j] <= gf_mul(prior[j], OMEGA_STEP[(9 - j) * 8 +: 8]);
-            end
-            forney_num    <= omega_sum;
-            forney_inv    <= inverse;
-            root_found    <= root;
-            root_position <= position;
-            position      <= position + 7'd1;
+            position <= position + 7'd1;
             if (root) begin
               roots <= roots + 4'd1;
             end
             if (position == 7'(LENGTH)) begin
-              res_valid    <= 1'b1;
-              res_fail     <= failed;
-              res_count    <= failed ? 4'd0 : degree;
-              res_erasures <= erasures;
-              done         <= 1'b1;
-              phase        <= IDLE;
+              res_valid <= 1'b1;
+              done      <= 1'b1;
+              phase     <= IDLE;
             end
           end
 
@@ -491,16 +484,253 @@ module brx_rs_dec (
     end
   end
 
+  // Locator
+  brx_clock_gate u_lambda_gate (
+    .clk     (clk),
+    .enable  (lambda_load || in_reset),
+    .scan_en (scan_en),
+    .gclk    (lambda_clk)
+  );
+
+  always_ff @(posedge lambda_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lambda <= '0;
+    end else if (codeword_end) begin
+      lambda <= 88'd1;
+    end else if (phase == CHIEN) begin
+      for (int j = 1; j < 11; j++) begin
+        lambda[j] <= gf_mul(lambda[j], CHIEN_STEP[j * 8 +: 8]);
+      end
+    end else begin
+      lambda <= lambda_sum;
+    end
+  end
+
+  // Prior locator, then the evaluator
+  brx_clock_gate u_prior_gate (
+    .clk     (clk),
+    .enable  (prior_load || in_reset),
+    .scan_en (scan_en),
+    .gclk    (prior_clk)
+  );
+
+  always_ff @(posedge prior_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prior <= '0;
+    end else if (codeword_end) begin
+      prior <= 88'd1;
+    end else begin
+      case (phase)
+        UPDATE: begin
+          if (lengthen) begin
+            prior <= lambda;
+          end else begin
+            prior <= {prior[9:0], 8'h00};
+          end
+        end
+
+        OMEGA: begin
+          prior <= {prior[9:0], inner};
+        end
+
+        CHIEN: begin
+          for (int j = 0; j < 10; j++) begin
+            prior[j] <= gf_mul(prior[j], OMEGA_STEP[(9 - j) * 8 +: 8]);
+          end
+        end
+
+        // Erasure step
+        default: begin
+          prior <= lambda_sum;
+        end
+      endcase
+    end
+  end
+
+  // Syndrome rotor
+  brx_clock_gate u_rotor_gate (
+    .clk     (clk),
+    .enable  (rotor_load || in_reset),
+    .scan_en (scan_en),
+    .gclk    (rotor_clk)
+  );
+
+  always_ff @(posedge rotor_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rotor <= '0;
+    end else if (codeword_end) begin
+      rotor[0] <= syndrome_next[0];
+      for (int m = 1; m < 10; m++) begin
+        rotor[m] <= syndrome_next[10 - m];
+      end
+    end else begin
+      rotor <= {rotor[8:0], rotor[9]};
+    end
+  end
+
+  // Window and step count
+  brx_clock_gate u_window_gate (
+    .clk     (clk),
+    .enable  (window_load || in_reset),
+    .scan_en (scan_en),
+    .gclk    (window_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window <= '0;
+      step   <= '0;
+    end else if (codeword_end) begin
+      window <= 10'd1;
+      step   <= '0;
+    end else begin
+      case (phase)
+        ERASE: begin
+          if (erase_step) begin
+            window <= {window[8:0], 1'b1};
+            step   <= step + 4'd1;
+          end else begin
+            window <= 10'd1;
+            step   <= '0;
+          end
+        end
+
+        UPDATE: begin
+          if (step == 4'd9) begin
+            window <= 10'd1;
+            step   <= '0;
+          end else begin
+            window <= {window[8:0], 1'b1};
+            step   <= step + 4'd1;
+          end
+        end
+
+        // Evaluator
+        default: begin
+          window <= {window[8:0], 1'b1};
+          if (step != 4'd9) begin
+            step <= step + 4'd1;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Inverse of the prior discrepancy
+  brx_clock_gate u_inverse_gate (
+    .clk     (clk),
+    .enable  (inverse_load || in_reset),
+    .scan_en (scan_en),
+    .gclk    (inverse_clk)
+  );
+
+  always_ff @(posedge inverse_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prior_inv <= '0;
+    end else if (codeword_end) begin
+      prior_inv <= 8'h01;
+    end else begin
+      prior_inv <= inverse;
+    end
+  end
+
+  // Discrepancy
+  brx_clock_gate u_delta_gate (
+    .clk     (clk),
+    .enable  (delta_load || in_reset),
+    .scan_en (scan_en),
+    .gclk    (delta_clk)
+  );
+
+  always_ff @(posedge delta_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delta <= '0;
+    end else begin
+      delta <= inner;
+    end
+  end
+
+  // Update coefficient
+  brx_clock_gate u_coef_gate (
+    .clk     (clk),
+    .enable  (coef_load || in_reset),
+    .scan_en (scan_en),
+    .gclk    (coef_clk)
+  );
+
+  always_ff @(posedge coef_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coef     <= '0;
+      lengthen <= 1'b0;
+    end else begin
+      coef     <= product[0];
+      lengthen <= (delta != 8'h00) && ({1'b0, degree, 1'b0} <= (6'(step) + 6'(erasures)));
+    end
+  end
+
+  // Forney terms
+  brx_clock_gate u_forney_gate (
+    .clk     (clk),
+    .enable  (forney_load || in_reset),
+    .scan_en (scan_en),
+    .gclk    (forney_clk)
+  );
+
+  always_ff @(posedge forney_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      forney_num    <= '0;
+      forney_inv    <= '0;
+      root_found    <= 1'b0;
+      root_position <= '0;
+    end else begin
+      forney_num    <= omega_sum;
+      forney_inv    <= inverse;
+      root_found    <= root;
+      root_position <= position;
+    end
+  end
+
+  // Result
+  brx_clock_gate u_result_gate (
+    .clk     (clk),
+    .enable  (result_load || in_reset),
+    .scan_en (scan_en),
+    .gclk    (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      res_fail     <= 1'b0;
+      res_count    <= '0;
+      res_erasures <= '0;
+    end else begin
+      res_fail     <= failed;
+      res_count    <= failed ? 4'd0 : degree;
+      res_erasures <= erasures;
+    end
+  end
+
   // -------------------------------------------------------------------------
   // Correction stack
   // -------------------------------------------------------------------------
   // Positions are searched from the last octet backwards, so the top of the
   // stack is always the lowest octet index.
+  logic fix_load;
+  logic fix_clk;
+
   assign fix_valid = fix_count != 4'd0;
+  assign fix_load  = res_ack || push || fix_pop;
   assign fix_index = fix_slot_index[0];
   assign fix_value = fix_slot_value[0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  brx_clock_gate u_fix_gate (
+    .clk     (clk),
+    .enable  (fix_load || in_reset),
+    .scan_en (scan_en),
+    .gclk    (fix_clk)
+  );
+
+  always_ff @(posedge fix_clk or negedge rst_n) begin
     if (!rst_n) begin
       fix_slot_index <= '0;
       fix_slot_value <= '0;
@@ -515,7 +745,7 @@ module brx_rs_dec (
         fix_slot_value[j] <= fix_slot_value[j - 1];
       end
       fix_count <= fix_count + 4'd1;
-    end else if (fix_pop) begin
+    end else begin
       for (int j = 0; j < 9; j++) begin
         fix_slot_index[j] <= fix_slot_index[j + 1];
         fix_slot_value[j] <= fix_slot_value[j + 1];
