@@ -11,6 +11,7 @@ for _variable in ("OMP_NUM_THREADS", "OPENBLAS_NUM_THREADS", "MKL_NUM_THREADS"):
 sys.dont_write_bytecode = True
 
 import argparse
+import dataclasses
 import math
 import pathlib
 from dataclasses import dataclass, field
@@ -46,6 +47,7 @@ class Case:
     slots: int
     noise: list
     sent: list = field(default_factory=list)
+    rs_max_erasures: int = 4
 
 
 def new_burst(rng, channel, slot, burst_class, start, frequency, timing, amplitude=1000.0):
@@ -180,6 +182,75 @@ def errors(rng):
 
 
 # ---------------------------------------------------------------------------
+# erasures
+# ---------------------------------------------------------------------------
+# One slot with the erasure limit at 10 (RS_CFG 0x80A), a V/D burst on
+# channels 0 to 6 and noise only on channel 7. Every erasure candidate also
+# has a bit flipped outside its nudged symbol, so each erased octet is wrong
+# whichever way the nudged decision falls and needs a nonzero correction.
+# Channel 0 has ten corrections, all in data octets.
+#
+#   Channel  RS errors, erasures  Erased parity octets
+#   0        0, 10                0
+#   1        0, 10                3
+#   2        1, 8                 0
+#   3        2, 6                 0
+#   4        5, 0                 0
+#   5        0, 9                 0
+#   6        3, 4                 1
+ERASURE_PLAN = [
+    (0, 10, 0),
+    (0, 10, 3),
+    (1, 8, 0),
+    (2, 6, 0),
+    (5, 0, 0),
+    (0, 9, 0),
+    (3, 4, 1),
+]
+
+
+def erasures(rng):
+    case = Case("erasures", 1, [10.0] * CHANNELS, rs_max_erasures=10)
+    for channel, (rs_errors, rs_erasures, parity_erasures) in enumerate(ERASURE_PLAN):
+        frequency = float(rng.uniform(-700.0, 700.0))
+        timing = float(rng.uniform(-0.1, 0.1))
+        burst = new_burst(rng, channel, 0, coding.CLASS_VD, int(rng.integers(200, 240)), frequency, timing)
+        sent = Sent(burst, rs_errors=rs_errors, rs_erasures=rs_erasures, injected=True)
+        case.sent.append(sent)
+
+        # Erased octets in groups of eight symbols of their own, so that the
+        # frequency loop sees one nudge at a time
+        data_octets = [int(o) for o in rng.permutation(coding.RS_K)]
+        parity_octets = [coding.RS_K + int(o) for o in rng.permutation(coding.RS_PARITY)]
+        chosen = []
+        groups = set()
+        for pool, count in ((parity_octets, parity_erasures), (data_octets, rs_erasures - parity_erasures)):
+            taken = 0
+            for octet in pool:
+                if taken == count:
+                    break
+                symbol = symbol_inside_octet(octet)
+                if symbol // 8 in groups:
+                    continue
+                groups.add(symbol // 8)
+                chosen.append(octet)
+                taken += 1
+        for octet in chosen:
+            symbol = symbol_inside_octet(octet)
+            burst.phase_nudges.append(symbol)
+            bits = [b for b in range(8) if not 3 * symbol <= 24 + 8 * octet + b <= 3 * symbol + 2]
+            burst.bit_flips.append(24 + 8 * octet + int(rng.choice(bits)))
+
+        # Wrong octets away from the erased ones
+        wrong = [o for o in data_octets if o not in chosen][:rs_errors]
+        for octet in wrong:
+            count = int(rng.integers(1, 4))
+            bits = rng.choice(8, count, replace=False)
+            burst.bit_flips += [24 + 8 * octet + int(b) for b in bits]
+    return case
+
+
+# ---------------------------------------------------------------------------
 # weak
 # ---------------------------------------------------------------------------
 # One slot. Channel 2 carries an M burst at amplitude 1000 and +150 Hz, then a
@@ -227,7 +298,7 @@ def slots(rng):
     return case
 
 
-BUILDERS = [(workload, 1), (classes, 2), (errors, 3), (weak, 4), (afc, 5), (slots, 6)]
+BUILDERS = [(workload, 1), (classes, 2), (errors, 3), (weak, 4), (afc, 5), (slots, 6), (erasures, 7)]
 
 
 # ---------------------------------------------------------------------------
@@ -361,7 +432,8 @@ def main():
             bursts = [s.burst for s in case.sent if s.burst.channel == channel]
             streams.append(transmitter.channel_stream(bursts, case.slots, SLOT_LENGTH,
                                                       case.noise[channel], rng))
-        records = receiver.receive(streams, SLOT_LENGTH, settings)
+        case_settings = dataclasses.replace(settings, rs_max_erasures=case.rs_max_erasures)
+        records = receiver.receive(streams, SLOT_LENGTH, case_settings)
         problems = check(case, records)
         failed |= bool(problems)
 

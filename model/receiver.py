@@ -74,9 +74,31 @@ def wrap_phase(value):
     return ((value + PHASE_UNITS // 2) % PHASE_UNITS) - PHASE_UNITS // 2
 
 
+# ---------------------------------------------------------------------------
+# CORDIC
+# ---------------------------------------------------------------------------
+# Angles in 1/16,384 turn
+CORDIC_ANGLES = (2048, 1209, 639, 324, 163, 81, 41, 20, 10, 5)
+CORDIC_LIMIT = 1 << 13
+
+
 def phase_of(value):
-    turns = math.atan2(value.imag, value.real) / (2 * math.pi)
-    return int(math.floor(turns * PHASE_UNITS + 0.5)) % PHASE_UNITS
+    """Vectoring CORDIC on integer components, phase rounded to 4,096 units
+    per turn."""
+    x = int(value.real)
+    y = int(value.imag)
+    if not (-CORDIC_LIMIT <= x < CORDIC_LIMIT and -CORDIC_LIMIT <= y < CORDIC_LIMIT):
+        x >>= 2
+        y >>= 2
+    z = 0
+    if x < 0:
+        x, y, z = -x, -y, 8192
+    for stage, angle in enumerate(CORDIC_ANGLES):
+        if y >= 0:
+            x, y, z = x + (y >> stage), y - (x >> stage), z + angle
+        else:
+            x, y, z = x - (y >> stage), y + (x >> stage), z - angle
+    return ((z + 2) >> 2) % PHASE_UNITS
 
 
 # ---------------------------------------------------------------------------
