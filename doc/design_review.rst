@@ -177,3 +177,83 @@ as it stood, and each fix is now in the specification.
      - Each quantized d(n) carries a 3-bit exponent, applied when the taps
        are summed (spec 3.5). The history grows from 4,096 to 5,632 bits.
      - ``weak_afc`` (amplitude 250 after 1,000)
+
+3. Clock structure round
+========================
+
+The clock gating, gate cloning and clock tree plan of spec sections 4.1, 4.2
+and 7 was reviewed against the statement of work by a reviewer who had no
+part in it and who received only the requirements and those sections. The
+reviewer recomputed the budgets from the kit's Liberty. The following table
+lists the findings.
+
+.. list-table:: Clock structure findings
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - C1
+     - A gate driving eight registers directly sees about 24 fF of clock
+       pins and 17 to 23 fF of wire in a 2x4 cluster, 41 to 47 fF in all,
+       and its output slew at the typical corner is 172 to 196 ps against
+       the limit of 150 ps.
+     - major
+     - Each gate drives leaf buffers of its own (``sg13g2_buf_4``, up to
+       eight registers each), so the gate sees a small fixed load and every
+       register is driven by the same buffer type (spec 4.1).
+     - ``gates`` and ``cts`` stage reports; signoff ``clocks`` (slew at the
+       typical corner)
+   * - C2
+     - A gate and a leaf buffer driving the same load differ by up to
+       0.22 ns, and ``core_clk`` and ``ctrl_clk`` share no part of their
+       trees, so with 5% OCV the pair skew reaches 0.66 ns at the slow
+       corner.
+     - major
+     - Gates sit one level above identical leaf buffers, and the budget
+       carries OCV on the unshared insertion (spec 4.2).
+     - clock report (``make clock-report``); signoff ``slack`` on the
+       control crossing paths
+   * - C3
+     - Core registers span about 2,175 x 1,380 um, so the farthest leaf is
+       1,780 um from the trunk's end, not 1,400 um, and the upper tree takes
+       about 1.14 ns. With a detour around the macro columns the insertion
+       reaches 2.7 ns.
+     - major
+     - The upper tree is budgeted at 1,800 um with a detour allowance, and
+       the trunk ends at the centre of the core registers' spread (spec
+       4.2).
+     - ``cts`` stage report; clock report on the routed layout
+   * - C4
+     - The queue lying flat is at least 310 um wide and does not fit in a
+       250 um east band beside ring 7.
+     - blocker
+     - The specification described the queue's place wrongly. It lies in
+       the south band below ring 7's column, pins facing north, as the
+       floorplan script places it (spec 7).
+     - ``make check-floorplan``; signoff ``macros``
+   * - C5
+     - With 1,700 leaf drivers at a fanout of eight, the lowest tree level
+       has four spare inputs, so the nine SRAM clock pins overload some
+       buffers beyond the kit's fanout limit of eight.
+     - minor
+     - The SRAM clock pins hang on upper-tree nets within the fanout limit,
+       and the write path's setup is judged with the SRAM clock early.
+     - signoff ``electrical`` (fanout) and ``slack``
+   * - C6
+     - The table of gated groups was a placeholder, so the leaf driver and
+       clone counts could not be checked.
+     - minor
+     - Every gated group is listed with its enable and flops (spec 4.1),
+       and the run record gives the clone count.
+     - run record of the gated layout
+   * - C7
+     - The block took the whole 3% static drop, so any drop of the SoC's
+       grid lands on top of it.
+     - minor
+     - The block's measured drop is stated as its share, with the rest left
+       to the SoC (spec 7, integration notes).
+     - signoff ``ir``

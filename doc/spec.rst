@@ -696,6 +696,84 @@ while the logic behind it is in reset. The elastic buffers are the exception
 by design: a reset of either side flushes the whole buffer (section 3.1). The
 outcome of each reset alone is given in :doc:`interface`, section 5.
 
+4.1 Clock gating
+----------------
+
+Every register bank that loads under a shared enable sits behind a
+``brx_clock_gate``, whose enable is the bank's load condition and whose test
+input is ``scan_en``. Registers that load on every cycle, synchronizers,
+the Gray pointers and the lane capture registers stay on the plain clock.
+The gated groups are listed in the following table.
+
+.. list-table:: Gated register groups
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Unit
+     - Groups
+     - Enable
+   * - Lane receiver
+     - Buffer entries (one gate an entry)
+     - Entry write
+
+GATED_GROUPS_PENDING
+
+The kit's only integrated clock gate, ``sg13g2_slgcp_1``, is a size-1 cell.
+At the typical corner its output slew reaches 150 ps at about 35 fF, which
+eight registers and the wire of their cluster exceed. Each gate therefore
+drives leaf buffers of its own (``sg13g2_buf_4``), each with up to eight
+registers, so the gate sees a small fixed load and every register, gated or
+not, is driven by the same kind of leaf buffer. After placement the flow
+clones each gate once for every placed cluster of up to 32 of its registers
+(four leaf buffers), and places each clone at its cluster. The clones share
+the original's enable and test input.
+
+4.2 Clock tree
+--------------
+
+Core and control form one balanced tree. A trunk of buffers runs from the
+``core_clk`` pin on the north edge to the centre of the core registers'
+spread, and the tree builder spreads from the trunk's end to the clock gates
+and to the leaf buffers of the ungated registers. The SRAM clock pins hang on
+upper-tree nets, within the kit's fanout limit of eight. Balance comes from
+this structure and from placing each gate at its cluster: a gated register
+sees one gate more than an ungated one, and the tree builder places the gates
+one level above the leaf buffers. ``ctrl_clk`` enters next to ``core_clk``.
+Its tree is short, so a few delay cells in front of its mux's functional
+input bring its registers to the core registers' mean arrival.
+
+The tree's budget at the slow corner is derived in the following table from
+the kit's Liberty and the floorplan of section 7. The core registers span
+about 2,200 x 1,400 um, so the farthest leaf lies about 1,800 um from the
+trunk's end, and the upper tree needs four levels at a fanout of eight.
+
+.. list-table:: Core clock budget, slow corner
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Part
+     - Delay
+     - Basis
+   * - Trunk, pin to centre
+     - 0.55 ns
+     - ``sg13g2_buf_16`` every 250 um, about 1,000 um
+   * - Upper tree
+     - 1.15 ns
+     - four buffer levels, fanout 8, up to 1,800 um with detours
+   * - Clock gate
+     - 0.25 ns
+     - ``sg13g2_slgcp_1`` into up to four leaf buffers
+   * - Leaf buffer
+     - 0.20 ns
+     - ``sg13g2_buf_4``, eight registers
+   * - Insertion, planned
+     - 2.15 ns
+     - limit 2.7 ns, about 0.5 ns kept for routing
+   * - Skew, planned
+     - 0.50 ns
+     - gated against ungated 0.25 ns, placement 0.15 ns, 5% OCV on the
+       unshared control tree 0.10 ns; limit 0.6 ns
+
 5. Memories
 ===========
 
@@ -798,7 +876,8 @@ the middle pair sits back to back with a 40 um gap.
  s | and   - - - - - - - - - - -  demod  - - - - - - - - - -     asm.    | a
  t | writer[ ring 4   R0 ]           [ ring 5   R0 ]                     | s
    |       === channel B: ring ports 4-7, tap history 4-7 ===   m_axis_* | t
-   |       [ ring 6   MX ]           [ ring 7   MX ]   [ queue  MX ]      |
+   |       [ ring 6   MX ]           [ ring 7   MX ]                     |
+   |                                        [ queue  MX ]                |
    |  south: scan_in, scan_out, scan_en, test_mode                       |
    +---------------------------------------------------------------------+
 
@@ -807,8 +886,9 @@ order north to south, each at the height of its pins), the aligner and the
 writer; the two macro columns of 784.5 um; a central spine of about 350 um for
 the correlator arithmetic and the demodulator; an east band of about 250 um
 for the decoders and the frame assembler; and a north band of about 165 um for
-the register file. The queue lies flat in the south-east corner (MX, pins
-facing north) next to the ``m_axis_*`` pins, so its Metal4 supply pins run
+the register file. The queue lies flat in the south band, below the east half
+of ring 7 and the east band (MX, pins facing north), next to the ``m_axis_*``
+pins. At 702.8 um it is too wide for the east band. Its Metal4 supply pins run
 upright like the rings' and are crossed by the same Metal5 straps. Ring ports
 and the tap history sit in channels A and B in front of their macros' pins.
 Macros are placed by script from the regions, with a halo of at least 40 um on
