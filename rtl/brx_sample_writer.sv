@@ -76,15 +76,13 @@ module brx_sample_writer
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      buffer        <= '0;
       buffer_wr_ptr <= 1'b0;
       buffer_rd_ptr <= 1'b0;
       buffer_count  <= '0;
       in_ready      <= 1'b0;
     end else begin
       if (buffer_push) begin
-        buffer[buffer_wr_ptr] <= {in_lane, in_entry};
-        buffer_wr_ptr         <= ~buffer_wr_ptr;
+        buffer_wr_ptr <= ~buffer_wr_ptr;
       end
       if (buffer_pop) begin
         buffer_rd_ptr <= ~buffer_rd_ptr;
@@ -92,6 +90,32 @@ module brx_sample_writer
       buffer_count <= buffer_count_next;
       in_ready     <= buffer_count_next != 2'd2;
     end
+  end
+
+  // Buffer entries
+  for (genvar slot = 0; slot < 2; slot++) begin : g_buffer
+    logic               entry_load;
+    logic               entry_clk;
+    logic [ENTRY_W+1:0] stored;
+
+    assign entry_load = buffer_push & (buffer_wr_ptr == 1'(slot));
+
+    brx_clock_gate u_entry_gate (
+      .clk     (clk),
+      .enable  (entry_load),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stored <= '0;
+      end else begin
+        stored <= {in_lane, in_entry};
+      end
+    end
+
+    assign buffer[slot] = stored;
   end
 
   // -------------------------------------------------------------------------
@@ -154,42 +178,72 @@ module brx_sample_writer
   logic                     taken_gap;
   logic [1:0]               taken_lane;
   logic [CHANNELS-1:0]      taken_restart;
+  logic                     advance_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       synced         <= '0;
       want_q         <= '0;
-      gain_held      <= '0;
       chan_live_last <= '0;
-      taken_valid    <= 1'b0;
-      taken_kind     <= WORD_NONE;
-      taken_chan     <= '0;
-      taken_data     <= '0;
-      taken_gain     <= '0;
-      taken_marker   <= 1'b0;
-      taken_gap      <= 1'b0;
-      taken_lane     <= '0;
-      taken_restart  <= '0;
     end else begin
       chan_live_last <= chan_live;
       synced         <= synced_next;
       want_q         <= want_q_next;
-      for (int chan = 0; chan < CHANNELS; chan++) begin
-        if (marker_mask[chan]) begin
-          gain_held[chan] <= gain[chan];
-        end
+    end
+  end
+
+  // Gains held at each lane marker
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_gain_held
+    logic            gain_clk;
+    logic [1:0][7:0] held;
+
+    brx_clock_gate u_gain_gate (
+      .clk     (clk),
+      .enable  (marker_mask[2 * lane]),
+      .scan_en (scan_en),
+      .gclk    (gain_clk)
+    );
+
+    always_ff @(posedge gain_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        held <= '0;
+      end else begin
+        held <= gain[2 * lane +: 2];
       end
-      if (advance) begin
-        taken_valid   <= buffer_pop;
-        taken_kind    <= word_kind;
-        taken_chan    <= head_chan;
-        taken_data    <= head_entry[SAMPLE_W-1:0];
-        taken_gain    <= head_marker ? gain[head_chan] : gain_held[head_chan];
-        taken_marker  <= head_marker;
-        taken_gap     <= head_gap;
-        taken_lane    <= head_lane;
-        taken_restart <= marker_mask & ((chan_live & ~synced) | {CHANNELS{head_gap}});
-      end
+    end
+
+    assign gain_held[2 * lane +: 2] = held;
+  end
+
+  // Taken word
+  brx_clock_gate u_advance_gate (
+    .clk     (clk),
+    .enable  (advance),
+    .scan_en (scan_en),
+    .gclk    (advance_clk)
+  );
+
+  always_ff @(posedge advance_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      taken_valid   <= 1'b0;
+      taken_kind    <= WORD_NONE;
+      taken_chan    <= '0;
+      taken_data    <= '0;
+      taken_gain    <= '0;
+      taken_marker  <= 1'b0;
+      taken_gap     <= 1'b0;
+      taken_lane    <= '0;
+      taken_restart <= '0;
+    end else begin
+      taken_valid   <= buffer_pop;
+      taken_kind    <= word_kind;
+      taken_chan    <= head_chan;
+      taken_data    <= head_entry[SAMPLE_W-1:0];
+      taken_gain    <= head_marker ? gain[head_chan] : gain_held[head_chan];
+      taken_marker  <= head_marker;
+      taken_gap     <= head_gap;
+      taken_lane    <= head_lane;
+      taken_restart <= marker_mask & ((chan_live & ~synced) | {CHANNELS{head_gap}});
     end
   end
 
@@ -203,9 +257,12 @@ module brx_sample_writer
   logic [7:0]                        slot_total;
   logic [7:0]                        slot_total_now;
   logic                              taken_write;
+  logic                              taken_i;
+  logic                              taken_slot;
   logic [CHANNELS-1:0]               taken_lane_mask;
   logic [CHANNELS-1:0]               cancel_pending;
   logic [INDEX_W-1:0]                taken_index;
+  logic                              sample_clk;
 
   assign product         = $signed(taken_data) * $signed({1'b0, taken_gain});
   assign scaled          = 16'(product >>> 5);
@@ -214,24 +271,15 @@ module brx_sample_writer
                                                    scaled[SAMPLE_W-1:0];
   assign slot_total_now  = slot_total + 8'(slot_marker);
   assign taken_write     = advance & taken_valid & (taken_kind == WORD_Q);
+  assign taken_i         = advance & taken_valid & (taken_kind == WORD_I);
+  assign taken_slot      = advance & taken_valid & taken_marker;
   assign taken_lane_mask = CHANNELS'(2'b11) << {taken_lane, 1'b0};
   assign taken_index     = write_index[taken_chan];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      held_i         <= '0;
       slot_total     <= '0;
       wr_en          <= '0;
-      wr_addr        <= '0;
-      wr_data        <= '0;
-      smp_valid      <= 1'b0;
-      smp_chan       <= '0;
-      smp_index      <= '0;
-      smp_i          <= '0;
-      smp_q          <= '0;
-      write_index    <= '0;
-      slot_index     <= '0;
-      slot_count     <= '0;
       chan_restart   <= '0;
       cancel_pending <= '0;
       chan_cancel    <= '0;
@@ -239,44 +287,132 @@ module brx_sample_writer
     end else begin
       slot_total <= slot_total_now;
 
-      // Sample out
       wr_en <= '0;
-      if (advance) begin
-        smp_valid <= taken_write;
-      end
       if (taken_write) begin
-        wr_en[taken_chan]       <= 1'b1;
-        wr_addr                 <= taken_index[9:0];
-        wr_data                 <= {normalized, held_i[taken_chan]};
-        smp_chan                <= taken_chan;
-        smp_index               <= taken_index;
-        smp_i                   <= held_i[taken_chan];
-        smp_q                   <= normalized;
-        write_index[taken_chan] <= taken_index + INDEX_W'(1);
-      end
-      if (advance && taken_valid && taken_kind == WORD_I) begin
-        held_i[taken_chan] <= normalized;
-      end
-
-      // Slot reference at the lane marker
-      for (int chan = 0; chan < CHANNELS; chan++) begin
-        if (advance && taken_valid && taken_marker && taken_lane_mask[chan]) begin
-          slot_index[chan] <= write_index[chan];
-          slot_count[chan] <= slot_total_now;
-        end
+        wr_en[taken_chan] <= 1'b1;
       end
 
       // Restart leads cancel by one cycle, so the correlator drops a stopped
       // stream's samples in flight before the demodulator sees the cancel.
       chan_restart   <= chan_stopped | ({CHANNELS{advance & taken_valid}} & taken_restart);
-      cancel_pending <= chan_stopped | ({CHANNELS{advance & taken_valid & taken_marker & taken_gap}} & taken_lane_mask);
+      cancel_pending <= chan_stopped | ({CHANNELS{taken_slot & taken_gap}} & taken_lane_mask);
       chan_cancel    <= cancel_pending;
 
       ev_gap <= '0;
-      if (advance && taken_valid && taken_marker && taken_gap) begin
+      if (taken_slot && taken_gap) begin
         ev_gap[taken_lane] <= 1'b1;
       end
     end
+  end
+
+  // Sample out
+  always_ff @(posedge advance_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      smp_valid <= 1'b0;
+    end else begin
+      smp_valid <= taken_write;
+    end
+  end
+
+  brx_clock_gate u_sample_gate (
+    .clk     (clk),
+    .enable  (taken_write),
+    .scan_en (scan_en),
+    .gclk    (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_addr   <= '0;
+      wr_data   <= '0;
+      smp_chan  <= '0;
+      smp_index <= '0;
+      smp_i     <= '0;
+      smp_q     <= '0;
+    end else begin
+      wr_addr   <= taken_index[9:0];
+      wr_data   <= {normalized, held_i[taken_chan]};
+      smp_chan  <= taken_chan;
+      smp_index <= taken_index;
+      smp_i     <= held_i[taken_chan];
+      smp_q     <= normalized;
+    end
+  end
+
+  // Channel write state
+  for (genvar chan = 0; chan < CHANNELS; chan++) begin : g_chan_state
+    logic                index_load;
+    logic                index_clk;
+    logic                held_load;
+    logic                held_clk;
+    logic [INDEX_W-1:0]  index;
+    logic [SAMPLE_W-1:0] sample_i;
+
+    assign index_load = taken_write & (taken_chan == 3'(chan));
+    assign held_load  = taken_i & (taken_chan == 3'(chan));
+
+    brx_clock_gate u_index_gate (
+      .clk     (clk),
+      .enable  (index_load),
+      .scan_en (scan_en),
+      .gclk    (index_clk)
+    );
+
+    always_ff @(posedge index_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        index <= '0;
+      end else begin
+        index <= index + INDEX_W'(1);
+      end
+    end
+
+    brx_clock_gate u_held_gate (
+      .clk     (clk),
+      .enable  (held_load),
+      .scan_en (scan_en),
+      .gclk    (held_clk)
+    );
+
+    always_ff @(posedge held_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        sample_i <= '0;
+      end else begin
+        sample_i <= normalized;
+      end
+    end
+
+    assign write_index[chan] = index;
+    assign held_i[chan]      = sample_i;
+  end
+
+  // Slot reference at the lane marker
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_slot_ref
+    logic                    slot_load;
+    logic                    slot_clk;
+    logic [1:0][INDEX_W-1:0] index;
+    logic [1:0][7:0]         count;
+
+    assign slot_load = taken_slot & taken_lane_mask[2 * lane];
+
+    brx_clock_gate u_slot_gate (
+      .clk     (clk),
+      .enable  (slot_load),
+      .scan_en (scan_en),
+      .gclk    (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        index <= '0;
+        count <= '0;
+      end else begin
+        index <= write_index[2 * lane +: 2];
+        count <= {2{slot_total_now}};
+      end
+    end
+
+    assign slot_index[2 * lane +: 2] = index;
+    assign slot_count[2 * lane +: 2] = count;
   end
 
 endmodule
