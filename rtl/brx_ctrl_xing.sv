@@ -6,6 +6,7 @@ module brx_ctrl_xing (
   input  logic            ctrl_rst_n,
   input  logic            core_clk,
   input  logic            core_rst_n,
+  input  logic            scan_en,
 
   // Register file values, control domain
   input  logic [3:0]      reg_lane_enable,
@@ -90,20 +91,30 @@ module brx_ctrl_xing (
   // -------------------------------------------------------------------------
   // Working configuration
   // -------------------------------------------------------------------------
+  // The gate opens on phase alone and the commit is tested inside, because
+  // reg_commit is a control register and must not reach a core gate enable.
+  logic phase_load;
+  logic phase_clk;
   logic loaded;
-  logic load;
 
-  assign load = phase & (reg_commit | ~loaded);
+  assign phase_load = ~core_rst_n | phase;
 
-  always_ff @(posedge core_clk) begin
+  brx_clock_gate u_phase_gate (
+    .clk     (core_clk),
+    .enable  (phase_load),
+    .scan_en (scan_en),
+    .gclk    (phase_clk)
+  );
+
+  always_ff @(posedge phase_clk) begin
     if (!core_rst_n) begin
       loaded <= 1'b0;
-    end else if (phase) begin
+    end else begin
       loaded <= 1'b1;
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge phase_clk) begin
     if (!core_rst_n) begin
       cfg_lane_enable    <= 4'hF;
       cfg_chan_enable    <= 8'hFF;
@@ -112,7 +123,7 @@ module brx_ctrl_xing (
       cfg_rs_max_erase   <= 4'h4;
       cfg_rs_conf_thresh <= 4'h8;
       cfg_afc_limit      <= 8'h5B;
-    end else if (load) begin
+    end else if (reg_commit || !loaded) begin
       cfg_lane_enable    <= reg_lane_enable;
       cfg_chan_enable    <= reg_chan_enable;
       cfg_thresh         <= reg_thresh;
@@ -169,22 +180,26 @@ module brx_ctrl_xing (
                              + 4'(vector_event[index][2]) + 4'(vector_event[index][3]);
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge phase_clk) begin
     if (!core_rst_n) begin
       single_hold <= '0;
       vector_hold <= '0;
       lanes_hold  <= '0;
-      open_hold   <= '0;
+    end else begin
+      for (int index = 0; index < SINGLE; index++) begin
+        single_hold[index] <= 2'(single_wait[index]) + 2'(single_event[index]);
+      end
+      vector_hold   <= vector_sum;
+      lanes_hold[0] <= vector_wait[0] | vector_event[0];
+      lanes_hold[1] <= vector_wait[1] | vector_event[1];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      open_hold <= '0;
     end else begin
       open_hold <= lane_open;
-      if (phase) begin
-        for (int index = 0; index < SINGLE; index++) begin
-          single_hold[index] <= 2'(single_wait[index]) + 2'(single_event[index]);
-        end
-        vector_hold   <= vector_sum;
-        lanes_hold[0] <= vector_wait[0] | vector_event[0];
-        lanes_hold[1] <= vector_wait[1] | vector_event[1];
-      end
     end
   end
 

@@ -191,7 +191,8 @@ module brx_regs (
   // -------------------------------------------------------------------------
   // Configuration registers
   // -------------------------------------------------------------------------
-  // The core samples these, so they are reset on control edges only.
+  // The core samples these, so they are reset on control edges only. Their
+  // gates open while ctrl_rst_n is low, so the reset still lands on an edge.
   logic [3:0]      reg_lane_enable;
   logic [7:0]      reg_chan_enable;
   logic [7:0]      reg_thresh;
@@ -204,34 +205,14 @@ module brx_regs (
   always_ff @(posedge ctrl_clk) begin
     if (!ctrl_rst_n) begin
       reg_lane_enable    <= 4'hF;
-      reg_chan_enable    <= 8'hFF;
-      reg_thresh         <= 8'h30;
-      reg_gain           <= {8{8'h20}};
       reg_rs_max_erase   <= 4'h4;
       reg_rs_conf_thresh <= 4'h8;
-      reg_afc_limit      <= 8'h5B;
       reg_commit         <= 1'b0;
     end else begin
       reg_commit <= strobe_commit;
 
       if (write_ctrl && byte_write[0]) begin
         reg_lane_enable <= write_data[3:0];
-      end
-      if (write_ctrl && byte_write[1]) begin
-        reg_chan_enable <= write_data[15:8];
-      end
-
-      if (write_thresh && byte_write[0]) begin
-        reg_thresh <= write_data[7:0];
-      end
-
-      for (int lane_byte = 0; lane_byte < 4; lane_byte++) begin
-        if (write_gain0 && byte_write[lane_byte]) begin
-          reg_gain[lane_byte] <= write_data[8*lane_byte +: 8];
-        end
-        if (write_gain1 && byte_write[lane_byte]) begin
-          reg_gain[4 + lane_byte] <= write_data[8*lane_byte +: 8];
-        end
       end
 
       if (write_rs_cfg && byte_write[0]) begin
@@ -240,10 +221,99 @@ module brx_regs (
       if (write_rs_cfg && byte_write[1]) begin
         reg_rs_conf_thresh <= write_data[11:8];
       end
+    end
+  end
 
-      if (write_afc_cfg && byte_write[0]) begin
-        reg_afc_limit <= write_data[7:0];
+  // Channel enables
+  logic chan_enable_load;
+  logic chan_enable_clk;
+
+  assign chan_enable_load = ~ctrl_rst_n | (write_ctrl & byte_write[1]);
+
+  brx_clock_gate u_chan_enable_gate (
+    .clk     (ctrl_clk),
+    .enable  (chan_enable_load),
+    .scan_en (scan_en),
+    .gclk    (chan_enable_clk)
+  );
+
+  always_ff @(posedge chan_enable_clk) begin
+    if (!ctrl_rst_n) begin
+      reg_chan_enable <= 8'hFF;
+    end else begin
+      reg_chan_enable <= write_data[15:8];
+    end
+  end
+
+  // Threshold
+  logic thresh_load;
+  logic thresh_clk;
+
+  assign thresh_load = ~ctrl_rst_n | (write_thresh & byte_write[0]);
+
+  brx_clock_gate u_thresh_gate (
+    .clk     (ctrl_clk),
+    .enable  (thresh_load),
+    .scan_en (scan_en),
+    .gclk    (thresh_clk)
+  );
+
+  always_ff @(posedge thresh_clk) begin
+    if (!ctrl_rst_n) begin
+      reg_thresh <= 8'h30;
+    end else begin
+      reg_thresh <= write_data[7:0];
+    end
+  end
+
+  // Channel gains, a byte each
+  logic [1:0] write_gain;
+
+  assign write_gain = {write_gain1, write_gain0};
+
+  for (genvar chan = 0; chan < 8; chan++) begin : g_gain
+    logic       gain_load;
+    logic       gain_clk;
+    logic [7:0] gain;
+
+    assign gain_load = ~ctrl_rst_n | (write_gain[chan / 4] & byte_write[chan % 4]);
+
+    brx_clock_gate u_gain_gate (
+      .clk     (ctrl_clk),
+      .enable  (gain_load),
+      .scan_en (scan_en),
+      .gclk    (gain_clk)
+    );
+
+    always_ff @(posedge gain_clk) begin
+      if (!ctrl_rst_n) begin
+        gain <= 8'h20;
+      end else begin
+        gain <= write_data[8 * (chan % 4) +: 8];
       end
+    end
+
+    assign reg_gain[chan] = gain;
+  end
+
+  // Frequency limit
+  logic afc_limit_load;
+  logic afc_limit_clk;
+
+  assign afc_limit_load = ~ctrl_rst_n | (write_afc_cfg & byte_write[0]);
+
+  brx_clock_gate u_afc_limit_gate (
+    .clk     (ctrl_clk),
+    .enable  (afc_limit_load),
+    .scan_en (scan_en),
+    .gclk    (afc_limit_clk)
+  );
+
+  always_ff @(posedge afc_limit_clk) begin
+    if (!ctrl_rst_n) begin
+      reg_afc_limit <= 8'h5B;
+    end else begin
+      reg_afc_limit <= write_data[7:0];
     end
   end
 
@@ -269,6 +339,7 @@ module brx_regs (
     .ctrl_rst_n         (ctrl_rst_n),
     .core_clk           (core_clk),
     .core_rst_n         (core_rst_n),
+    .scan_en            (scan_en),
     .reg_lane_enable    (reg_lane_enable),
     .reg_chan_enable    (reg_chan_enable),
     .reg_thresh         (reg_thresh),
@@ -356,6 +427,10 @@ module brx_regs (
   logic [IRQ_BITS-1:0] irq_status_next;
   logic [IRQ_BITS-1:0] irq_enable;
   logic [IRQ_BITS-1:0] irq_enable_next;
+  logic [7:0]          irq_enable_low;
+  logic                irq_enable_record;
+  logic                irq_enable_load;
+  logic                irq_enable_clk;
   logic [3:0]          lanes_missing;
   logic [3:0]          lanes_late;
   logic                slot_seen;
@@ -387,17 +462,35 @@ module brx_regs (
     end
   end
 
+  assign irq_enable      = {irq_enable_record, irq_enable_low};
+  assign irq_enable_load = write_irq_enable & byte_write[0];
+
+  brx_clock_gate u_irq_enable_gate (
+    .clk     (ctrl_clk),
+    .enable  (irq_enable_load),
+    .scan_en (scan_en),
+    .gclk    (irq_enable_clk)
+  );
+
+  always_ff @(posedge irq_enable_clk or negedge ctrl_rst_n) begin
+    if (!ctrl_rst_n) begin
+      irq_enable_low <= '0;
+    end else begin
+      irq_enable_low <= write_data[7:0];
+    end
+  end
+
   always_ff @(posedge ctrl_clk or negedge ctrl_rst_n) begin
     if (!ctrl_rst_n) begin
-      irq_status    <= '0;
-      irq_enable    <= '0;
-      ctrl_irq      <= 1'b0;
-      lanes_missing <= '0;
-      lanes_late    <= '0;
+      irq_status        <= '0;
+      irq_enable_record <= 1'b0;
+      ctrl_irq          <= 1'b0;
+      lanes_missing     <= '0;
+      lanes_late        <= '0;
     end else begin
-      irq_status <= irq_status_next;
-      irq_enable <= irq_enable_next;
-      ctrl_irq   <= |(irq_status_next & irq_enable_next);
+      irq_status        <= irq_status_next;
+      irq_enable_record <= irq_enable_next[8];
+      ctrl_irq          <= |(irq_status_next & irq_enable_next);
 
       // A lane stays late until it presents a marker to a window
       if (slot_seen) begin
@@ -435,10 +528,19 @@ module brx_regs (
     endcase
   end
 
-  always_ff @(posedge ctrl_clk or negedge ctrl_rst_n) begin
+  logic read_clk;
+
+  brx_clock_gate u_read_gate (
+    .clk     (ctrl_clk),
+    .enable  (read_now),
+    .scan_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge ctrl_rst_n) begin
     if (!ctrl_rst_n) begin
       s_axil_rdata <= '0;
-    end else if (read_now) begin
+    end else begin
       s_axil_rdata <= read_value;
     end
   end
