@@ -76,8 +76,6 @@ module brx_lane_align
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_open <= 1'b0;
-      recent      <= 1'b0;
-      age         <= '0;
       held        <= '0;
       passed      <= '0;
       missed      <= '0;
@@ -86,15 +84,6 @@ module brx_lane_align
       ev_late     <= '0;
     end else begin
       window_open <= window_live & ~release_now;
-
-      // Age since the last window opened, up to the late interval
-      if (opening) begin
-        recent <= 1'b1;
-        age    <= '0;
-      end else if (recent) begin
-        recent <= (age != AGE_W'(LATE_CYCLES - 1));
-        age    <= age + AGE_W'(1);
-      end
 
       // Only a lane counted missing by the last window can be late
       if (opening) begin
@@ -117,6 +106,32 @@ module brx_lane_align
       slot_marker <= release_now;
       ev_missing  <= absent & {LANES{release_now}};
       ev_late     <= late_now;
+    end
+  end
+
+  // Age since the last window opened, up to the late interval
+  logic age_load;
+  logic age_clk;
+
+  assign age_load = opening | recent;
+
+  brx_clock_gate u_age_gate (
+    .clk     (clk),
+    .enable  (age_load),
+    .scan_en (scan_en),
+    .gclk    (age_clk)
+  );
+
+  always_ff @(posedge age_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      recent <= 1'b0;
+      age    <= '0;
+    end else if (opening) begin
+      recent <= 1'b1;
+      age    <= '0;
+    end else begin
+      recent <= (age != AGE_W'(LATE_CYCLES - 1));
+      age    <= age + AGE_W'(1);
     end
   end
 
@@ -153,19 +168,35 @@ module brx_lane_align
   // -------------------------------------------------------------------------
   // Output register
   // -------------------------------------------------------------------------
+  logic output_load;
+  logic output_clk;
+
+  assign output_load = out_ready & grant_any;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      last_lane <= '0;
       out_valid <= 1'b0;
-      out_lane  <= '0;
-      out_entry <= '0;
     end else if (out_ready) begin
       out_valid <= grant_any;
-      if (grant_any) begin
-        last_lane <= grant_lane;
-        out_lane  <= grant_lane;
-        out_entry <= rd_entry[grant_lane];
-      end
+    end
+  end
+
+  brx_clock_gate u_output_gate (
+    .clk     (clk),
+    .enable  (output_load),
+    .scan_en (scan_en),
+    .gclk    (output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_lane <= '0;
+      out_lane  <= '0;
+      out_entry <= '0;
+    end else begin
+      last_lane <= grant_lane;
+      out_lane  <= grant_lane;
+      out_entry <= rd_entry[grant_lane];
     end
   end
 

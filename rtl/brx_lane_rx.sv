@@ -239,7 +239,6 @@ module brx_lane_rx
       rd_bin      <= '0;
       rd_gray     <= '0;
       head_valid  <= 1'b0;
-      head_entry  <= '0;
     end else begin
       enable_core <= lane_enable;
       lane_open   <= enable_core & lane_up_core & core_open;
@@ -257,11 +256,31 @@ module brx_lane_rx
           rd_bin     <= rd_bin_next;
           rd_gray    <= rd_bin_next ^ (rd_bin_next >> 1);
           head_valid <= 1'b1;
-          head_entry <= entries[rd_bin[3:0]];
         end else if (head_take) begin
           head_valid <= 1'b0;
         end
       end
+    end
+  end
+
+  // Head entry
+  logic head_write;
+  logic head_clk;
+
+  assign head_write = lane_up_core & head_load;
+
+  brx_clock_gate u_head_gate (
+    .clk     (core_clk),
+    .enable  (head_write),
+    .scan_en (scan_en),
+    .gclk    (head_clk)
+  );
+
+  always_ff @(posedge head_clk or negedge core_side_rst_n) begin
+    if (!core_side_rst_n) begin
+      head_entry <= '0;
+    end else begin
+      head_entry <= entries[rd_bin[3:0]];
     end
   end
 

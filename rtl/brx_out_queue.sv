@@ -37,18 +37,44 @@ module brx_out_queue (
     .rd_data (rd_data)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Addresses
+  logic wr_addr_clk;
+  logic rd_addr_clk;
+
+  brx_clock_gate u_wr_addr_gate (
+    .clk     (clk),
+    .enable  (wr_valid),
+    .scan_en (scan_en),
+    .gclk    (wr_addr_clk)
+  );
+
+  always_ff @(posedge wr_addr_clk or negedge rst_n) begin
     if (!rst_n) begin
       wr_addr <= '0;
-      rd_addr <= '0;
-      stored  <= '0;
     end else begin
-      if (wr_valid) begin
-        wr_addr <= wr_addr + 8'd1;
-      end
-      if (rd_en) begin
-        rd_addr <= rd_addr + 8'd1;
-      end
+      wr_addr <= wr_addr + 8'd1;
+    end
+  end
+
+  brx_clock_gate u_rd_addr_gate (
+    .clk     (clk),
+    .enable  (rd_en),
+    .scan_en (scan_en),
+    .gclk    (rd_addr_clk)
+  );
+
+  always_ff @(posedge rd_addr_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_addr <= '0;
+    end else begin
+      rd_addr <= rd_addr + 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stored <= '0;
+    end else begin
       stored <= stored + 9'(wr_valid) - 9'(rd_en);
     end
   end
@@ -121,8 +147,6 @@ module brx_out_queue (
   // Slot 0 drives the stream pins. m_axis_tready only selects between
   // holding, shifting and loading these slots.
   logic [BUFFER-1:0]       shift_valid;
-  logic [BUFFER-1:0][31:0] shift_data;
-  logic [BUFFER-1:0]       shift_last;
   logic [BUFFER-1:0]       load;
 
   assign pop = slot_valid[0] && m_axis_tready;
@@ -131,16 +155,10 @@ module brx_out_queue (
     for (int j = 0; j < BUFFER; j++) begin
       if (pop && j < BUFFER - 1) begin
         shift_valid[j] = slot_valid[j + 1];
-        shift_data[j]  = slot_data[j + 1];
-        shift_last[j]  = slot_last[j + 1];
       end else if (pop) begin
         shift_valid[j] = 1'b0;
-        shift_data[j]  = slot_data[j];
-        shift_last[j]  = slot_last[j];
       end else begin
         shift_valid[j] = slot_valid[j];
-        shift_data[j]  = slot_data[j];
-        shift_last[j]  = slot_last[j];
       end
     end
     load[0] = capture_valid && !shift_valid[0];
@@ -152,15 +170,51 @@ module brx_out_queue (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_valid <= '0;
-      slot_data  <= '0;
-      slot_last  <= '0;
     end else begin
       for (int j = 0; j < BUFFER; j++) begin
         slot_valid[j] <= shift_valid[j] || load[j];
-        slot_data[j]  <= load[j] ? capture : shift_data[j];
-        slot_last[j]  <= load[j] ? capture_last : shift_last[j];
       end
     end
+  end
+
+  // Slot registers
+  for (genvar j = 0; j < BUFFER; j++) begin : g_slot
+    logic        slot_change;
+    logic        slot_clk;
+    logic [31:0] next_data;
+    logic        next_last;
+    logic [31:0] data;
+    logic        last;
+
+    if (j < BUFFER - 1) begin : g_shift
+      assign slot_change = load[j] | pop;
+      assign next_data   = load[j] ? capture : slot_data[j + 1];
+      assign next_last   = load[j] ? capture_last : slot_last[j + 1];
+    end else begin : g_end
+      assign slot_change = load[j];
+      assign next_data   = capture;
+      assign next_last   = capture_last;
+    end
+
+    brx_clock_gate u_slot_gate (
+      .clk     (clk),
+      .enable  (slot_change),
+      .scan_en (scan_en),
+      .gclk    (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        data <= '0;
+        last <= 1'b0;
+      end else begin
+        data <= next_data;
+        last <= next_last;
+      end
+    end
+
+    assign slot_data[j] = data;
+    assign slot_last[j] = last;
   end
 
   assign m_axis_tvalid = slot_valid[0];

@@ -68,26 +68,45 @@ module brx_ring
   // -------------------------------------------------------------------------
   // Read data capture
   // -------------------------------------------------------------------------
-  // The word is taken every cycle without an enable, because the macro's
-  // 6.7 ns access leaves no room for a load mux in front of this register.
+  // The macro's 6.7 ns access leaves no room for a load mux, so this register
+  // loads through a clock gate. The macro output changes only after a read,
+  // and the gate opens in the cycle after each read and after reset, which
+  // keeps the word the same as if it were taken on every cycle.
   logic        read_a;
   logic        read_b;
+  logic        read_done;
+  logic        read_clk;
   logic [47:0] read_word;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      running   <= 1'b0;
-      read_a    <= 1'b0;
-      read_b    <= 1'b0;
-      ra_valid  <= 1'b0;
-      rb_valid  <= 1'b0;
+      running  <= 1'b0;
+      read_a   <= 1'b0;
+      read_b   <= 1'b0;
+      ra_valid <= 1'b0;
+      rb_valid <= 1'b0;
+    end else begin
+      running  <= 1'b1;
+      read_a   <= ra_gnt;
+      read_b   <= rb_gnt;
+      ra_valid <= read_a;
+      rb_valid <= read_b;
+    end
+  end
+
+  assign read_done = read_a | read_b | ~running;
+
+  brx_clock_gate u_read_gate (
+    .clk     (clk),
+    .enable  (read_done),
+    .scan_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
       read_word <= '0;
     end else begin
-      running   <= 1'b1;
-      read_a    <= ra_gnt;
-      read_b    <= rb_gnt;
-      ra_valid  <= read_a;
-      rb_valid  <= read_b;
       read_word <= macro_dout;
     end
   end
