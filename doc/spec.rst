@@ -713,10 +713,43 @@ The gated groups are listed in the following table.
      - Groups
      - Enable
    * - Lane receiver
-     - Buffer entries (one gate an entry)
-     - Entry write
+     - Buffer entries (one gate an entry), core-side head entry
+     - Entry write, head load
+   * - Sample writer
+     - Word buffer slots, held gains, sample and advance stages, channel
+       index and held I word, slot references
+     - Slot write, marker per lane, taken word, taken word per channel
+   * - Ring port
+     - Read-data capture
+     - Read issued in the cycle before
+   * - Sync correlator
+     - Tap history (one gate a channel), read queue slots, launch and
+       product stages, power sums per channel, correlation, threshold,
+       taps and accumulators, peak per channel, detection
+     - History push, slot accepted or returned, stage valid, channel
+       selected
+   * - Burst demodulator
+     - Burst queue entries per channel, ready queue, current burst, fetch
+       descriptor and sample words, early and late sums, estimates per
+       channel, start, phase and header
+     - Entry accepted, burst taken, symbol generated, read returned, stage
+       valid
+   * - Frame assembler and decoders
+     - Header, symbol and octet stages, record buffer entries, syndromes,
+       erasure list, correction stack, locator, Forney and Golay state
+     - Beat valid, octet done, entry write, decoder step
+   * - Output queue, aligner
+     - Address registers, output slots, aligner age and output
+     - Write, read, slot load or pop, grant
+   * - Register file
+     - Configuration registers, read data (``ctrl_clk``), working copy
+       (``core_clk``)
+     - Register write, read, commit phase
 
-GATED_GROUPS_PENDING
+A gate whose registers have a reset value stays open while its domain is in
+reset, so that the reset also reaches them at clock edges. Across the block
+12,067 of the 14,325 flops (84.2%) are behind 257 gates (``make synth``,
+counted at each register's clock pin).
 
 The kit's only integrated clock gate, ``sg13g2_slgcp_1``, is a size-1 cell.
 At the typical corner its output slew reaches 150 ps at about 35 fF, which
