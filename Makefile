@@ -22,7 +22,7 @@ FLOW_TCL       := flow/common.tcl flow/settings.tcl
 # ===========================================================================
 # Flow stages
 # ===========================================================================
-.PHONY: synth floorplan scan pdn global_place place cts groute route eco eco2 finish gds views
+.PHONY: synth floorplan scan pdn global_place place gates cts groute route eco eco2 finish gds views
 
 synth:
 	@mkdir -p $(BRX_BUILD)
@@ -60,8 +60,13 @@ place: global_place
 BACKEND_TCL    := flow/backend.tcl $(FLOW_TCL)
 CLOCK_TCL      := flow/backend.tcl flow/clock_tree.tcl $(FLOW_TCL)
 
-cts: place
-	@$(STAGE) cts -i $(BRX_BUILD)/place.stamp flow/cts.tcl $(CLOCK_TCL) $(BRX_FUNC_SDC) \
+gates: place
+	@$(STAGE) gates -i $(BRX_BUILD)/place.stamp flow/clock_gates.tcl $(CLOCK_TCL) $(BRX_FUNC_SDC) \
+	  -o $(BRX_BUILD)/3_2_gates.odb $(BRX_BUILD)/gates.txt \
+	  -- $(OPENROAD) flow/clock_gates.tcl
+
+cts: gates
+	@$(STAGE) cts -i $(BRX_BUILD)/gates.stamp flow/cts.tcl $(CLOCK_TCL) $(BRX_FUNC_SDC) \
 	  -o $(BRX_BUILD)/4_cts.odb $(BRX_BUILD)/cts_clocks.txt $(BRX_BUILD)/cts_timing.txt \
 	  -- $(OPENROAD) flow/cts.tcl
 

@@ -15,6 +15,16 @@ set cts_cluster_levels   3
 set cts_buffer_distance  300
 set cts_wire_layer       Metal4
 
+# Clock gate clusters. The kit's only gate, sg13g2_slgcp_1, reaches the
+# 150 ps clock slew limit at the typical corner with about 35 fF on GCLK, and
+# eight register clock pins alone take 24 fF, so it cannot drive a full leaf
+# and its wire. Each gate drives four sg13g2_buf_4 (15 fF and their wire,
+# about 110 ps), and each buffer eight registers (about 50 ps), so a gate
+# serves 32 registers within the fanout limit of 8 on both nets.
+set gate_cluster_size    32
+set gate_leaf_size       8
+set gate_leaf_buffer     sg13g2_buf_4
+
 # Cells that delay a branch of the tree, longest first, their nominal delay
 # in front of a tree buffer at the slow corner (ns), and the error left.
 set balance_cells        {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}

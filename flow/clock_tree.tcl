@@ -429,6 +429,65 @@ proc retarget_pin {block pin target name} {
 }
 
 # ===========================================================================
+# Gate clusters
+# ===========================================================================
+# Splits a list of {iterm x y} into clusters of at most size entries by
+# recursive bisection along the longer side of their bounding box. Each cut
+# is put where the two halves get whole shares of the clusters needed, so
+# that clusters come out nearly full.
+proc bisect_sinks {sinks size} {
+  set count [llength $sinks]
+  if {$count <= $size} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $axis $sinks]
+  set parts [expr {($count + $size - 1) / $size}]
+  set cut [expr {int(round($count * ($parts / 2) / double($parts)))}]
+  return [concat [bisect_sinks [lrange $sorted 0 [expr {$cut - 1}]] $size] \
+                 [bisect_sinks [lrange $sorted $cut end] $size]]
+}
+
+proc sink_locations {iterms} {
+  return [lmap iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    list $iterm $x $y
+  }]
+}
+
+# Places an instance with its centre at the mean of a cluster's pins.
+proc place_at_centroid {inst cluster} {
+  set x 0.0
+  set y 0.0
+  foreach sink $cluster {
+    set x [expr {$x + [lindex $sink 1]}]
+    set y [expr {$y + [lindex $sink 2]}]
+  }
+  set master [$inst getMaster]
+  set x [expr {int($x / [llength $cluster] - [$master getWidth] / 2)}]
+  set y [expr {int($y / [llength $cluster] - [$master getHeight] / 2)}]
+  $inst setOrient R0
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# A new net of the same signal type as model, driven by output of inst and
+# loading the cluster's pins.
+proc drive_cluster {block inst output model name cluster} {
+  set net [odb::dbNet_create $block $name]
+  $net setSigType [$model getSigType]
+  [$inst findITerm $output] connect $net
+  foreach sink $cluster {
+    [lindex $sink 0] connect $net
+  }
+  return $net
+}
+
+# ===========================================================================
 # Clock report
 # ===========================================================================
 # Late arrival at the slow corner of every register clock pin, by clock.
