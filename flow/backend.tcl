@@ -12,8 +12,14 @@ set cts_buffers          {sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size     8
 set cts_cluster_diameter 100
 set cts_cluster_levels   3
-set cts_buffer_distance  300
+set cts_buffer_distance  600
 set cts_wire_layer       Metal4
+
+# Core trunk from the pin to the centre of the register mass. On Metal4 a
+# sg13g2_buf_16 drives 500 um of wire with about 20 ps of wire delay, so the
+# trunk costs little more than its buffers.
+set trunk_buffer         sg13g2_buf_16
+set trunk_spacing        500
 
 # Clock gate clusters. The kit's only gate, sg13g2_slgcp_1, reaches the
 # 150 ps clock slew limit at the typical corner with about 35 fF on GCLK, and
@@ -22,6 +28,7 @@ set cts_wire_layer       Metal4
 # about 110 ps), and each buffer eight registers (about 50 ps), so a gate
 # serves 32 registers within the fanout limit of 8 on both nets.
 set gate_cluster_size    32
+set gate_cluster_span    100
 set gate_leaf_size       8
 set gate_leaf_buffer     sg13g2_buf_4
 

@@ -43,7 +43,11 @@ foreach gate $gates {
     continue
   }
   set loads [lsearch -all -inline -not [$gclk getITerms] [driver_of $gclk]]
-  set clusters [bisect_sinks [sink_locations $loads] $gate_cluster_size]
+  if {[llength $loads] <= $gate_cluster_size} {
+    continue
+  }
+  set clusters [bisect_sinks [sink_locations $loads] $gate_cluster_size \
+    [expr {$gate_cluster_span * [$block getDbUnitsPerMicron]}]]
   if {[llength $clusters] == 1} {
     continue
   }
@@ -131,7 +135,7 @@ puts $report [format "%-34s %8d %8d" "largest gate (registers)" \
   [tcl::mathfunc::max {*}$sizes_before] [tcl::mathfunc::max {*}$sizes_after]]
 puts $report [format "%-34s %8d %8d" "gate leaf buffers" 0 $gate_buffers]
 puts $report ""
-puts $report "cluster size $gate_cluster_size, leaf group $gate_leaf_size, leaf buffer $gate_leaf_buffer"
+puts $report "cluster size $gate_cluster_size, span $gate_cluster_span um, leaf group $gate_leaf_size, leaf buffer $gate_leaf_buffer"
 close $report
 puts [exec cat $build_dir/gates.txt]
 

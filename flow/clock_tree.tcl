@@ -24,6 +24,11 @@ proc is_clock_gate {inst} {
   return [expr {[[$inst getMaster] findMTerm GCLK] ne "NULL"}]
 }
 
+proc is_gate_output {net} {
+  set driver [driver_of $net]
+  return [expr {$driver ne "" && [is_clock_gate [$driver getInst]]}]
+}
+
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -431,25 +436,27 @@ proc retarget_pin {block pin target name} {
 # ===========================================================================
 # Gate clusters
 # ===========================================================================
-# Splits a list of {iterm x y} into clusters of at most size entries by
-# recursive bisection along the longer side of their bounding box. Each cut
-# is put where the two halves get whole shares of the clusters needed, so
-# that clusters come out nearly full.
-proc bisect_sinks {sinks size} {
+# Splits a list of {iterm x y} into clusters of at most size entries and at
+# most span (dbu) on either side, by recursive bisection along the longer
+# side of their bounding box. Each cut is put where the two halves get whole
+# shares of the clusters needed, so that clusters come out nearly full. The
+# registers of one bank lie interleaved with other banks over hundreds of
+# microns, so count alone gave clusters 400 um across.
+proc bisect_sinks {sinks size {span 1e12}} {
   set count [llength $sinks]
-  if {$count <= $size} {
-    return [list $sinks]
-  }
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$count <= 1 || ($count <= $size && max($width, $height) <= $span)} {
+    return [list $sinks]
+  }
   set axis [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -real -index $axis $sinks]
-  set parts [expr {($count + $size - 1) / $size}]
+  set parts [expr {max(2, ($count + $size - 1) / $size)}]
   set cut [expr {int(round($count * ($parts / 2) / double($parts)))}]
-  return [concat [bisect_sinks [lrange $sorted 0 [expr {$cut - 1}]] $size] \
-                 [bisect_sinks [lrange $sorted $cut end] $size]]
+  return [concat [bisect_sinks [lrange $sorted 0 [expr {$cut - 1}]] $size $span] \
+                 [bisect_sinks [lrange $sorted $cut end] $size $span]]
 }
 
 proc sink_locations {iterms} {
@@ -485,6 +492,179 @@ proc drive_cluster {block inst output model name cluster} {
     [lindex $sink 0] connect $net
   }
   return $net
+}
+
+# ===========================================================================
+# Trunk
+# ===========================================================================
+# Mean location of the register clock pins below a net, in dbu.
+proc sink_centre {sinks} {
+  set x 0.0
+  set y 0.0
+  foreach sink $sinks {
+    lassign [[lindex $sink 0] getAvgXY] found sx sy
+    set x [expr {$x + $sx}]
+    set y [expr {$y + $sy}]
+  }
+  set count [expr {max(1, [llength $sinks])}]
+  return [list [expr {int($x / $count)}] [expr {int($y / $count)}]]
+}
+
+# A chain of buffers from a clock pin to a point, down first and then
+# across, one at the pin and the rest at equal steps of at most spacing
+# (um). Every load of the pin's net moves to the last buffer's output,
+# which is returned.
+proc build_trunk {block port target cell spacing} {
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  lassign [$bterm getFirstPinLocation] found px py
+  lassign $target tx ty
+  set dbu [$block getDbUnitsPerMicron]
+  set length [expr {abs($py - $ty) + abs($px - $tx)}]
+  set steps [expr {max(1, int(ceil($length / ($spacing * $dbu))))}]
+  set loads [$net getITerms]
+  set master [[ord::get_db] findMaster $cell]
+  set input $net
+  for {set step 0} {$step <= $steps} {incr step} {
+    set run [expr {$length * $step / $steps}]
+    set down [expr {min($run, abs($py - $ty))}]
+    set x [expr {$px + ($tx > $px ? 1 : -1) * ($run - $down)}]
+    set y [expr {$py - $down}]
+    set buffer [odb::dbInst_create $block $master ${port}_trunk_$step]
+    [$buffer findITerm A] connect $input
+    set output [odb::dbNet_create $block ${port}_trunk_$step]
+    $output setSigType CLOCK
+    [$buffer findITerm X] connect $output
+    $buffer setOrient R0
+    $buffer setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight])}]
+    $buffer setPlacementStatus PLACED
+    set input $output
+  }
+  foreach load $loads {
+    $load connect $input
+  }
+  return $input
+}
+
+# Moves the clock pins of the gates on a net to a net of their own, driven
+# by a buffer next to the net's driver.
+proc split_gate_tap {block net cell name} {
+  set driver [[driver_of $net] getInst]
+  set master [[ord::get_db] findMaster $cell]
+  set buffer [odb::dbInst_create $block $master $name]
+  [$buffer findITerm A] connect $net
+  set tap [odb::dbNet_create $block $name]
+  $tap setSigType CLOCK
+  [$buffer findITerm X] connect $tap
+  lassign [$driver getLocation] x y
+  $buffer setOrient R0
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  foreach load [$net getITerms] {
+    if {![$load isOutputSignal] && [is_clock_gate [$load getInst]]} {
+      $load connect $tap
+    }
+  }
+  return $tap
+}
+
+# The nearest net of the tree under root that drives only tree buffers and
+# has room for one more load: a trunk net or a net of the upper tree.
+proc nearest_upper_net {root iterm} {
+  global cts_cluster_size
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_distance 1e12
+  foreach net [core_tree_nets $root] {
+    set loads [lsearch -all -inline -not [$net getITerms] [driver_of $net]]
+    if {[llength $loads] == 0 || [llength $loads] >= $cts_cluster_size} {
+      continue
+    }
+    set upper 1
+    foreach load $loads {
+      if {![is_tree_buffer [$load getInst]] || [string match *_leaf_* [[$load getInst] getName]]} {
+        set upper 0
+      }
+    }
+    set driver [driver_of $net]
+    if {!$upper || $driver eq ""} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# ===========================================================================
+# Tree cells
+# ===========================================================================
+# Cells of every clock tree by kind: trunk buffers, tree buffers, delay
+# cells, gates, gate clones and gate leaf buffers.
+proc report_tree_cells {file title} {
+  global balance_cells
+  set block [ord::get_db_block]
+  set kinds {trunk 0 tree 0 delay 0 gate 0 clone 0 "gate leaf" 0}
+  set nets {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] eq "CLOCK" || [string match *clk* [$bterm getName]]} {
+      if {[$bterm getNet] ne "NULL" && [$bterm getIoType] eq "INPUT"} {
+        lappend nets [$bterm getNet]
+      }
+    }
+  }
+  set seen [dict create]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} {
+        continue
+      }
+      set inst [$load getInst]
+      set name [$inst getName]
+      if {[dict exists $seen $name] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {[is_clock_gate $inst]} {
+        set kind [expr {[string match *_clone_* $name] ? "clone" : "gate"}]
+      } elseif {[$inst findITerm S] ne "NULL" && [string match *clk_mux* $name]} {
+        set kind mux
+      } elseif {[is_tree_buffer $inst]} {
+        if {[regexp {^[a-z]+_clk_trunk_[0-9]+$} $name]} {
+          set kind trunk
+        } elseif {[lsearch -exact $balance_cells $master] >= 0 || [string match delaybuf* $name]} {
+          set kind delay
+        } elseif {[regexp {_leaf_[0-9]+$} $name] && [is_gate_output [[$inst findITerm A] getNet]]} {
+          set kind "gate leaf"
+        } else {
+          set kind tree
+        }
+      } else {
+        continue
+      }
+      dict set seen $name 1
+      if {$kind ne "mux"} {
+        dict incr kinds $kind
+      }
+      if {[output_net $inst] ne "NULL"} {
+        lappend nets [output_net $inst]
+      }
+    }
+  }
+  set report [open $file w]
+  puts $report "Clock tree cells by kind, $title"
+  puts $report ""
+  dict for {kind count} $kinds {
+    puts $report [format "%-18s %8d" $kind $count]
+  }
+  close $report
+  puts [exec cat $file]
 }
 
 # ===========================================================================

@@ -9,7 +9,7 @@ source $flow_dir/clock_tree.tcl
 # ===========================================================================
 # Database
 # ===========================================================================
-load_stage $build_dir/3_place.odb 1
+load_stage $build_dir/3_2_gates.odb 1
 set block [ord::get_db_block]
 
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
@@ -59,6 +59,51 @@ foreach inst [$block getInsts] {
 puts "clock mux test inputs taken off: [expr {[llength $mux_test_pins] / 2}]"
 
 # ===========================================================================
+# Trunk
+# ===========================================================================
+# The core tree starts at the centre of its register mass. A chain of
+# placed buffers runs there from the core_clk pin on the north edge, and the
+# tree builder works below it. The gates hang on a tap of their own, so
+# that their tree is built apart from the register tree and its shorter
+# depth makes up for the gate and its leaf buffer.
+set core_root [tree_root_net $block core_clk]
+set core_centre [sink_centre [tree_sinks $core_root]]
+set core_tap [build_trunk $block core_clk $core_centre $trunk_buffer $trunk_spacing]
+set tree_nets [list $core_tap]
+set gate_tap_drivers {}
+foreach {net name} [list $core_tap core_clk_gate_tap [tree_root_net $block ctrl_clk] ctrl_clk_gate_tap] {
+  set has_gates 0
+  foreach load [$net getITerms] {
+    if {![$load isOutputSignal] && [is_clock_gate [$load getInst]]} {
+      set has_gates 1
+    }
+  }
+  if {$net ne $core_tap} {
+    lappend tree_nets $net
+  }
+  if {$has_gates} {
+    set tap [split_gate_tap $block $net $trunk_buffer $name]
+    lappend tree_nets $tap
+    lappend gate_tap_drivers [[driver_of $tap] getInst]
+  }
+}
+puts [format "core trunk: %d buffers to (%.1f, %.1f) um" \
+  [llength [lsearch -all [lmap inst [$block getInsts] {$inst getName}] core_clk_trunk_*]] \
+  [expr {[lindex $core_centre 0] / 1000.0}] [expr {[lindex $core_centre 1] / 1000.0}]]
+
+# Lane trees as before: the root behind each mux and the nets behind the
+# lane's entry gates, which get a tree only when listed.
+foreach lane {0 1 2 3} {
+  set lane_root [tree_root_net $block lane_clk$lane]
+  lappend tree_nets $lane_root
+  foreach load [$lane_root getITerms] {
+    if {![$load isOutputSignal] && [is_clock_gate [$load getInst]]} {
+      lappend tree_nets [output_net [$load getInst]]
+    }
+  }
+}
+
+# ===========================================================================
 # Trees
 # ===========================================================================
 # Leaf clusters are themselves clustered twice more, so that each buffer
@@ -66,12 +111,15 @@ puts "clock mux test inputs taken off: [expr {[llength $mux_test_pins] / 2}]"
 # clusters, with buffers every 100 um, was 0.8 ns deeper.
 set_wire_rc -clock -layer $cts_wire_layer
 clock_tree_synthesis \
+  -clk_nets [join [lmap net $tree_nets {$net getName}] " "] \
   -root_buf $cts_root_buffer \
   -buf_list $cts_buffers \
   -sink_clustering_enable \
   -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -sink_clustering_levels $cts_cluster_levels \
+  -macro_clustering_size $cts_cluster_size \
+  -macro_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance \
   -apply_ndr none \
   -dont_use_dummy_load \
@@ -84,26 +132,27 @@ set_corner_parasitics
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+save_stage 4_1_tree
 
 # ===========================================================================
-# Macro clock pins on the register tree
+# Macro clock pins on the upper tree
 # ===========================================================================
+# Each SRAM clock pin goes on the nearest trunk or upper tree net with room
+# for one more load, so that it never loads a leaf.
 foreach {iterm net_name} $macro_clock_pins {
-  set leaf [nearest_leaf_net [$block findNet $net_name] $iterm]
-  $iterm connect $leaf
-  puts "[$iterm getName] -> [$leaf getName]"
+  set net [nearest_upper_net [$block findNet $net_name] $iterm]
+  $iterm connect $net
+  puts "[$iterm getName] -> [$net getName]"
 }
 estimate_parasitics -placement
 
 # ===========================================================================
-# Core branches
+# Gated and plain branches
 # ===========================================================================
-# The tree builder hangs the clock gates on a short tree of their own, and
-# the gated branches then arrive up to 0.5 ns after the plain registers. The
-# branch to the plain registers is delayed until the two ranges share their
-# middle, which narrows the core spread without raising its latest arrival.
-set core_net [tree_root_net $block core_clk]
-set core_sinks [tree_sinks $core_net]
+# The gate tap and the register tap start together. Whichever side is
+# earlier gets delay cells at its tap until the middles of the two ranges
+# meet.
+set core_sinks [tree_sinks $core_root]
 set gated_sinks [lsearch -all -inline -index 1 $core_sinks 1]
 set plain_sinks [lsearch -all -inline -index 1 $core_sinks 0]
 lassign [arrival_range $gated_sinks] gated_low gated_mean gated_high
@@ -111,26 +160,15 @@ lassign [arrival_range $plain_sinks] plain_low plain_mean plain_high
 set core_shift [expr {(($gated_low + $gated_high) - ($plain_low + $plain_high)) / 2.0}]
 puts [format "core: plain %.3f to %.3f ns, gated %.3f to %.3f ns, shift %.3f ns" \
   $plain_low $plain_high $gated_low $gated_high $core_shift]
-
-set register_branches {}
-foreach load [$core_net getITerms] {
-  set inst [$load getInst]
-  if {![$load isOutputSignal] && [is_tree_buffer $inst]} {
-    set below [tree_sinks [output_net $inst]]
-    if {[llength [lsearch -all -index 1 $below 0]] > 0 && [llength [lsearch -all -index 1 $below 1]] == 0} {
-      lappend register_branches $load
-    }
-  }
+set gate_tap_driver [lindex $gate_tap_drivers 0]
+if {$core_shift > $balance_tolerance} {
+  set loads [lsearch -all -inline -not [$core_tap getITerms] [driver_of $core_tap]]
+  set cells [delay_branch $block $loads $plain_sinks $core_shift core_balance]
+  puts "core register tap: $cells delay cells"
+} elseif {$core_shift < -$balance_tolerance && [llength $gate_tap_drivers]} {
+  set cells [delay_branch $block [list [$gate_tap_driver findITerm A]] $gated_sinks [expr {-$core_shift}] core_gate_balance]
+  puts "core gate tap: $cells delay cells"
 }
-if {$core_shift > $balance_tolerance && [llength $register_branches]} {
-  set cells [delay_branch $block $register_branches $plain_sinks $core_shift core_balance]
-  puts "core register branch: $cells delay cells"
-}
-
-# Leaves that still arrive early get a delay cell each, which narrows the
-# register tree's own spread.
-set cells [balance_leaves [list $core_net] $leaf_window core_leaf]
-puts "core leaves: $cells delay cells"
 estimate_parasitics -placement
 
 # ===========================================================================
@@ -174,7 +212,7 @@ estimate_parasitics -placement
 # on the core tree net that arrives before its target at the least cost,
 # with delay cells for the rest.
 lassign [arrival_range $core_sinks] core_low core_mean core_high
-set core_tree_nets [core_tree_nets $core_net]
+set core_tree_nets [core_tree_nets $core_root]
 foreach {iterm net_name} $mux_test_pins {
   set mux [$iterm getInst]
   set a0_arrival [arrival [$mux findITerm A0]]
@@ -195,6 +233,7 @@ foreach {iterm net_name} $mux_test_pins {
 }
 estimate_parasitics -placement
 report_clock_groups $build_dir/cts_clocks_built.txt "tree as built, before repair"
+report_tree_cells $build_dir/cts_tree_cells_built.txt "tree as built, before repair"
 
 # ===========================================================================
 # Timing repair with the tree
@@ -225,6 +264,7 @@ global_connect
 # ===========================================================================
 estimate_parasitics -placement
 report_clock_groups $build_dir/cts_clocks.txt "after repair and legal placement"
+report_tree_cells $build_dir/cts_tree_cells.txt "after repair and legal placement"
 report_stage_timing $block $build_dir/cts_timing.txt
 report_checks -corner slow -path_delay max -group_path_count 5 -format full_clock_expanded \
   > $build_dir/cts_setup_paths.txt
