@@ -15,22 +15,16 @@ set cts_cluster_levels   3
 set cts_buffer_distance  600
 set cts_wire_layer       Metal4
 
-# Core trunk from the pin to the centre of the register mass. On Metal4 a
-# sg13g2_buf_16 drives 500 um of wire with about 20 ps of wire delay, so the
-# trunk costs little more than its buffers.
+# Core trunk from the pin to the centre of the register mass, a
+# sg13g2_buf_16 every 500 um. The estimates take clock wires at 2.5 ohm/um,
+# and 1,200 um between two buffers cost 0.62 ns.
 set trunk_buffer         sg13g2_buf_16
 set trunk_spacing        500
 
-# Clock gate clusters. The kit's only gate, sg13g2_slgcp_1, reaches the
-# 150 ps clock slew limit at the typical corner with about 35 fF on GCLK, and
-# eight register clock pins alone take 24 fF, so it cannot drive a full leaf
-# and its wire. Each gate drives four sg13g2_buf_4 (15 fF and their wire,
-# about 110 ps), and each buffer eight registers (about 50 ps), so a gate
-# serves 32 registers within the fanout limit of 8 on both nets.
-set gate_cluster_size    32
-set gate_cluster_span    100
-set gate_leaf_size       8
-set gate_leaf_buffer     sg13g2_buf_4
+# Buffers below the trunk's end for the plain registers and for the gates
+# apart, one level of one buffer each, at the centre of its loads. Upper
+# trees of four and of sixteen regions ({1 4} and {1 4 4}) were slower.
+set upper_tree_fanouts   {1}
 
 # Cells that delay a branch of the tree, longest first, their nominal delay
 # in front of a tree buffer at the slow corner (ns), and the error left.

@@ -124,46 +124,6 @@ proc arrival_range {sinks} {
 # ===========================================================================
 # Tree edits
 # ===========================================================================
-# The nearest leaf net of the buffer tree under root that has room for one
-# more load within the fanout limit. Gated branches are never used.
-proc nearest_leaf_net {root iterm} {
-  global cts_cluster_size
-  lassign [$iterm getAvgXY] found x y
-  set best ""
-  set best_distance 1e12
-  set nets [list $root]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    set loads 0
-    set registers 0
-    foreach load [$net getITerms] {
-      if {[$load isOutputSignal]} {
-        continue
-      }
-      incr loads
-      set inst [$load getInst]
-      if {[is_tree_buffer $inst]} {
-        if {[output_net $inst] ne "NULL"} {
-          lappend nets [output_net $inst]
-        }
-      } elseif {[[$load getMTerm] getName] eq "CLK" && ![is_clock_gate $inst]} {
-        incr registers
-      }
-    }
-    if {$registers == 0 || $loads >= $cts_cluster_size} {
-      continue
-    }
-    lassign [[[driver_of $net] getInst] getLocation] dx dy
-    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  return $best
-}
-
 # A delay cell of the balance, by its master.
 proc is_balance_cell {inst} {
   global balance_cells
@@ -335,22 +295,24 @@ proc core_tree_nets {root} {
   return $found
 }
 
-# The core tree net that a clock mux test input is hung on: one that
-# arrives at or before the target, has room for one more load, and costs
-# the least, counting 100 um for each delay cell still needed.
+# The core tree net that a clock mux test input is hung on: one within the
+# buffer distance of the input that arrives at or before the target, has
+# room for one more load, and costs the least, counting 100 um for each
+# delay cell still needed. Where no net in reach arrives in time, the
+# earliest one in reach is taken. Without the reach, the trunk's first net
+# was chosen for a lane mux 3,000 um away.
 proc test_input_tap {nets iterm target} {
-  global cts_cluster_size balance_delays
+  global cts_cluster_size balance_delays cts_buffer_distance
   lassign [$iterm getAvgXY] found x y
+  set reach [expr {$cts_buffer_distance * [[ord::get_db_block] getDbUnitsPerMicron]}]
   set step [lindex $balance_delays 0]
   set best ""
   set best_cost 1e12
+  set late ""
+  set late_time 1e12
   foreach net $nets {
     set loads [lsearch -all -inline -not [$net getITerms] [driver_of $net]]
     if {[llength $loads] == 0 || [llength $loads] >= $cts_cluster_size} {
-      continue
-    }
-    set time [arrival [lindex $loads 0]]
-    if {$time > $target} {
       continue
     }
     set driver [driver_of $net]
@@ -359,15 +321,30 @@ proc test_input_tap {nets iterm target} {
     } else {
       lassign [[$driver getInst] getLocation] dx dy
     }
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$distance > $reach} {
+      continue
+    }
+    set time [arrival [lindex $loads 0]]
+    if {$time > $target} {
+      if {$time < $late_time} {
+        set late $net
+        set late_time $time
+      }
+      continue
+    }
     set cells [expr {ceil(($target - $time) / $step)}]
-    set cost [expr {(abs($dx - $x) + abs($dy - $y)) / 1000.0 + 100.0 * $cells}]
+    set cost [expr {$distance / 1000.0 + 100.0 * $cells}]
     if {$cost < $best_cost} {
       set best $net
       set best_cost $cost
     }
   }
   if {$best eq ""} {
-    error "no core tree net arrives before [format %.3f $target] ns for [$iterm getName]"
+    set best $late
+  }
+  if {$best eq ""} {
+    error "no core tree net within reach of [$iterm getName]"
   }
   return $best
 }
@@ -510,6 +487,63 @@ proc sink_centre {sinks} {
   return [list [expr {int($x / $count)}] [expr {int($y / $count)}]]
 }
 
+# Centre of the bounding box of the register clock pins below a net, in
+# dbu: the point whose farthest register is nearest.
+proc sink_span_centre {sinks} {
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lassign [[lindex $sink 0] getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+               [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+}
+
+# Points from start to target at steps equal steps, along y first or x
+# first, both ends included.
+proc chain_points {start target steps y_first} {
+  lassign $start sx sy
+  lassign $target tx ty
+  set first [expr {$y_first ? abs($ty - $sy) : abs($tx - $sx)}]
+  set length [expr {abs($ty - $sy) + abs($tx - $sx)}]
+  set xsign [expr {$tx >= $sx ? 1 : -1}]
+  set ysign [expr {$ty >= $sy ? 1 : -1}]
+  set points {}
+  for {set step 0} {$step <= $steps} {incr step} {
+    set run [expr {$length * $step / double(max(1, $steps))}]
+    set leg [expr {min($run, $first)}]
+    if {$y_first} {
+      lappend points [list [expr {$sx + $xsign * ($run - $leg)}] [expr {$sy + $ysign * $leg}]]
+    } else {
+      lappend points [list [expr {$sx + $xsign * $leg}] [expr {$sy + $ysign * ($run - $leg)}]]
+    }
+  }
+  return $points
+}
+
+# A chain of buffers at the given points, the first loading input. Returns
+# the last buffer's output net.
+proc buffer_chain {block input points cell name} {
+  set master [[ord::get_db] findMaster $cell]
+  set step 0
+  foreach point $points {
+    lassign $point x y
+    set buffer [odb::dbInst_create $block $master ${name}_$step]
+    [$buffer findITerm A] connect $input
+    set output [odb::dbNet_create $block ${name}_$step]
+    $output setSigType CLOCK
+    [$buffer findITerm X] connect $output
+    $buffer setOrient R0
+    $buffer setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]
+    $buffer setPlacementStatus PLACED
+    set input $output
+    incr step
+  }
+  return $input
+}
+
 # A chain of buffers from a clock pin to a point, down first and then
 # across, one at the pin and the rest at equal steps of at most spacing
 # (um). Every load of the pin's net moves to the last buffer's output,
@@ -523,27 +557,45 @@ proc build_trunk {block port target cell spacing} {
   set length [expr {abs($py - $ty) + abs($px - $tx)}]
   set steps [expr {max(1, int(ceil($length / ($spacing * $dbu))))}]
   set loads [$net getITerms]
+  set tap [buffer_chain $block $net [chain_points [list $px $py] $target $steps 1] $cell ${port}_trunk]
+  foreach load $loads {
+    $load connect $tap
+  }
+  return $tap
+}
+
+# An upper tree of placed buffers under net: the loads are split into as
+# many regions as the first entry of fanouts by bisection, each region gets
+# a buffer at its centre, and so on for each entry, so that every path has
+# the same number of buffers. The loads move to the nets of the last level,
+# which are returned as taps for the tree builder.
+proc build_upper_tree {block net loads fanouts cell name} {
+  if {[llength $fanouts] == 0} {
+    foreach load $loads {
+      $load connect $net
+    }
+    return [list $net]
+  }
   set master [[ord::get_db] findMaster $cell]
-  set input $net
-  for {set step 0} {$step <= $steps} {incr step} {
-    set run [expr {$length * $step / $steps}]
-    set down [expr {min($run, abs($py - $ty))}]
-    set x [expr {$px + ($tx > $px ? 1 : -1) * ($run - $down)}]
-    set y [expr {$py - $down}]
-    set buffer [odb::dbInst_create $block $master ${port}_trunk_$step]
-    [$buffer findITerm A] connect $input
-    set output [odb::dbNet_create $block ${port}_trunk_$step]
+  set taps {}
+  set index 0
+  set fanout [lindex $fanouts 0]
+  set size [expr {([llength $loads] + $fanout - 1) / $fanout}]
+  foreach region [bisect_sinks [sink_locations $loads] $size] {
+    set buffer [odb::dbInst_create $block $master ${name}_$index]
+    [$buffer findITerm A] connect $net
+    set output [odb::dbNet_create $block ${name}_$index]
     $output setSigType CLOCK
     [$buffer findITerm X] connect $output
+    lassign [sink_centre $region] x y
     $buffer setOrient R0
-    $buffer setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight])}]
+    $buffer setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]
     $buffer setPlacementStatus PLACED
-    set input $output
+    lappend taps {*}[build_upper_tree $block $output [lmap sink $region {lindex $sink 0}] \
+      [lrange $fanouts 1 end] $cell ${name}_$index]
+    incr index
   }
-  foreach load $loads {
-    $load connect $input
-  }
-  return $input
+  return $taps
 }
 
 # Moves the clock pins of the gates on a net to a net of their own, driven
@@ -598,6 +650,56 @@ proc nearest_upper_net {root iterm} {
     }
   }
   return $best
+}
+
+# Clock nets below the clock pins that drive more loads than the fanout
+# limit. The tree builder left a few of its buffers with 16. Each gets
+# copies of its driver beside it, on the same input net, and its loads are
+# shared out among them by location, so that no branch gets a level more.
+proc split_wide_nets {block limit} {
+  set nets {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [$bterm getNet] ne "NULL" && [string match *clk* [$bterm getName]]} {
+      lappend nets [$bterm getNet]
+    }
+  }
+  set copies 0
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set loads {}
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} {
+        continue
+      }
+      lappend loads $load
+      set inst [$load getInst]
+      if {![[$inst getMaster] isBlock] && ([is_tree_buffer $inst] || [is_clock_gate $inst]
+          || [$inst findITerm S] ne "NULL") && [output_net $inst] ne "NULL"} {
+        lappend nets [output_net $inst]
+      }
+    }
+    set driver [driver_of $net]
+    if {[llength $loads] <= $limit || $driver eq "" || ![is_tree_buffer [$driver getInst]]} {
+      continue
+    }
+    set inst [$driver getInst]
+    set input [[$inst findITerm A] getNet]
+    lassign [$inst getLocation] x y
+    set groups [bisect_sinks [sink_locations $loads] $limit]
+    set index 0
+    foreach group [lrange $groups 1 end] {
+      incr index
+      set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split_$index"]
+      [$copy findITerm A] connect $input
+      drive_cluster $block $copy X $net "[$net getName]_split_$index" $group
+      $copy setOrient R0
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      incr copies
+    }
+  }
+  return $copies
 }
 
 # ===========================================================================
@@ -662,6 +764,46 @@ proc report_tree_cells {file title} {
   puts $report ""
   dict for {kind count} $kinds {
     puts $report [format "%-18s %8d" $kind $count]
+  }
+  close $report
+  puts [exec cat $file]
+}
+
+# ===========================================================================
+# Insertion budget
+# ===========================================================================
+# Splits the late arrival at a register clock pin into trunk (to the end of
+# the core trunk), upper tree (down to the gate or the leaf driver), gate
+# (gate and its leaf buffer) and leaf (leaf driver and its wire).
+proc insertion_budget {iterm trunk_end} {
+  set total [arrival $iterm]
+  set leaf_driver [[driver_of [$iterm getNet]] getInst]
+  set leaf_input [arrival [$leaf_driver findITerm A]]
+  set gate_time 0.0
+  set tree_end $leaf_input
+  set above [driver_of [[$leaf_driver findITerm A] getNet]]
+  if {$above ne "" && [is_clock_gate [$above getInst]]} {
+    set tree_end [arrival [[$above getInst] findITerm CLK]]
+    set gate_time [expr {$leaf_input - $tree_end}]
+  }
+  set trunk [arrival [driver_of $trunk_end]]
+  return [list $trunk [expr {$tree_end - $trunk}] $gate_time [expr {$total - $leaf_input}] $total]
+}
+
+proc report_budget {file trunk_end sinks} {
+  set rows [lsort -real -index 0 [lmap sink $sinks {list [arrival [lindex $sink 0]] {*}$sink}]]
+  set plain [lsearch -all -inline -index 2 $rows 0]
+  set gated [lsearch -all -inline -index 2 $rows 1]
+  set report [open $file w]
+  puts $report "Core insertion budget at the slow corner, late (ns)"
+  puts $report ""
+  puts $report [format "%-22s %7s %7s %7s %7s %7s" register trunk upper gate leaf total]
+  foreach {name row} [list "earliest plain" [lindex $plain 0] "latest plain" [lindex $plain end] \
+                        "earliest gated" [lindex $gated 0] "latest gated" [lindex $gated end]] {
+    if {$row eq ""} {
+      continue
+    }
+    puts $report [format "%-22s %7.3f %7.3f %7.3f %7.3f %7.3f" $name {*}[insertion_budget [lindex $row 1] $trunk_end]]
   }
   close $report
   puts [exec cat $file]

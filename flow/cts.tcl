@@ -61,35 +61,51 @@ puts "clock mux test inputs taken off: [expr {[llength $mux_test_pins] / 2}]"
 # ===========================================================================
 # Trunk
 # ===========================================================================
-# The core tree starts at the centre of its register mass. A chain of
-# placed buffers runs there from the core_clk pin on the north edge, and the
-# tree builder works below it. The gates hang on a tap of their own, so
-# that their tree is built apart from the register tree and its shorter
-# depth makes up for the gate and its leaf buffer.
+# The core tree starts at the centre of its register mass, taken as the
+# middle of the registers' bounding box, where the farthest register is
+# nearest: the mean location lay 180 um further south and put the latest
+# register 0.11 ns later. A chain of placed buffers runs there from the
+# core_clk pin on the north edge. At its end the plain registers and the
+# gates get a buffer each, and the tree builder works below both. The gate
+# tree is shallower, which makes up for the gate and its leaf buffer. Own
+# upper trees of placed buffers below the trunk, with four and sixteen
+# regions, each put the latest register 0.3 to 0.6 ns later, from the long
+# wires between their levels.
 set core_root [tree_root_net $block core_clk]
-set core_centre [sink_centre [tree_sinks $core_root]]
+set core_centre [sink_span_centre [tree_sinks $core_root]]
 set core_tap [build_trunk $block core_clk $core_centre $trunk_buffer $trunk_spacing]
-set tree_nets [list $core_tap]
-set gate_tap_drivers {}
-foreach {net name} [list $core_tap core_clk_gate_tap [tree_root_net $block ctrl_clk] ctrl_clk_gate_tap] {
-  set has_gates 0
-  foreach load [$net getITerms] {
-    if {![$load isOutputSignal] && [is_clock_gate [$load getInst]]} {
-      set has_gates 1
-    }
-  }
-  if {$net ne $core_tap} {
-    lappend tree_nets $net
-  }
-  if {$has_gates} {
-    set tap [split_gate_tap $block $net $trunk_buffer $name]
-    lappend tree_nets $tap
-    lappend gate_tap_drivers [[driver_of $tap] getInst]
+set plain_loads {}
+set gate_loads {}
+foreach load [$core_tap getITerms] {
+  if {[$load isOutputSignal]} {
+    continue
+  } elseif {[is_clock_gate [$load getInst]]} {
+    lappend gate_loads $load
+  } else {
+    lappend plain_loads $load
   }
 }
-puts [format "core trunk: %d buffers to (%.1f, %.1f) um" \
-  [llength [lsearch -all [lmap inst [$block getInsts] {$inst getName}] core_clk_trunk_*]] \
-  [expr {[lindex $core_centre 0] / 1000.0}] [expr {[lindex $core_centre 1] / 1000.0}]]
+set plain_taps [build_upper_tree $block $core_tap $plain_loads $upper_tree_fanouts \
+  $trunk_buffer core_clk_upper]
+set gate_taps [build_upper_tree $block $core_tap $gate_loads $upper_tree_fanouts \
+  $trunk_buffer core_clk_gate_upper]
+set tree_nets [concat $plain_taps $gate_taps]
+puts [format "core trunk to (%.1f, %.1f) um, %d register and %d gate taps" \
+  [expr {[lindex $core_centre 0] / 1000.0}] [expr {[lindex $core_centre 1] / 1000.0}] \
+  [llength $plain_taps] [llength $gate_taps]]
+
+# The control tree's gates get a tap of their own beside its root.
+set ctrl_root [tree_root_net $block ctrl_clk]
+lappend tree_nets $ctrl_root
+set ctrl_gates 0
+foreach load [$ctrl_root getITerms] {
+  if {![$load isOutputSignal] && [is_clock_gate [$load getInst]]} {
+    incr ctrl_gates
+  }
+}
+if {$ctrl_gates} {
+  lappend tree_nets [split_gate_tap $block $ctrl_root $trunk_buffer ctrl_clk_gate_tap]
+}
 
 # Lane trees as before: the root behind each mux and the nets behind the
 # lane's entry gates, which get a tree only when listed.
@@ -122,9 +138,11 @@ clock_tree_synthesis \
   -macro_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance \
   -apply_ndr none \
+  -no_obstruction_aware \
   -dont_use_dummy_load \
   -repair_clock_nets
 set_corner_parasitics
+puts "tree buffers copied for the fanout limit: [split_wide_nets $block $cts_cluster_size]"
 
 # The tree builder puts buffers over the macros. They are made legal before
 # any arrival is measured, since moving them later spread the core tree by
@@ -147,29 +165,43 @@ foreach {iterm net_name} $macro_clock_pins {
 estimate_parasitics -placement
 
 # ===========================================================================
-# Gated and plain branches
+# Gated and plain registers
 # ===========================================================================
-# The gate tap and the register tap start together. Whichever side is
-# earlier gets delay cells at its tap until the middles of the two ranges
-# meet.
+# The register and gate trees start together. The earlier of the two gets
+# delay cells in front of its tree, by as much as moves it towards the other
+# without raising the latest arrival.
 set core_sinks [tree_sinks $core_root]
 set gated_sinks [lsearch -all -inline -index 1 $core_sinks 1]
 set plain_sinks [lsearch -all -inline -index 1 $core_sinks 0]
 lassign [arrival_range $gated_sinks] gated_low gated_mean gated_high
 lassign [arrival_range $plain_sinks] plain_low plain_mean plain_high
-set core_shift [expr {(($gated_low + $gated_high) - ($plain_low + $plain_high)) / 2.0}]
-puts [format "core: plain %.3f to %.3f ns, gated %.3f to %.3f ns, shift %.3f ns" \
-  $plain_low $plain_high $gated_low $gated_high $core_shift]
-set gate_tap_driver [lindex $gate_tap_drivers 0]
-if {$core_shift > $balance_tolerance} {
-  set loads [lsearch -all -inline -not [$core_tap getITerms] [driver_of $core_tap]]
-  set cells [delay_branch $block $loads $plain_sinks $core_shift core_balance]
-  puts "core register tap: $cells delay cells"
-} elseif {$core_shift < -$balance_tolerance && [llength $gate_tap_drivers]} {
-  set cells [delay_branch $block [list [$gate_tap_driver findITerm A]] $gated_sinks [expr {-$core_shift}] core_gate_balance]
-  puts "core gate tap: $cells delay cells"
+set plain_shift [expr {min($gated_low - $plain_low, $gated_high - $plain_high)}]
+set gated_shift [expr {min($plain_low - $gated_low, $plain_high - $gated_high)}]
+puts [format "core: plain %.3f to %.3f ns, gated %.3f to %.3f ns" $plain_low $plain_high $gated_low $gated_high]
+set plain_heads {}
+set gate_heads {}
+foreach load [$core_tap getITerms] {
+  set name [[$load getInst] getName]
+  if {[string match core_clk_upper_* $name]} {
+    lappend plain_heads $load
+  } elseif {[string match core_clk_gate_upper_* $name]} {
+    lappend gate_heads $load
+  }
 }
+if {$plain_shift > $balance_tolerance} {
+  set cells [delay_branch $block $plain_heads $plain_sinks $plain_shift core_balance]
+  puts "core register tree: $cells delay cells"
+} elseif {$gated_shift > $balance_tolerance} {
+  set cells [delay_branch $block $gate_heads $gated_sinks $gated_shift core_gate_balance]
+  puts "core gate tree: $cells delay cells"
+}
+
+# Leaves that the tree builder left more than the window before the latest
+# register get one delay cell each.
+set cells [balance_leaves [list $core_root] $leaf_window core_leaf]
+puts "core leaves: $cells delay cells"
 estimate_parasitics -placement
+report_budget $build_dir/cts_budget.txt $core_tap [tree_sinks $core_root]
 
 # ===========================================================================
 # Core and control balance
@@ -265,6 +297,18 @@ global_connect
 estimate_parasitics -placement
 report_clock_groups $build_dir/cts_clocks.txt "after repair and legal placement"
 report_tree_cells $build_dir/cts_tree_cells.txt "after repair and legal placement"
+report_budget $build_dir/cts_budget_final.txt $core_tap [tree_sinks $core_root]
+
+# Worst setup slack into the clock gates' enables, in function.
+set_case_analysis 0 [get_ports $scan_enable]
+set enable_pins [get_pins -of_objects [get_cells -filter "ref_name == sg13g2_slgcp_1"] -filter "name == GATE"]
+set worst [find_timing_paths -to $enable_pins -corner slow -path_delay max -sort_by_slack -group_path_count 1]
+set report [open $build_dir/cts_gate_enables.txt w]
+puts $report [format "clock gate enables: %d pins, worst setup slack %.3f ns (slow)" [llength $enable_pins] \
+  [get_property [lindex $worst 0] slack]]
+close $report
+unset_case_analysis [get_ports $scan_enable]
+puts [exec cat $build_dir/cts_gate_enables.txt]
 report_stage_timing $block $build_dir/cts_timing.txt
 report_checks -corner slow -path_delay max -group_path_count 5 -format full_clock_expanded \
   > $build_dir/cts_setup_paths.txt
