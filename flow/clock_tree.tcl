@@ -299,8 +299,10 @@ proc core_tree_nets {root} {
 # buffer distance of the input that arrives at or before the target, has
 # room for one more load, and costs the least, counting 100 um for each
 # delay cell still needed. Where no net in reach arrives in time, the
-# earliest one in reach is taken. Without the reach, the trunk's first net
-# was chosen for a lane mux 3,000 um away.
+# nearest one in reach is taken, which is most often a leaf. Without the
+# reach, the trunk's first net was chosen for a lane mux 3,000 um away, and
+# its wire slowed the whole core tree by 0.5 ns. The pin's own net is left
+# out, since a load there slows the whole trunk.
 proc test_input_tap {nets iterm target} {
   global cts_cluster_size balance_delays cts_buffer_distance
   lassign [$iterm getAvgXY] found x y
@@ -309,7 +311,7 @@ proc test_input_tap {nets iterm target} {
   set best ""
   set best_cost 1e12
   set late ""
-  set late_time 1e12
+  set late_distance 1e12
   foreach net $nets {
     set loads [lsearch -all -inline -not [$net getITerms] [driver_of $net]]
     if {[llength $loads] == 0 || [llength $loads] >= $cts_cluster_size} {
@@ -317,19 +319,18 @@ proc test_input_tap {nets iterm target} {
     }
     set driver [driver_of $net]
     if {$driver eq ""} {
-      lassign [[lindex $loads 0] getAvgXY] found dx dy
-    } else {
-      lassign [[$driver getInst] getLocation] dx dy
+      continue
     }
+    lassign [[$driver getInst] getLocation] dx dy
     set distance [expr {abs($dx - $x) + abs($dy - $y)}]
     if {$distance > $reach} {
       continue
     }
     set time [arrival [lindex $loads 0]]
     if {$time > $target} {
-      if {$time < $late_time} {
+      if {$distance < $late_distance} {
         set late $net
-        set late_time $time
+        set late_distance $distance
       }
       continue
     }
