@@ -26,6 +26,18 @@ set trunk_spacing        500
 # trees of four and of sixteen regions ({1 4} and {1 4 4}) were slower.
 set upper_tree_fanouts   {1}
 
+# Clock gate clusters. The kit's only gate, sg13g2_slgcp_1, reaches the
+# 150 ps clock slew limit at the typical corner with about 35 fF on GCLK, and
+# eight register clock pins alone take 24 fF, so it cannot drive a full leaf
+# and its wire. Each gate drives at most four sg13g2_buf_4 (15 fF and their
+# wire, about 110 ps), and each buffer eight registers (about 50 ps), so a
+# gate serves 32 registers within the fanout limit of 8 on both nets. A
+# cluster spans at most 100 um, so that the gate's wire stays short.
+set gate_cluster_size    32
+set gate_cluster_span    100
+set gate_leaf_size       8
+set gate_leaf_buffer     sg13g2_buf_4
+
 # Cells that delay a branch of the tree, longest first, their nominal delay
 # in front of a tree buffer at the slow corner (ns), and the error left.
 set balance_cells        {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
