@@ -35,6 +35,10 @@ foreach gate $gates {
 # ===========================================================================
 # The original keeps the first cluster and moves to its centre. Each clone
 # takes the original's GATE, SCE and CLK nets and drives a cluster of its own.
+# Core and control gates are also cloned where their registers span more
+# than a cluster may: on the gated placement a gate of 32 registers over
+# several hundred microns put its registers 1.2 ns after the rest. Lane gates
+# keep their registers, since the tree builder gives their nets a tree.
 set clones 0
 set cloned_gates 0
 foreach gate $gates {
@@ -43,7 +47,8 @@ foreach gate $gates {
     continue
   }
   set loads [lsearch -all -inline -not [$gclk getITerms] [driver_of $gclk]]
-  if {[llength $loads] <= $gate_cluster_size} {
+  set clock_net [[$gate findITerm CLK] getNet]
+  if {[llength $loads] <= $gate_cluster_size && $clock_net ne $core_root && $clock_net ne $ctrl_root} {
     continue
   }
   set clusters [bisect_sinks [sink_locations $loads] $gate_cluster_size \
