@@ -9,7 +9,7 @@ source $flow_dir/clock_tree.tcl
 # ===========================================================================
 # Database
 # ===========================================================================
-load_stage $build_dir/3_place.odb 1
+load_stage $build_dir/3_2_gates.odb 1
 set block [ord::get_db_block]
 
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
@@ -59,6 +59,67 @@ foreach inst [$block getInsts] {
 puts "clock mux test inputs taken off: [expr {[llength $mux_test_pins] / 2}]"
 
 # ===========================================================================
+# Trunk
+# ===========================================================================
+# The core tree starts at the centre of its register mass, taken as the
+# middle of the registers' bounding box, where the farthest register is
+# nearest: the mean location lay 180 um further south and put the latest
+# register 0.11 ns later. A chain of placed buffers runs there from the
+# core_clk pin on the north edge. At its end the plain registers and the
+# gates get a buffer each, and the tree builder works below both. The gate
+# tree is shallower, which makes up for the gate and its leaf buffer. Own
+# upper trees of placed buffers below the trunk, with four and sixteen
+# regions, each put the latest register 0.3 to 0.6 ns later, from the long
+# wires between their levels.
+set core_root [tree_root_net $block core_clk]
+set core_centre [sink_span_centre [tree_sinks $core_root]]
+set core_tap [build_trunk $block core_clk $core_centre $trunk_buffer $trunk_spacing]
+set plain_loads {}
+set gate_loads {}
+foreach load [$core_tap getITerms] {
+  if {[$load isOutputSignal]} {
+    continue
+  } elseif {[is_clock_gate [$load getInst]]} {
+    lappend gate_loads $load
+  } else {
+    lappend plain_loads $load
+  }
+}
+set plain_taps [build_upper_tree $block $core_tap $plain_loads $upper_tree_fanouts \
+  $trunk_buffer core_clk_upper]
+set gate_taps [build_upper_tree $block $core_tap $gate_loads $upper_tree_fanouts \
+  $trunk_buffer core_clk_gate_upper]
+set tree_nets [concat $plain_taps $gate_taps]
+puts [format "core trunk to (%.1f, %.1f) um, %d register and %d gate taps" \
+  [expr {[lindex $core_centre 0] / 1000.0}] [expr {[lindex $core_centre 1] / 1000.0}] \
+  [llength $plain_taps] [llength $gate_taps]]
+
+# The control tree's gates get a tap of their own beside its root.
+set ctrl_root [tree_root_net $block ctrl_clk]
+lappend tree_nets $ctrl_root
+set ctrl_gates 0
+foreach load [$ctrl_root getITerms] {
+  if {![$load isOutputSignal] && [is_clock_gate [$load getInst]]} {
+    incr ctrl_gates
+  }
+}
+if {$ctrl_gates} {
+  lappend tree_nets [split_gate_tap $block $ctrl_root $trunk_buffer ctrl_clk_gate_tap]
+}
+
+# Lane trees as before: the root behind each mux and the nets behind the
+# lane's entry gates, which get a tree only when listed.
+foreach lane {0 1 2 3} {
+  set lane_root [tree_root_net $block lane_clk$lane]
+  lappend tree_nets $lane_root
+  foreach load [$lane_root getITerms] {
+    if {![$load isOutputSignal] && [is_clock_gate [$load getInst]]} {
+      lappend tree_nets [output_net [$load getInst]]
+    }
+  }
+}
+
+# ===========================================================================
 # Trees
 # ===========================================================================
 # Leaf clusters are themselves clustered twice more, so that each buffer
@@ -66,17 +127,22 @@ puts "clock mux test inputs taken off: [expr {[llength $mux_test_pins] / 2}]"
 # clusters, with buffers every 100 um, was 0.8 ns deeper.
 set_wire_rc -clock -layer $cts_wire_layer
 clock_tree_synthesis \
+  -clk_nets [join [lmap net $tree_nets {$net getName}] " "] \
   -root_buf $cts_root_buffer \
   -buf_list $cts_buffers \
   -sink_clustering_enable \
   -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -sink_clustering_levels $cts_cluster_levels \
+  -macro_clustering_size $cts_cluster_size \
+  -macro_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance \
   -apply_ndr none \
+  -no_obstruction_aware \
   -dont_use_dummy_load \
   -repair_clock_nets
 set_corner_parasitics
+puts "tree buffers copied for the fanout limit: [split_wide_nets $block $cts_cluster_size]"
 
 # The tree builder puts buffers over the macros. They are made legal before
 # any arrival is measured, since moving them later spread the core tree by
@@ -84,54 +150,58 @@ set_corner_parasitics
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+save_stage 4_1_tree
 
 # ===========================================================================
-# Macro clock pins on the register tree
+# Macro clock pins on the upper tree
 # ===========================================================================
+# Each SRAM clock pin goes on the nearest trunk or upper tree net with room
+# for one more load, so that it never loads a leaf.
 foreach {iterm net_name} $macro_clock_pins {
-  set leaf [nearest_leaf_net [$block findNet $net_name] $iterm]
-  $iterm connect $leaf
-  puts "[$iterm getName] -> [$leaf getName]"
+  set net [nearest_upper_net [$block findNet $net_name] $iterm]
+  $iterm connect $net
+  puts "[$iterm getName] -> [$net getName]"
 }
 estimate_parasitics -placement
 
 # ===========================================================================
-# Core branches
+# Gated and plain registers
 # ===========================================================================
-# The tree builder hangs the clock gates on a short tree of their own, and
-# the gated branches then arrive up to 0.5 ns after the plain registers. The
-# branch to the plain registers is delayed until the two ranges share their
-# middle, which narrows the core spread without raising its latest arrival.
-set core_net [tree_root_net $block core_clk]
-set core_sinks [tree_sinks $core_net]
+# The register and gate trees start together. The earlier of the two gets
+# delay cells in front of its tree, by as much as moves it towards the other
+# without raising the latest arrival.
+set core_sinks [tree_sinks $core_root]
 set gated_sinks [lsearch -all -inline -index 1 $core_sinks 1]
 set plain_sinks [lsearch -all -inline -index 1 $core_sinks 0]
 lassign [arrival_range $gated_sinks] gated_low gated_mean gated_high
 lassign [arrival_range $plain_sinks] plain_low plain_mean plain_high
-set core_shift [expr {(($gated_low + $gated_high) - ($plain_low + $plain_high)) / 2.0}]
-puts [format "core: plain %.3f to %.3f ns, gated %.3f to %.3f ns, shift %.3f ns" \
-  $plain_low $plain_high $gated_low $gated_high $core_shift]
-
-set register_branches {}
-foreach load [$core_net getITerms] {
-  set inst [$load getInst]
-  if {![$load isOutputSignal] && [is_tree_buffer $inst]} {
-    set below [tree_sinks [output_net $inst]]
-    if {[llength [lsearch -all -index 1 $below 0]] > 0 && [llength [lsearch -all -index 1 $below 1]] == 0} {
-      lappend register_branches $load
-    }
+set plain_shift [expr {min($gated_low - $plain_low, $gated_high - $plain_high)}]
+set gated_shift [expr {min($plain_low - $gated_low, $plain_high - $gated_high)}]
+puts [format "core: plain %.3f to %.3f ns, gated %.3f to %.3f ns" $plain_low $plain_high $gated_low $gated_high]
+set plain_heads {}
+set gate_heads {}
+foreach load [$core_tap getITerms] {
+  set name [[$load getInst] getName]
+  if {[string match core_clk_upper_* $name]} {
+    lappend plain_heads $load
+  } elseif {[string match core_clk_gate_upper_* $name]} {
+    lappend gate_heads $load
   }
 }
-if {$core_shift > $balance_tolerance && [llength $register_branches]} {
-  set cells [delay_branch $block $register_branches $plain_sinks $core_shift core_balance]
-  puts "core register branch: $cells delay cells"
+if {$plain_shift > $balance_tolerance} {
+  set cells [delay_branch $block $plain_heads $plain_sinks $plain_shift core_balance]
+  puts "core register tree: $cells delay cells"
+} elseif {$gated_shift > $balance_tolerance} {
+  set cells [delay_branch $block $gate_heads $gated_sinks $gated_shift core_gate_balance]
+  puts "core gate tree: $cells delay cells"
 }
 
-# Leaves that still arrive early get a delay cell each, which narrows the
-# register tree's own spread.
-set cells [balance_leaves [list $core_net] $leaf_window core_leaf]
+# Leaves that the tree builder left more than the window before the latest
+# register get one delay cell each.
+set cells [balance_leaves [list $core_root] $leaf_window core_leaf]
 puts "core leaves: $cells delay cells"
 estimate_parasitics -placement
+report_budget $build_dir/cts_budget.txt $core_tap [tree_sinks $core_root]
 
 # ===========================================================================
 # Core and control balance
@@ -174,7 +244,7 @@ estimate_parasitics -placement
 # on the core tree net that arrives before its target at the least cost,
 # with delay cells for the rest.
 lassign [arrival_range $core_sinks] core_low core_mean core_high
-set core_tree_nets [core_tree_nets $core_net]
+set core_tree_nets [core_tree_nets $core_root]
 foreach {iterm net_name} $mux_test_pins {
   set mux [$iterm getInst]
   set a0_arrival [arrival [$mux findITerm A0]]
@@ -195,6 +265,7 @@ foreach {iterm net_name} $mux_test_pins {
 }
 estimate_parasitics -placement
 report_clock_groups $build_dir/cts_clocks_built.txt "tree as built, before repair"
+report_tree_cells $build_dir/cts_tree_cells_built.txt "tree as built, before repair"
 
 # ===========================================================================
 # Timing repair with the tree
@@ -225,6 +296,19 @@ global_connect
 # ===========================================================================
 estimate_parasitics -placement
 report_clock_groups $build_dir/cts_clocks.txt "after repair and legal placement"
+report_tree_cells $build_dir/cts_tree_cells.txt "after repair and legal placement"
+report_budget $build_dir/cts_budget_final.txt $core_tap [tree_sinks $core_root]
+
+# Worst setup slack into the clock gates' enables, in function.
+set_case_analysis 0 [get_ports $scan_enable]
+set enable_pins [get_pins -of_objects [get_cells -filter "ref_name == sg13g2_slgcp_1"] -filter "name == GATE"]
+set worst [find_timing_paths -to $enable_pins -corner slow -path_delay max -sort_by_slack -group_path_count 1]
+set report [open $build_dir/cts_gate_enables.txt w]
+puts $report [format "clock gate enables: %d pins, worst setup slack %.3f ns (slow)" [llength $enable_pins] \
+  [get_property [lindex $worst 0] slack]]
+close $report
+unset_case_analysis [get_ports $scan_enable]
+puts [exec cat $build_dir/cts_gate_enables.txt]
 report_stage_timing $block $build_dir/cts_timing.txt
 report_checks -corner slow -path_delay max -group_path_count 5 -format full_clock_expanded \
   > $build_dir/cts_setup_paths.txt
