@@ -77,6 +77,70 @@ set droute_end_iteration 64
 set droute_seed          42
 
 # ===========================================================================
+# Routing stages
+# ===========================================================================
+# A stage after the clock trees: constraints read again with the trees
+# built, and the routing layers with their adjustments.
+proc load_routing_stage {database} {
+  global sdc_file signal_layer_min signal_layer_max route_adjustments
+  load_stage $database 1
+  set ::clock_tree_built 1
+  read_sdc $sdc_file
+  set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
+  foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  return [ord::get_db_block]
+}
+
+# Detailed route with antenna rounds, writing NAME_drc.rpt and
+# NAME_antennas.rpt. The router's wires break rules that global routing did
+# not foresee, so while any are found, diodes go in and the router runs
+# again. Fill that is already placed comes out while the diodes are placed.
+# Returns the count of nets still breaking the rules.
+proc detailed_route_with_antennas {block name} {
+  global build_dir droute_end_iteration droute_seed fill_cells
+  global antenna_cell antenna_iterations antenna_margin antenna_route_rounds
+  set options [list -output_drc $build_dir/${name}_drc.rpt \
+    -droute_end_iter $droute_end_iteration -or_seed $droute_seed -verbose 1]
+  detailed_route {*}$options
+
+  set filled 0
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $fill_cells [[$inst getMaster] getName]] >= 0} {
+      set filled 1
+      break
+    }
+  }
+  set round 0
+  while {[check_antennas -report_file $build_dir/${name}_antennas.rpt] > 0 && $round < $antenna_route_rounds} {
+    if {$filled} {
+      remove_fillers
+    }
+    repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
+    if {$filled} {
+      filler_placement $fill_cells
+    }
+    detailed_route {*}$options
+    incr round
+  }
+  return [check_antennas -report_file $build_dir/${name}_antennas.rpt]
+}
+
+# The stage stops on any router DRC marker or antenna violation left.
+proc check_route {name antenna_nets} {
+  global build_dir
+  set markers [llength [regexp -all -inline -line {^violation type} [exec cat $build_dir/${name}_drc.rpt]]]
+  puts "router DRC markers: $markers"
+  if {$markers > 0} {
+    error "the $name route left $markers DRC markers, see $build_dir/${name}_drc.rpt"
+  }
+  if {$antenna_nets > 0} {
+    error "$antenna_nets nets break the antenna rules, see $build_dir/${name}_antennas.rpt"
+  }
+}
+
+# ===========================================================================
 # Views
 # ===========================================================================
 set view_corners         {slow fast}

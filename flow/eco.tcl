@@ -13,15 +13,7 @@ source $flow_dir/backend.tcl
 source $flow_dir/clock_tree.tcl
 source $flow_dir/eco_procs.tcl
 
-load_stage $build_dir/5_route.odb 1
-set block [ord::get_db_block]
-set ::clock_tree_built 1
-read_sdc $sdc_file
-
-set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
-foreach {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+set block [load_routing_stage $build_dir/5_route.odb]
 
 # ===========================================================================
 # Repair
@@ -32,11 +24,7 @@ set before [report_eco $block $build_dir/eco_before.txt "Routed layout before th
 # Nets and cells as routed, to find what the repair changes. Fill comes out
 # so that new and resized cells find room.
 set signatures [net_signatures $block]
-set signatures_of_cells [dict create]
-foreach inst [$block getInsts] {
-  dict set signatures_of_cells [$inst getName] \
-    [list [$inst getName] [$inst getLocation] [[$inst getMaster] getName]]
-}
+set cells_before [cell_signatures $block]
 
 remove_fillers
 global_route -start_incremental
@@ -124,62 +112,12 @@ set_case_analysis 0 [get_ports $scan_enable]
 repair_timing -setup -setup_margin 0.0 -repair_tns $repair_tns_percent -max_passes $repair_passes
 unset_case_analysis [get_ports $scan_enable]
 
-# Only new and resized cells move: the others are locked while the cells
-# are made legal.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    set key [list $name [$inst getLocation] [[$inst getMaster] getName]]
-    if {[dict exists $signatures_of_cells $name] && [dict get $signatures_of_cells $name] eq $key} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+legalize_changed_cells $block $cells_before
 filler_placement $fill_cells
 check_placement
 global_connect
 
-# Every net is routed again by the detailed router from its guides. Global
-# routing updates the guides of the nets that changed. Routing only the
-# changed nets around the wires of the others left about 600 Metal2 shorts
-# that the router did not clear in ten iterations, where new and resized
-# cells sat under kept wires.
-set changed 0
-dict for {name pins} [net_signatures $block] {
-  if {![dict exists $signatures $name] || [dict get $signatures $name] ne $pins} {
-    incr changed
-  }
-}
-puts "nets changed by the repair: $changed"
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $build_dir/eco_congestion.rpt
-
-set route_options [list -output_drc $build_dir/eco_drc.rpt \
-  -droute_end_iter $droute_end_iteration -or_seed $droute_seed -verbose 1]
-detailed_route {*}$route_options
-set round 0
-# Fill is in, so it comes out while the diodes are placed.
-while {[check_antennas -report_file $build_dir/eco_antennas.rpt] > 0 && $round < $antenna_route_rounds} {
-  remove_fillers
-  repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
-  filler_placement $fill_cells
-  detailed_route {*}$route_options
-  incr round
-}
-set antenna_nets [check_antennas -report_file $build_dir/eco_antennas.rpt]
-global_connect
-check_placement
+set antenna_nets [route_again $block $signatures eco]
 
 # ===========================================================================
 # Reports
@@ -190,11 +128,4 @@ set after [report_eco $block $build_dir/eco_after.txt "Routed layout after the r
 report_clock_groups $build_dir/eco_clocks_after.txt "routed layout, extracted, after the repair"
 report_stage_timing $block $build_dir/eco_timing.txt
 
-set markers [llength [regexp -all -inline -line {^violation type} [exec cat $build_dir/eco_drc.rpt]]]
-puts "router DRC markers: $markers"
-if {$markers > 0} {
-  error "the repair's route left $markers DRC markers, see $build_dir/eco_drc.rpt"
-}
-if {$antenna_nets > 0} {
-  error "$antenna_nets nets break the antenna rules, see $build_dir/eco_antennas.rpt"
-}
+check_route eco $antenna_nets

@@ -14,24 +14,13 @@ source [file dirname [info script]]/common.tcl
 source $flow_dir/backend.tcl
 source $flow_dir/eco_procs.tcl
 
-load_stage $build_dir/5_2_eco.odb 1
-set block [ord::get_db_block]
-set ::clock_tree_built 1
-read_sdc $sdc_file
-
-set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
-foreach {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+set block [load_routing_stage $build_dir/5_2_eco.odb]
 
 extract_layout $build_dir/5_2_eco.odb eco2_before
 set before [report_eco $block $build_dir/eco2_before.txt "Routed layout before the second repair, extracted"]
 
 set signatures [net_signatures $block]
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
+set cells_before [cell_signatures $block]
 remove_fillers
 global_route -start_incremental
 
@@ -105,20 +94,8 @@ set_case_analysis 0 [get_ports $scan_enable]
 repair_timing -setup -setup_margin 0.0 -repair_tns $repair_tns_percent -max_passes $repair_passes
 unset_case_analysis [get_ports $scan_enable]
 
-# Only new and resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name] &&
-      [dict get $cells_before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+legalize_changed_cells $block $cells_before
+
 filler_placement $fill_cells
 check_placement
 global_connect
@@ -126,36 +103,7 @@ global_connect
 # ===========================================================================
 # Route again
 # ===========================================================================
-# As in the first repair, every net is routed again from its guides.
-set changed 0
-dict for {name pins} [net_signatures $block] {
-  if {![dict exists $signatures $name] || [dict get $signatures $name] ne $pins} {
-    incr changed
-  }
-}
-puts "nets changed by the repair: $changed"
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $build_dir/eco2_congestion.rpt
-
-set route_options [list -output_drc $build_dir/eco2_drc.rpt \
-  -droute_end_iter $droute_end_iteration -or_seed $droute_seed -verbose 1]
-detailed_route {*}$route_options
-set round 0
-while {[check_antennas -report_file $build_dir/eco2_antennas.rpt] > 0 && $round < $antenna_route_rounds} {
-  remove_fillers
-  repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
-  filler_placement $fill_cells
-  detailed_route {*}$route_options
-  incr round
-}
-set antenna_nets [check_antennas -report_file $build_dir/eco2_antennas.rpt]
-global_connect
-check_placement
+set antenna_nets [route_again $block $signatures eco2]
 
 # ===========================================================================
 # Reports
@@ -165,11 +113,4 @@ extract_layout $build_dir/5_3_eco.odb eco2_after
 set after [report_eco $block $build_dir/eco2_after.txt "Routed layout after the second repair, extracted"]
 report_stage_timing $block $build_dir/eco2_timing.txt
 
-set markers [llength [regexp -all -inline -line {^violation type} [exec cat $build_dir/eco2_drc.rpt]]]
-puts "router DRC markers: $markers"
-if {$markers > 0} {
-  error "the second repair's route left $markers DRC markers, see $build_dir/eco2_drc.rpt"
-}
-if {$antenna_nets > 0} {
-  error "$antenna_nets nets break the antenna rules, see $build_dir/eco2_antennas.rpt"
-}
+check_route eco2 $antenna_nets

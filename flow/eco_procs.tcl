@@ -104,3 +104,65 @@ proc net_signatures {block} {
   }
   return $signatures
 }
+
+# ===========================================================================
+# Placement of the changed cells
+# ===========================================================================
+# Each cell's place and master.
+proc cell_signatures {block} {
+  set signatures [dict create]
+  foreach inst [$block getInsts] {
+    dict set signatures [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $signatures
+}
+
+# Only new and resized cells move: the others are locked while the cells
+# are made legal.
+proc legalize_changed_cells {block signatures} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $signatures $name] &&
+        [dict get $signatures $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# ===========================================================================
+# Route again
+# ===========================================================================
+# Every net loses its wires, global routing updates the guides of the nets
+# that changed, and the detailed router routes the whole layout again from
+# the guides. Routing only the changed nets around the wires of the others
+# left about 600 Metal2 shorts that the router did not clear in ten
+# iterations, where new and resized cells sat under kept wires. Returns the
+# count of nets that break the antenna rules.
+proc route_again {block signatures name} {
+  global build_dir
+  set changed 0
+  dict for {net pins} [net_signatures $block] {
+    if {![dict exists $signatures $net] || [dict get $signatures $net] ne $pins} {
+      incr changed
+    }
+  }
+  puts "nets changed by the repair: $changed"
+
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $build_dir/${name}_congestion.rpt
+  set antenna_nets [detailed_route_with_antennas $block $name]
+  global_connect
+  check_placement
+  return $antenna_nets
+}

@@ -10,15 +10,7 @@ set step $::env(BRX_ROUTE_STEP)
 # Global route
 # ===========================================================================
 if {$step eq "global"} {
-  load_stage $build_dir/4_cts.odb 1
-  set block [ord::get_db_block]
-  set ::clock_tree_built 1
-  read_sdc $sdc_file
-
-  set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
-  foreach {layer adjustment} $route_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
+  set block [load_routing_stage $build_dir/4_cts.odb]
 
   # The router is allowed to finish with overflow so that the congestion
   # report is written. The stage then stops on it below.
@@ -70,32 +62,11 @@ if {$step eq "global"} {
 # Detailed route
 # ===========================================================================
 if {$step eq "detailed"} {
-  load_stage $build_dir/5_1_groute.odb 1
-  set block [ord::get_db_block]
-  set ::clock_tree_built 1
-  read_sdc $sdc_file
-
-  set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
-  foreach {layer adjustment} $route_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
+  set block [load_routing_stage $build_dir/5_1_groute.odb]
   global_route -congestion_iterations $congestion_iterations -allow_congestion
 
-  set route_options [list -output_drc $build_dir/route_drc.rpt \
-    -droute_end_iter $droute_end_iteration -or_seed $droute_seed -verbose 1]
-  detailed_route {*}$route_options
-
-  # Antennas after routing
-  # The router's wires break rules that global routing did not foresee, so
-  # diodes go in while there is still room for them and the nets are routed
-  # again.
-  set round 0
-  while {[check_antennas -report_file $build_dir/route_antennas.rpt] > 0 && $round < $antenna_route_rounds} {
-    repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
-    detailed_route {*}$route_options
-    incr round
-  }
-  set antenna_nets [check_antennas -report_file $build_dir/route_antennas.rpt]
+  # Diodes go in before fill, while there is still room for them.
+  set antenna_nets [detailed_route_with_antennas $block route]
 
   # Fill
   # Plain fill cells carry only the supply rails, so they go in after routing.
@@ -106,13 +77,5 @@ if {$step eq "detailed"} {
   estimate_parasitics -global_routing
   report_stage_timing $block $build_dir/route_timing.txt
   save_stage 5_route
-
-  set markers [llength [regexp -all -inline -line {^violation type} [exec cat $build_dir/route_drc.rpt]]]
-  puts "router DRC markers: $markers"
-  if {$markers > 0} {
-    error "detailed route left $markers DRC markers, see $build_dir/route_drc.rpt"
-  }
-  if {$antenna_nets > 0} {
-    error "$antenna_nets nets break the antenna rules, see $build_dir/route_antennas.rpt"
-  }
+  check_route route $antenna_nets
 }
