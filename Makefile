@@ -80,11 +80,14 @@ eco: route
 	  -o $(BRX_BUILD)/5_2_eco.odb $(BRX_BUILD)/eco_drc.rpt $(BRX_BUILD)/eco_after.txt \
 	  -- $(OPENROAD) flow/eco.tcl
 
+BRX_SHIFT_SDC  := constraints/brx_top.shift.sdc
+
 eco2: eco
 	@$(STAGE) eco2 -i $(BRX_BUILD)/eco.stamp flow/eco2.tcl flow/eco_procs.tcl flow/extract.tcl \
-	    $(BACKEND_TCL) $(BRX_FUNC_SDC) \
+	    flow/shift_hold.tcl $(BACKEND_TCL) $(BRX_FUNC_SDC) $(BRX_SHIFT_SDC) \
 	  -o $(BRX_BUILD)/5_3_eco.odb $(BRX_BUILD)/eco2_drc.rpt $(BRX_BUILD)/eco2_after.txt \
-	  -- $(OPENROAD) flow/eco2.tcl
+	    $(BRX_BUILD)/eco2_shift_routed.txt \
+	  -- env BRX_SHIFT_SDC=$(BRX_SHIFT_SDC) $(OPENROAD) flow/eco2.tcl
 
 finish: eco2
 	@$(STAGE) finish -i $(BRX_BUILD)/eco2.stamp flow/finish.tcl $(BACKEND_TCL) $(BRX_FUNC_SDC) \

@@ -41,6 +41,10 @@ set repair_passes        10
 # sign-off's, so it keeps a smaller hold margin than the stages before it.
 set eco_hold_margin      0.05
 
+# Hold margin of the shift session on the routed layout. Sign-off also times
+# the typical corner, which the flow does not load.
+set shift_hold_margin    0.08
+
 # Latest core register arrival that the repair on the routed layout aims
 # for: the insertion target of 2.7 ns less what repair and the second route
 # add.

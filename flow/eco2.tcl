@@ -96,6 +96,24 @@ unset_case_analysis [get_ports $scan_enable]
 
 legalize_changed_cells $block $cells_before
 
+# ===========================================================================
+# Shift hold
+# ===========================================================================
+# The shift session repairs hold on the layout as repaired so far, with the
+# extracted parasitics. Its edits are replayed here and join the changes
+# that the route below takes up, so the shift repair costs no route of its
+# own. The new cells are made legal here, since cells created through the
+# database alone are not seen by the placer's grid until it is built again,
+# and fill then went on top of them.
+write_db $build_dir/5_3_eco_repaired.odb
+shift_session $build_dir/5_3_eco_repaired.odb $build_dir/eco2_before $build_dir/eco2_shift \
+  $build_dir/eco2_shift_edits.txt
+set cells_repaired [cell_signatures $block]
+apply_edits $block $build_dir/eco2_shift_edits.txt
+legalize_changed_cells $block $cells_repaired
+set repaired [report_eco $block $build_dir/eco2_repaired.txt \
+  "Functional mode after both repairs, new nets without parasitics"]
+
 filler_placement $fill_cells
 check_placement
 global_connect
@@ -112,5 +130,6 @@ save_stage 5_3_eco
 extract_layout $build_dir/5_3_eco.odb eco2_after
 set after [report_eco $block $build_dir/eco2_after.txt "Routed layout after the second repair, extracted"]
 report_stage_timing $block $build_dir/eco2_timing.txt
+shift_session $build_dir/5_3_eco.odb $build_dir/eco2_after $build_dir/eco2_shift_routed
 
 check_route eco2 $antenna_nets

@@ -15,6 +15,21 @@ proc extract_layout {database name} {
   }
 }
 
+# Scan shift hold in a session of its own (flow/shift_hold.tcl), on a
+# database and its SPEF files. It reports to PREFIX.txt, or with a file for
+# the edits it repairs, reports to PREFIX_before.txt and PREFIX_after.txt,
+# and writes its edits to the file.
+proc shift_session {database spef prefix {edits ""}} {
+  global build_dir flow_dir
+  set variables [list BRX_SHIFT_DB=$database BRX_SHIFT_SPEF=$spef BRX_SHIFT_REPORT=$prefix]
+  if {$edits ne ""} {
+    lappend variables BRX_SHIFT_EDITS=$edits
+  }
+  exec env {*}$variables \
+    openroad -threads [ord::thread_count] -exit -no_init -no_splash $flow_dir/shift_hold.tcl \
+    > $build_dir/logs/[file tail $prefix].log 2>@1
+}
+
 # Signal nets with more loads than the limit, antenna diodes aside. The
 # timer's own fanout count stopped the session with a crash here.
 proc fanout_violations {block limit} {
@@ -133,6 +148,84 @@ proc legalize_changed_cells {block signatures} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+}
+
+# ===========================================================================
+# Edits between sessions
+# ===========================================================================
+# The cells and pins that a repair added or changed, written by one session
+# as lines of a plain list and replayed in another: net NAME, cell NAME
+# MASTER X Y ORIENT, pin CELL PIN NET. The database's ECO journal cannot
+# carry them, since the repair opens and closes journals of its own.
+proc write_edits {block cells_before nets_before file} {
+  foreach name [dict keys $cells_before] {
+    if {[$block findInst $name] eq "NULL"} {
+      error "the repair removed $name, which the edits do not carry"
+    }
+  }
+  set nets [net_signatures $block]
+  set edits [open $file w]
+  dict for {name pins} $nets {
+    if {![dict exists $nets_before $name]} {
+      puts $edits [list net $name]
+    }
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $cells_before $name] ||
+        [dict get $cells_before $name] ne [list [$inst getLocation] $master]} {
+      puts $edits [list cell $name $master {*}[$inst getLocation] [$inst getOrient]]
+    }
+  }
+  dict for {name pins} $nets {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+      foreach iterm [[$block findNet $name] getITerms] {
+        puts $edits [list pin [[$iterm getInst] getName] [[$iterm getMTerm] getName] $name]
+      }
+    }
+  }
+  close $edits
+}
+
+proc apply_edits {block file} {
+  set db [ord::get_db]
+  set edits [open $file]
+  set counts [dict create net 0 cell 0 pin 0]
+  while {[gets $edits line] >= 0} {
+    switch [lindex $line 0] {
+      net {
+        odb::dbNet_create $block [lindex $line 1]
+      }
+      cell {
+        lassign $line kind name master x y orient
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+          set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+        } elseif {[[$inst getMaster] getName] ne $master} {
+          $inst swapMaster [$db findMaster $master]
+        }
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+      }
+      pin {
+        lassign $line kind cell pin net
+        set iterm [[$block findInst $cell] findITerm $pin]
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getName] eq $net} {
+          continue
+        }
+        if {[$iterm getNet] ne "NULL"} {
+          $iterm disconnect
+        }
+        $iterm connect [$block findNet $net]
+      }
+    }
+    dict incr counts [lindex $line 0]
+  }
+  close $edits
+  puts "edits applied: [dict get $counts net] nets, [dict get $counts cell] cells,\
+    [dict get $counts pin] pins changed"
 }
 
 # ===========================================================================
