@@ -8,7 +8,8 @@
 # clock gate enables and a few hold misses. This pass leaves the clock trees
 # as they are. It puts a buffer next to the driver of every net with a pin
 # over its limit at either corner, or next to an SRAM input, repairs timing
-# on the extracted parasitics and routes the layout again.
+# on the extracted parasitics, then hold in the scan shift mode, and routes
+# the layout again.
 
 source [file dirname [info script]]/common.tcl
 source $flow_dir/backend.tcl
@@ -102,9 +103,8 @@ legalize_changed_cells $block $cells_before
 # The shift session repairs hold on the layout as repaired so far, with the
 # extracted parasitics. Its edits are replayed here and join the changes
 # that the route below takes up, so the shift repair costs no route of its
-# own. The new cells are made legal here, since cells created through the
-# database alone are not seen by the placer's grid until it is built again,
-# and fill then went on top of them.
+# own. The new cells are made legal here before fill goes in. Fill placed
+# straight after the replay overlapped every one of them.
 write_db $build_dir/5_3_eco_repaired.odb
 shift_session $build_dir/5_3_eco_repaired.odb $build_dir/eco2_before $build_dir/eco2_shift \
   $build_dir/eco2_shift_edits.txt
