@@ -180,6 +180,23 @@ check-floorplan:
 check-floorplan-selftest: global_place
 	scripts/check_floorplan_selftest.sh
 
+# Hand-off views read against the final layout and the sign-off run
+.PHONY: check-views check-views-selftest
+SIGNOFF_OUT ?= build/signoff/brx_top
+CHECK_VIEWS := env BRX_CHECK_DB=$(OWN_DB) BRX_VIEWS=$(BRX_VIEWS) BRX_SIGNOFF=$(SIGNOFF_OUT) \
+               $(OPENROAD) scripts/check_views.tcl
+
+check-views:
+	$(CHECK_VIEWS) | tee $(BRX_BUILD)/logs/check_views.log
+
+check-views-selftest:
+	@mkdir -p build/selftest
+	@$(CHECK_VIEWS) > build/selftest/views_good.log 2>&1 || true
+	@for case in tests/cases/views_*.tcl; do \
+	  $(EXPECT_FAILURE) check_views $$case build/selftest/views_$$(basename $$case .tcl).log \
+	    --reference build/selftest/views_good.log -- env BRX_VIEWS_EDIT=$$case $(CHECK_VIEWS) || exit 1; \
+	done
+
 .PHONY: cell-count
 cell-count:
 	env BRX_CHECK_DB=$(CHECK_DB) $(OPENROAD) scripts/count_placed.tcl | tee $(BRX_BUILD)/logs/cell_count.log
@@ -323,6 +340,7 @@ own-selftest:
 .PHONY: signoff
 
 signoff: views
-	signoff run signoff/brx_top.toml --out build/signoff/brx_top; status=$$?; \
-	$(MAKE) --no-print-directory own-signoff; own=$$?; \
-	exit $$(( status || own ))
+	status=0; signoff run signoff/brx_top.toml --out $(SIGNOFF_OUT) || status=$$?; \
+	own=0; $(MAKE) --no-print-directory own-signoff || own=$$?; \
+	views=0; $(MAKE) --no-print-directory check-views || views=$$?; \
+	exit $$(( status || own || views ))

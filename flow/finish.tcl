@@ -16,7 +16,7 @@ if {$step eq "final"} {
   set block [ord::get_db_block]
 
   write_db $build_dir/6_final.odb
-  write_verilog $build_dir/6_final.v
+  write_verilog -remove_cells $fill_cells $build_dir/6_final.v
   write_def $build_dir/6_final.def
 }
 
