@@ -136,7 +136,15 @@ machine, against an aim of 40 s. ``--only mutants`` passed
   survivor 97 (control): rtl/brx_rs_dec.sv:453: the case match for 'OMEGA: begin' stuck at 1
   survivor 105 (control): rtl/brx_frame_asm.sv:61: ...dm_valid stuck at 1 in 'dm_valid && dm_first'
 
-Survivors 14 and 17 are new. ``--only gatesim`` ran every bench run on the
+Survivors 14 and 17 are new. Neither changes an output in function: the
+unreset estimate of 14 is read only behind its valid flag, which the same
+store sets (an induction proof on a copy of ``brx_demod_decide``, not kept in
+the repository), and the extra step pulses of 17 are overwritten before the
+step is applied (shown by simulation of all eleven runs, without a proof).
+tb/README.rst, section 6, gives the reading of every survivor. A repeat on
+the bench with shorter marker waits (8c096fc) caught 26 of 30 over all
+modules, exactly the bar, with one set aside, and 17 of 20 in control logic.
+``--only gatesim`` ran every bench run on the
 synthesized netlist from three random starts and from all ones and passed
 (11 of 12 items, ``build/signoff/merged_gatesim``). Its final-netlist item
 could not run before a routed layout existed and is counted as failed there.
