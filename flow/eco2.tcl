@@ -87,6 +87,11 @@ foreach pin [limit_pins $build_dir/eco2_limits.txt] {
 }
 puts "buffers at the limits: $buffered"
 
+# Sign-off extracts the layout afresh, and on R4 it read one net at 300.3 fF
+# (limit 300) that this stage had taken as within its limit. Every net
+# within the repair margins of a limit is buffered as well.
+repair_electrical
+
 # ===========================================================================
 # Timing repair
 # ===========================================================================
