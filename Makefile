@@ -22,7 +22,7 @@ FLOW_TCL       := flow/common.tcl flow/settings.tcl
 # ===========================================================================
 # Flow stages
 # ===========================================================================
-.PHONY: synth floorplan scan pdn global_place place gates cts groute route eco eco2 finish gds views
+.PHONY: synth floorplan scan pdn global_place place gates cts groute route eco finish gds views
 
 synth:
 	@mkdir -p $(BRX_BUILD)
@@ -80,22 +80,17 @@ route: groute
 	  -o $(BRX_BUILD)/5_route.odb $(BRX_BUILD)/route_drc.rpt \
 	  -- env BRX_ROUTE_STEP=detailed $(OPENROAD) flow/route.tcl
 
-eco: route
-	@$(STAGE) eco -i $(BRX_BUILD)/route.stamp flow/eco.tcl flow/eco_procs.tcl flow/extract.tcl $(CLOCK_TCL) $(BRX_FUNC_SDC) \
-	  -o $(BRX_BUILD)/5_2_eco.odb $(BRX_BUILD)/eco_drc.rpt $(BRX_BUILD)/eco_after.txt \
-	  -- $(OPENROAD) flow/eco.tcl
-
 BRX_SHIFT_SDC  := constraints/brx_top.shift.sdc
 
-eco2: eco
-	@$(STAGE) eco2 -i $(BRX_BUILD)/eco.stamp flow/eco2.tcl flow/eco_procs.tcl flow/extract.tcl \
+eco: route
+	@$(STAGE) eco -i $(BRX_BUILD)/route.stamp flow/eco.tcl flow/eco_procs.tcl flow/extract.tcl \
 	    flow/shift_hold.tcl $(BACKEND_TCL) $(BRX_FUNC_SDC) $(BRX_SHIFT_SDC) \
-	  -o $(BRX_BUILD)/5_3_eco.odb $(BRX_BUILD)/eco2_drc.rpt $(BRX_BUILD)/eco2_after.txt \
-	    $(BRX_BUILD)/eco2_shift_routed.txt \
-	  -- env BRX_SHIFT_SDC=$(BRX_SHIFT_SDC) $(OPENROAD) flow/eco2.tcl
+	  -o $(BRX_BUILD)/5_2_eco.odb $(BRX_BUILD)/eco_drc.rpt $(BRX_BUILD)/eco_after.txt \
+	    $(BRX_BUILD)/eco_shift_routed.txt \
+	  -- env BRX_SHIFT_SDC=$(BRX_SHIFT_SDC) $(OPENROAD) flow/eco.tcl
 
-finish: eco2
-	@$(STAGE) finish -i $(BRX_BUILD)/eco2.stamp flow/finish.tcl $(BACKEND_TCL) $(BRX_FUNC_SDC) \
+finish: eco
+	@$(STAGE) finish -i $(BRX_BUILD)/eco.stamp flow/finish.tcl $(BACKEND_TCL) $(BRX_FUNC_SDC) \
 	  -o $(BRX_BUILD)/6_final.odb $(BRX_BUILD)/6_final.v $(BRX_BUILD)/6_final.def \
 	  -- env BRX_FINISH_STEP=final $(OPENROAD) flow/finish.tcl
 

@@ -1,122 +1,128 @@
 # ---------------------------------------------------------------------------
-# eco.tcl : electrical and hold repair on the routed layout, with extracted
-#           parasitics, and an incremental route of what changed
+# eco.tcl : repair on the routed layout, with every net extracted
 # ---------------------------------------------------------------------------
-# Routed wires come out longer than the estimates that the repairs before
-# routing used: the first routed layouts had pins over the slew limit and
-# SRAM outputs over their capacitance limit. This stage extracts the routed
-# layout as the kit's rules give it, repairs slew, capacitance, fanout and
-# hold against that, and routes the layout again.
+# The clock trees stay as built: their balance comes from the structure of
+# the clock tree stage, and an earlier rebalance on extracted arrivals put
+# about 2,900 delay cells back into the leaves (R3). This stage puts a
+# buffer next to the driver of every net with a pin over its limit at either
+# corner, or next to an SRAM input, repairs timing on the extracted
+# parasitics, then hold in the scan shift mode, and routes the layout again.
 
 source [file dirname [info script]]/common.tcl
 source $flow_dir/backend.tcl
-source $flow_dir/clock_tree.tcl
 source $flow_dir/eco_procs.tcl
 
 set block [load_routing_stage $build_dir/5_route.odb]
 
-# ===========================================================================
-# Repair
-# ===========================================================================
 extract_layout $build_dir/5_route.odb eco_before
 set before [report_eco $block $build_dir/eco_before.txt "Routed layout before the repair, extracted"]
 
-# Nets and cells as routed, to find what the repair changes. Fill comes out
-# so that new and resized cells find room.
 set signatures [net_signatures $block]
 set cells_before [cell_signatures $block]
-
 remove_fillers
 global_route -start_incremental
 
 # ===========================================================================
-# Clock trees with extracted parasitics
+# Buffers at the limits
 # ===========================================================================
-# The trees were balanced on placement estimates, which put the long core
-# trunks too late against the delay cells. By the extracted parasitics the
-# routed core registers spread wider, and the control registers arrive at
-# the late end of the core range. Four corrections follow, each on the late
-# arrival at the slow corner:
-# - core leaves later than the insertion cap lose the balance cell above
-#   them where the registers below it stay within the window;
-# - the control tree is centred on the core range again, by the delay
-#   cells in front of its mux's A0 input;
-# - leaves that arrive early get delay cells, as in the clock tree stage;
-# - each clock mux's A1 input is moved to its shift-mode target again.
-# The new nets have no parasitics until the layout is extracted again.
-set ::clock_tree_refresh {}
-
-set macro_clock_pins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    foreach iterm [$inst getITerms] {
-      set pin [[$iterm getMTerm] getName]
-      if {[string match *_CLK $pin] && ![string match *BIST* $pin] && [$iterm getNet] ne "NULL"} {
-        lappend macro_clock_pins $iterm [[$iterm getNet] getName]
-      }
+# Pins over a limit at either corner, read from the timer's report, as
+# timer objects.
+proc limit_pins {file} {
+  report_check_types -max_slew -max_capacitance -violators > $file
+  set pins {}
+  foreach line [split [exec cat $file] "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} {
+      # The timer prints names plainly; its search takes the instance's
+      # brackets escaped, as the database writes them, and the pin's not.
+      set slash [string last / $name]
+      set inst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]
+      lappend pins $inst[string range $name $slash end]
     }
   }
+  return [lmap name [lsort -unique $pins] {get_pins $name}]
 }
-report_clock_groups $build_dir/eco_clocks_before.txt "routed layout, extracted, before the repair"
 
-set core_net [tree_root_net $block core_clk]
-set ctrl_net [tree_root_net $block ctrl_clk]
-foreach {name net} [list core_clk $core_net ctrl_clk $ctrl_net] {
-  if {[llength [tree_sinks $net]] == 0} {
-    error "no register found below the $name tree"
+set buffered 0
+set done_nets {}
+foreach pin [limit_pins $build_dir/eco_limits.txt] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  set driver ""
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver $other
+    }
   }
-}
-puts "core leaves trimmed: [trim_leaves [list $core_net] $eco_insertion_cap $leaf_window] cells"
-
-lassign [arrival_range [tree_sinks $core_net]] core_low core_mean core_high
-lassign [arrival_range [tree_sinks $ctrl_net]] ctrl_low ctrl_mean ctrl_high
-set ctrl_a0 [[[driver_of $ctrl_net] getInst] findITerm A0]
-set offset [expr {(($ctrl_low + $ctrl_high) - ($core_low + $core_high)) / 2.0}]
-lassign [retarget_pin $block $ctrl_a0 [expr {[arrival $ctrl_a0] - $offset}] eco_ctrl_balance] out in
-puts [format "control centred by %.3f ns: %d cells out, %d in" [expr {-$offset}] $out $in]
-
-set root_nets [list $core_net $ctrl_net]
-puts "core and control leaves: [balance_leaves $root_nets $leaf_window eco_core_leaf] delay cells"
-foreach lane {0 1 2 3} {
-  set cells [balance_leaves [list [tree_root_net $block lane_clk$lane]] $lane_leaf_window eco_lane${lane}_leaf]
-  puts "lane $lane leaves: $cells delay cells"
-}
-
-# The targets are those of the clock tree stage (flow/cts.tcl).
-lassign [arrival_range [tree_sinks $core_net]] core_low core_mean core_high
-foreach inst [$block getInsts] {
-  if {[$inst findITerm S] eq "NULL" || ![string match *clk_mux.u_cell [$inst getName]]} {
+  if {$driver eq ""} {
     continue
   }
-  set a0_arrival [arrival [$inst findITerm A0]]
-  if {[output_net $inst] eq $ctrl_net} {
-    set target $a0_arrival
+  if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+    # A slow edge at an SRAM input: a buffer next to the input.
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name eco_input_$buffered -net_name eco_input_${buffered}_net
   } else {
-    lassign [arrival_range [tree_sinks [output_net $inst]]] low mean high
-    set target [expr {$core_mean - ($mean - $a0_arrival)}]
+    # Any other pin: a strong buffer next to the net's driver takes every
+    # load, so the driver sees one input.
+    if {[lsearch -exact $done_nets [$net getName]] >= 0} {
+      continue
+    }
+    lappend done_nets [$net getName]
+    set pins {}
+    foreach load [$net getITerms] {
+      if {![$load isOutputSignal]} {
+        lappend pins [get_pins [$load getName]]
+      }
+    }
+    lassign [$driver getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name eco_drive_$buffered -net_name eco_drive_${buffered}_net
   }
-  regsub -all {[^A-Za-z0-9_]+} [$inst getName] _ name
-  set a1 [$inst findITerm A1]
-  lassign [retarget_pin $block $a1 $target ${name}_eco_test] out in
-  puts [format "%s A1: target %.3f ns, %d cells out, %d in, arrival %.3f ns" [$inst getName] \
-    $target $out $in [arrival $a1]]
+  incr buffered
 }
-report_clock_groups $build_dir/eco_clocks_balanced.txt "routed layout, balanced, new nets without parasitics"
+puts "buffers at the limits: $buffered"
+
+# Sign-off extracts the layout afresh, and on R4 it read one net at 300.3 fF
+# (limit 300) that this stage had taken as within its limit. Every net
+# within the repair margins of a limit is buffered as well.
+repair_electrical
 
 # ===========================================================================
-# Electrical and timing repair
+# Timing repair
 # ===========================================================================
-repair_electrical
 repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations
 set_case_analysis 0 [get_ports $scan_enable]
 repair_timing -setup -setup_margin 0.0 -repair_tns $repair_tns_percent -max_passes $repair_passes
 unset_case_analysis [get_ports $scan_enable]
 
 legalize_changed_cells $block $cells_before
+
+# ===========================================================================
+# Shift hold
+# ===========================================================================
+# The shift session repairs hold on the layout as repaired so far, with the
+# extracted parasitics. Its edits are replayed here and join the changes
+# that the route below takes up, so the shift repair costs no route of its
+# own. The new cells are made legal here before fill goes in. Fill placed
+# straight after the replay overlapped every one of them.
+write_db $build_dir/5_2_eco_repaired.odb
+shift_session $build_dir/5_2_eco_repaired.odb $build_dir/eco_before $build_dir/eco_shift \
+  $build_dir/eco_shift_edits.txt
+set cells_repaired [cell_signatures $block]
+apply_edits $block $build_dir/eco_shift_edits.txt
+legalize_changed_cells $block $cells_repaired
+set repaired [report_eco $block $build_dir/eco_repaired.txt \
+  "Functional mode after both repairs, new nets without parasitics"]
+
 filler_placement $fill_cells
 check_placement
 global_connect
 
+# ===========================================================================
+# Route again
+# ===========================================================================
 set antenna_nets [route_again $block $signatures eco]
 
 # ===========================================================================
@@ -125,7 +131,7 @@ set antenna_nets [route_again $block $signatures eco]
 save_stage 5_2_eco
 extract_layout $build_dir/5_2_eco.odb eco_after
 set after [report_eco $block $build_dir/eco_after.txt "Routed layout after the repair, extracted"]
-report_clock_groups $build_dir/eco_clocks_after.txt "routed layout, extracted, after the repair"
 report_stage_timing $block $build_dir/eco_timing.txt
+shift_session $build_dir/5_2_eco.odb $build_dir/eco_after $build_dir/eco_shift_routed
 
 check_route eco $antenna_nets
