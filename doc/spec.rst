@@ -890,9 +890,36 @@ the aligned marker is at most 3 x 54.107 + 6 x 8.695 = 214.5 ns.
 
 The core is sized so that cells and macros fill 53% of it. The macros take
 1,297,086 um2 (eight rings of 150,101 um2 and the queue of 96,266 um2). The
-cells are taken from the first synthesis, with a quarter added for scan, the
-clock trees and repair. The outline is about 1.4:1, wider than tall. The
-figures of the current outline are in runs/.
+cells are taken from the synthesized netlist with every flop as its scan
+twin, and grow by about a quarter through port buffers, the clock trees,
+repair and hold buffers. The following table derives the outline from the
+gated RTL's synthesis (``make synth``) and the growth that run R5 measured.
+
+.. list-table:: Outline
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Value
+     - Basis
+   * - Synthesized logic
+     - 1,065,053 um2
+     - 51,939 cells
+   * - Scan twins
+     - 207,930 um2
+     - 14,325 flops
+   * - Growth to the routed layout
+     - 26%
+     - 24.8% through global route in R5, plus the routed repair
+   * - Cells, routed
+     - 1,603,958 um2
+     -
+   * - Core at 53%
+     - 5,473,000 um2
+     - 2,768.2 x 1,976.9 um, 1.40:1
+   * - Die
+     - 5,763,000 um2
+     - 2,828.6 x 2,037.4 um with a 30.24 um margin; limit 6,000,000 um2
 
 The macros form two columns of four horizontal strips. In each column the top
 two face each other across channel A and the bottom two across channel B, and
@@ -931,9 +958,11 @@ Signals route on Metal2 to Metal5. The block grid is Metal1 followpins,
 horizontal Metal5 straps, which also cross the SRAMs' Metal4 supply pins, and
 vertical TopMetal1 straps, which are the block's power pins. TopMetal2 is
 left to the SoC. Static IR drop is at most 3% on each rail, fed at the points
-that the SoC's TopMetal2 straps give. In the SoC the block's share of the
-supply drop adds to the SoC grid's own, so the integrator must budget the two
-together.
+that the SoC's TopMetal2 straps give. In the SoC the block's drop adds to the
+SoC grid's own, so the 3% is shared between the two levels. The block takes
+0.25% on each rail as its share, which leaves 2.75% to the SoC grid from the
+pads to the feed points. The block's measured drop against its share is
+given in the integration notes.
 
 8. Verification
 ===============
