@@ -202,19 +202,21 @@ lists the findings.
        and its output slew at the typical corner is 172 to 196 ps against
        the limit of 150 ps.
      - major
-     - Each gate drives leaf buffers of its own (``sg13g2_buf_4``, up to
-       eight registers each), so the gate sees a small fixed load and every
-       register is driven by the same buffer type (spec 4.1).
-     - ``gates`` and ``cts`` stage reports; signoff ``clocks`` (slew at the
-       typical corner)
+     - Each gate clone is cut by load as well as by count: at most eight
+       registers and 30 fF of pins and wire, about 132 ps at the typical
+       corner (spec 4.1).
+     - ``gates`` and ``cts`` stage reports (``cts_clock_slew.txt``);
+       signoff ``clocks`` (slew at the typical corner)
    * - C2
      - A gate and a leaf buffer driving the same load differ by up to
        0.22 ns, and ``core_clk`` and ``ctrl_clk`` share no part of their
        trees, so with 5% OCV the pair skew reaches 0.66 ns at the slow
        corner.
      - major
-     - Gates sit one level above identical leaf buffers, and the budget
-       carries OCV on the unshared insertion (spec 4.2).
+     - Ungated registers hang on ``sg13g2_buf_1`` leaf drivers, whose
+       output stage is the gate's, so a gated and an ungated register differ
+       by about 40 ps. The budget carries OCV on the unshared control tree
+       (spec 4.2).
      - clock report (``make clock-report``); signoff ``slack`` on the
        control crossing paths
    * - C3

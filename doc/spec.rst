@@ -752,33 +752,37 @@ reset, so that the reset also reaches them at clock edges. Across the block
 counted at each register's clock pin).
 
 The kit's only integrated clock gate, ``sg13g2_slgcp_1``, is a size-1 cell.
-At the typical corner its output slew reaches 150 ps at about 35 fF, which
-eight registers and the wire of their cluster exceed. Each gate therefore
-drives leaf buffers of its own (``sg13g2_buf_4``), each with up to eight
-registers, so the gate sees a small fixed load and every register, gated or
-not, is driven by the same kind of leaf buffer. After placement the flow
-clones each gate once for every placed cluster of up to 32 of its registers
-(four leaf buffers), and places each clone at its cluster. The clones share
-the original's enable and test input.
+Its output stage is that of a ``sg13g2_buf_1``: at the typical corner both
+reach about 132 ps of slew at 30 fF, against the 150 ps limit at register
+clock pins, and the gate takes about 40 ps longer. Every core and control
+register therefore hangs on exactly one leaf driver, either a clock gate or,
+for an ungated register, a ``sg13g2_buf_1``, and each leaf driver carries at
+most eight registers and 30 fF of pins and wire. After placement the flow
+clones each gate once for every such cluster of its registers and places
+each clone at its cluster. The clones share the original's enable and test
+input. Lane gates drive their 16 entry registers through a short tree of
+their own.
 
 4.2 Clock tree
 --------------
 
-Core and control form one balanced tree. A trunk of buffers runs from the
-``core_clk`` pin on the north edge to the centre of the core registers'
-spread, and the tree builder spreads from the trunk's end to the clock gates
-and to the leaf buffers of the ungated registers. The SRAM clock pins hang on
-upper-tree nets, within the kit's fanout limit of eight. Balance comes from
-this structure and from placing each gate at its cluster: a gated register
-sees one gate more than an ungated one, and the tree builder places the gates
-one level above the leaf buffers. ``ctrl_clk`` enters next to ``core_clk``.
-Its tree is short, so a few delay cells in front of its mux's functional
+Core and control form one balanced tree. A trunk of ``sg13g2_buf_16``
+cells runs from the ``core_clk`` pin on the north edge down the spine to the
+centre of the core registers' spread, and the tree builder spreads from the
+trunk's end to the leaf drivers, taking gates and ungated leaf buffers alike
+as its sinks, so that every core register sees the same number of stages.
+The SRAM clock pins hang on upper-tree nets, within the kit's fanout limit of
+eight, so that they are clocked before the registers that capture their read
+data. The trunk and upper tree are routed on Metal4 and Metal5 (about
+0.66 ohm/um), and only the leaf nets use the lower layers. ``ctrl_clk``
+enters next to ``core_clk`` and its tree is built the same way behind its
+mux. It is short, so a few delay cells in front of the mux's functional
 input bring its registers to the core registers' mean arrival.
 
 The tree's budget at the slow corner is derived in the following table from
 the kit's Liberty and the floorplan of section 7. The core registers span
 about 2,200 x 1,400 um, so the farthest leaf lies about 1,800 um from the
-trunk's end, and the upper tree needs four levels at a fanout of eight.
+trunk's end.
 
 .. list-table:: Core clock budget, slow corner
    :header-rows: 1
@@ -788,24 +792,24 @@ trunk's end, and the upper tree needs four levels at a fanout of eight.
      - Delay
      - Basis
    * - Trunk, pin to centre
-     - 0.55 ns
-     - ``sg13g2_buf_16`` every 250 um, about 1,000 um
+     - 0.50 ns
+     - ``sg13g2_buf_16`` every 500 um, about 1,000 um on Metal4 and Metal5
    * - Upper tree
-     - 1.15 ns
-     - four buffer levels, fanout 8, up to 1,800 um with detours
-   * - Clock gate
-     - 0.25 ns
-     - ``sg13g2_slgcp_1`` into up to four leaf buffers
-   * - Leaf buffer
-     - 0.20 ns
-     - ``sg13g2_buf_4``, eight registers
+     - 1.50 ns
+     - five to six buffer levels at a fanout of eight above about 4,000 leaf
+       drivers, up to 1,800 um with detours
+   * - Leaf driver
+     - 0.30 ns
+     - ``sg13g2_slgcp_1`` or ``sg13g2_buf_1`` with 30 fF
    * - Insertion, planned
-     - 2.15 ns
-     - limit 2.7 ns, about 0.5 ns kept for routing
+     - 2.30 ns
+     - limit 2.7 ns, 0.4 ns kept for routing
    * - Skew, planned
      - 0.50 ns
-     - gated against ungated 0.25 ns, placement 0.15 ns, 5% OCV on the
+     - gate against leaf buffer 0.05 ns, placement 0.35 ns, 5% OCV on the
        unshared control tree 0.10 ns; limit 0.6 ns
+
+The measured figures of each layout are given in runs/.
 
 5. Memories
 ===========
