@@ -12,9 +12,10 @@ set core_margin         30.24
 set manufacturing_grid  0.005
 
 # Logic area with scan twins grows by this share through port buffers,
-# repair, the clock tree and hold repair. The first routed run measured 19.6%
-# (1,349,961 um2 after scan to 1,615,117 um2 routed).
-set repair_growth       0.20
+# repair, the clock tree and hold repair. With the gated RTL, run R5 grew by
+# 24.8% from scan to global route (1,272,983 to 1,588,393 um2), and the
+# repair on the routed layout adds about one point more.
+set repair_growth       0.26
 
 # ===========================================================================
 # Regions (um)
