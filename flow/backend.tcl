@@ -21,22 +21,29 @@ set cts_wire_layer       Metal4
 set trunk_buffer         sg13g2_buf_16
 set trunk_spacing        500
 
-# Buffers below the trunk's end for the plain registers and for the gates
-# apart, one level of one buffer each, at the centre of its loads. Upper
-# trees of four and of sixteen regions ({1 4} and {1 4 4}) were slower.
+# One buffer below the trunk's end, at the centre of its loads. Upper trees
+# of four and of sixteen regions ({1 4} and {1 4 4}) were slower.
 set upper_tree_fanouts   {1}
 
-# Clock gate clusters. The kit's only gate, sg13g2_slgcp_1, reaches the
-# 150 ps clock slew limit at the typical corner with about 35 fF on GCLK, and
-# eight register clock pins alone take 24 fF, so it cannot drive a full leaf
-# and its wire. Each gate drives at most four sg13g2_buf_4 (15 fF and their
-# wire, about 110 ps), and each buffer eight registers (about 50 ps), so a
-# gate serves 32 registers within the fanout limit of 8 on both nets. A
-# cluster spans at most 100 um, so that the gate's wire stays short.
-set gate_cluster_size    32
-set gate_cluster_span    100
-set gate_leaf_size       8
-set gate_leaf_buffer     sg13g2_buf_4
+# Leaf drivers. Every core and control register hangs on one leaf driver
+# below the tree builder's buffers: a clone of its clock gate, or for a
+# plain register a sg13g2_buf_1. The kit's only gate, sg13g2_slgcp_1, has the
+# output stage of a sg13g2_buf_1 (133 and 131 ps of slew at 30 fF, typical
+# corner) and about 40 ps more delay, so both drive clusters of the same load,
+# and the tree builder sees a gate and a plain leaf buffer as alike sinks.
+# A cluster is cut until its estimated load (clock pins and the wire of its
+# bounding box, typical corner) stays within 30 fF, which holds the 150 ps
+# clock slew limit with margin, and within the fanout limit of 8.
+set leaf_buffer          sg13g2_buf_1
+set leaf_max_load        0.030
+set leaf_max_fanout      8
+set leaf_pin_capacitance 0.00294
+set leaf_wire_capacitance 0.000145
+
+# Lane gates keep a tree from the tree builder below them, and are cloned
+# only for clusters of more than 32 registers.
+set lane_gate_cluster_size 32
+set lane_gate_cluster_span 100
 
 # Cells that delay a branch of the tree, longest first, their nominal delay
 # in front of a tree buffer at the slow corner (ns), and the error left.

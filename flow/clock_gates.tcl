@@ -33,14 +33,14 @@ foreach gate $gates {
 # ===========================================================================
 # Clones
 # ===========================================================================
-# The original keeps the first cluster and moves to its centre. Each clone
-# takes the original's GATE, SCE and CLK nets and drives a cluster of its own.
-# Core and control gates are also cloned where their registers span more
-# than a cluster may: on the gated placement a gate of 32 registers over
-# several hundred microns put its registers 1.2 ns after the rest. Lane gates
-# keep their registers, since the tree builder gives their nets a tree.
+# Each core and control gate drives its registers itself, so its registers
+# are cut into clusters of the leaf load, and each cluster gets a gate at its
+# centre. The original keeps the first cluster, and each clone takes the
+# original's GATE, SCE and CLK nets. Lane gates keep a tree from the tree
+# builder and are cloned only for more than a cluster of registers.
 set clones 0
 set cloned_gates 0
+set dbu [$block getDbUnitsPerMicron]
 foreach gate $gates {
   set gclk [output_net $gate]
   if {$gclk eq "NULL"} {
@@ -48,16 +48,19 @@ foreach gate $gates {
   }
   set loads [lsearch -all -inline -not [$gclk getITerms] [driver_of $gclk]]
   set clock_net [[$gate findITerm CLK] getNet]
-  if {[llength $loads] <= $gate_cluster_size && $clock_net ne $core_root && $clock_net ne $ctrl_root} {
+  if {$clock_net eq $core_root || $clock_net eq $ctrl_root} {
+    set clusters [load_clusters [sink_locations $loads]]
+  } elseif {[llength $loads] > $lane_gate_cluster_size} {
+    set clusters [bisect_sinks [sink_locations $loads] $lane_gate_cluster_size \
+      [expr {$lane_gate_cluster_span * $dbu}]]
+  } else {
     continue
   }
-  set clusters [bisect_sinks [sink_locations $loads] $gate_cluster_size \
-    [expr {$gate_cluster_span * [$block getDbUnitsPerMicron]}]]
+  place_at_centroid $gate [lindex $clusters 0]
   if {[llength $clusters] == 1} {
     continue
   }
   incr cloned_gates
-  place_at_centroid $gate [lindex $clusters 0]
   set index 0
   foreach cluster [lrange $clusters 1 end] {
     incr index
@@ -74,32 +77,33 @@ foreach gate $gates {
 puts "clock gates cloned: $cloned_gates, clones: $clones"
 
 # ===========================================================================
-# Gate buffers
+# Plain leaf buffers
 # ===========================================================================
-# Core and control gates drive their registers through one level of leaf
-# buffers, one for each group of up to eight registers, so that every gated
-# branch has the same two stages below the tree. Lane gates keep the tree
-# that the tree builder gives their nets.
-set gate_buffers 0
-foreach gate $gates {
-  set clock_net [[$gate findITerm CLK] getNet]
-  if {$clock_net ne $core_root && $clock_net ne $ctrl_root} {
-    continue
+# The plain core and control registers get leaf buffers on clusters of the
+# same load as a gate's, so that every register sits one leaf driver below
+# the tree.
+set leaf_buffers 0
+set leaf_master [[ord::get_db] findMaster $leaf_buffer]
+foreach {root port} [list $core_root core_clk $ctrl_root ctrl_clk] {
+  set registers {}
+  foreach iterm [$root getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] && ![[$inst getMaster] isBlock] && ![is_clock_gate $inst]
+        && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend registers $iterm
+    }
   }
-  set gclk [output_net $gate]
-  set loads [lsearch -all -inline -not [$gclk getITerms] [driver_of $gclk]]
   set index 0
-  foreach cluster [bisect_sinks [sink_locations $loads] $gate_leaf_size] {
-    set name "[$gate getName]_leaf_$index"
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $gate_leaf_buffer] $name]
-    [$buffer findITerm A] connect $gclk
-    drive_cluster $block $buffer X $gclk "[$gclk getName]_leaf_$index" $cluster
+  foreach cluster [load_clusters [sink_locations $registers]] {
+    set buffer [odb::dbInst_create $block $leaf_master ${port}_leaf_$index]
+    [$buffer findITerm A] connect $root
+    drive_cluster $block $buffer X $root ${port}_leaf_$index $cluster
     place_at_centroid $buffer $cluster
     incr index
-    incr gate_buffers
+    incr leaf_buffers
   }
 }
-puts "gate leaf buffers: $gate_buffers"
+puts "plain leaf buffers: $leaf_buffers"
 
 # ===========================================================================
 # Enable buffering and legal placement
@@ -134,13 +138,24 @@ foreach gate $gates {
   }
   lappend sizes_after $loads
 }
+set largest_load 0.0
+foreach inst [$block getInsts] {
+  if {[is_clock_gate $inst] || [string match *_clk_leaf_* [$inst getName]]} {
+    set net [output_net $inst]
+    set sinks [sink_locations [lsearch -all -inline -not [$net getITerms] [driver_of $net]]]
+    if {[llength $sinks] && [llength $sinks] <= $leaf_max_fanout} {
+      set largest_load [expr {max($largest_load, [cluster_load $sinks])}]
+    }
+  }
+}
 puts $report [format "%-34s %8d %8d" "clock gates" [llength $sizes_before] [llength $sizes_after]]
 puts $report [format "%-34s %8d %8d" "gated registers" [tcl::mathop::+ {*}$sizes_before] [tcl::mathop::+ {*}$sizes_after]]
 puts $report [format "%-34s %8d %8d" "largest gate (registers)" \
   [tcl::mathfunc::max {*}$sizes_before] [tcl::mathfunc::max {*}$sizes_after]]
-puts $report [format "%-34s %8d %8d" "gate leaf buffers" 0 $gate_buffers]
+puts $report [format "%-34s %8d %8d" "plain leaf buffers" 0 $leaf_buffers]
+puts $report [format "%-34s %8s %8.1f" "largest leaf load, estimate (fF)" "" [expr {1000 * $largest_load}]]
 puts $report ""
-puts $report "cluster size $gate_cluster_size, span $gate_cluster_span um, leaf group $gate_leaf_size, leaf buffer $gate_leaf_buffer"
+puts $report "leaf load $leaf_max_load pF, fanout $leaf_max_fanout, leaf buffer $leaf_buffer"
 close $report
 puts [exec cat $build_dir/gates.txt]
 

@@ -184,7 +184,8 @@ proc delay_branch {block load_iterms sinks shift name} {
 
 # Registers below the root nets by the net that clocks them, each group with
 # the pins that a delay cell goes in front of: the input of the tree buffer
-# that drives the net, or the registers themselves on a root net.
+# or clock gate that drives the net, or the registers themselves on a root
+# net.
 proc leaf_drivers {root_nets} {
   global cts_cluster_size
   set leaves {}
@@ -215,6 +216,8 @@ proc leaf_drivers {root_nets} {
     set driver [driver_of $net]
     if {$driver ne "" && [is_tree_buffer [$driver getInst]]} {
       lappend leaves [list [[$driver getInst] findITerm A]] $registers
+    } elseif {$driver ne "" && [is_clock_gate [$driver getInst]]} {
+      lappend leaves [list [[$driver getInst] findITerm CLK]] $registers
     } elseif {[llength $registers] <= $cts_cluster_size} {
       lappend leaves [lmap register $registers {lindex $register 0}] $registers
     }
@@ -435,6 +438,38 @@ proc bisect_sinks {sinks size {span 1e12}} {
   set cut [expr {int(round($count * ($parts / 2) / double($parts)))}]
   return [concat [bisect_sinks [lrange $sorted 0 [expr {$cut - 1}]] $size $span] \
                  [bisect_sinks [lrange $sorted $cut end] $size $span]]
+}
+
+# Estimated load of a leaf driver at the centre of a cluster of {iterm x y}:
+# the clock pins and a Steiner tree over the bounding box, in pF.
+proc cluster_load {sinks} {
+  global leaf_pin_capacitance leaf_wire_capacitance
+  set count [llength $sinks]
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                 + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])
+                 / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  # Steiner length over half-perimeter, by pin count (driver included)
+  set factors {1.0 1.0 1.0 1.0 1.08 1.15 1.22 1.28 1.34 1.40}
+  set factor [lindex $factors [expr {min($count + 1, [llength $factors] - 1)}]]
+  return [expr {$count * $leaf_pin_capacitance + $factor * $span * $leaf_wire_capacitance}]
+}
+
+# Splits a list of {iterm x y} in halves along the longer side until every
+# cluster is within the fanout limit and its estimated load within the
+# leaf limit.
+proc load_clusters {sinks} {
+  global leaf_max_load leaf_max_fanout
+  set count [llength $sinks]
+  if {$count <= 1 || ($count <= $leaf_max_fanout && [cluster_load $sinks] <= $leaf_max_load)} {
+    return [list $sinks]
+  }
+  set clusters {}
+  foreach half [bisect_sinks $sinks [expr {($count + 1) / 2}]] {
+    lappend clusters {*}[load_clusters $half]
+  }
+  return $clusters
 }
 
 proc sink_locations {iterms} {
@@ -707,11 +742,11 @@ proc split_wide_nets {block limit} {
 # Tree cells
 # ===========================================================================
 # Cells of every clock tree by kind: trunk buffers, tree buffers, delay
-# cells, gates, gate clones and gate leaf buffers.
+# cells, gates, gate clones, gate leaf buffers and plain leaf buffers.
 proc report_tree_cells {file title} {
   global balance_cells
   set block [ord::get_db_block]
-  set kinds {trunk 0 tree 0 delay 0 gate 0 clone 0 "gate leaf" 0}
+  set kinds {trunk 0 tree 0 delay 0 gate 0 clone 0 "gate leaf" 0 "plain leaf" 0}
   set nets {}
   foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] eq "CLOCK" || [string match *clk* [$bterm getName]]} {
@@ -745,6 +780,8 @@ proc report_tree_cells {file title} {
           set kind delay
         } elseif {[regexp {_leaf_[0-9]+$} $name] && [is_gate_output [[$inst findITerm A] getNet]]} {
           set kind "gate leaf"
+        } elseif {[regexp {^[a-z]+_clk_leaf_[0-9]+$} $name]} {
+          set kind "plain leaf"
         } else {
           set kind tree
         }
@@ -775,7 +812,8 @@ proc report_tree_cells {file title} {
 # ===========================================================================
 # Splits the late arrival at a register clock pin into trunk (to the end of
 # the core trunk), upper tree (down to the gate or the leaf driver), gate
-# (gate and its leaf buffer) and leaf (leaf driver and its wire).
+# (gate and its leaf buffer, or a gate that drives its registers itself)
+# and leaf (leaf driver and its wire).
 proc insertion_budget {iterm trunk_end} {
   set total [arrival $iterm]
   set leaf_driver [[driver_of [$iterm getNet]] getInst]
@@ -787,8 +825,13 @@ proc insertion_budget {iterm trunk_end} {
     set tree_end [arrival [[$above getInst] findITerm CLK]]
     set gate_time [expr {$leaf_input - $tree_end}]
   }
+  set leaf_time [expr {$total - $leaf_input}]
+  if {[is_clock_gate $leaf_driver]} {
+    set gate_time $leaf_time
+    set leaf_time 0.0
+  }
   set trunk [arrival [driver_of $trunk_end]]
-  return [list $trunk [expr {$tree_end - $trunk}] $gate_time [expr {$total - $leaf_input}] $total]
+  return [list $trunk [expr {$tree_end - $trunk}] $gate_time $leaf_time $total]
 }
 
 proc report_budget {file trunk_end sinks} {

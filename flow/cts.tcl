@@ -65,47 +65,21 @@ puts "clock mux test inputs taken off: [expr {[llength $mux_test_pins] / 2}]"
 # middle of the registers' bounding box, where the farthest register is
 # nearest: the mean location lay 180 um further south and put the latest
 # register 0.11 ns later. A chain of placed buffers runs there from the
-# core_clk pin on the north edge. At its end the plain registers and the
-# gates get a buffer each, and the tree builder works below both. The gate
-# tree is shallower, which makes up for the gate and its leaf buffer. Own
-# upper trees of placed buffers below the trunk, with four and sixteen
+# core_clk pin on the north edge, and one buffer at its end feeds the tree
+# builder. Below it the gates and the plain leaf buffers are sinks alike.
+# Own upper trees of placed buffers below the trunk, with four and sixteen
 # regions, each put the latest register 0.3 to 0.6 ns later, from the long
 # wires between their levels.
 set core_root [tree_root_net $block core_clk]
 set core_centre [sink_span_centre [tree_sinks $core_root]]
 set core_tap [build_trunk $block core_clk $core_centre $trunk_buffer $trunk_spacing]
-set plain_loads {}
-set gate_loads {}
-foreach load [$core_tap getITerms] {
-  if {[$load isOutputSignal]} {
-    continue
-  } elseif {[is_clock_gate [$load getInst]]} {
-    lappend gate_loads $load
-  } else {
-    lappend plain_loads $load
-  }
-}
-set plain_taps [build_upper_tree $block $core_tap $plain_loads $upper_tree_fanouts \
-  $trunk_buffer core_clk_upper]
-set gate_taps [build_upper_tree $block $core_tap $gate_loads $upper_tree_fanouts \
-  $trunk_buffer core_clk_gate_upper]
-set tree_nets [concat $plain_taps $gate_taps]
-puts [format "core trunk to (%.1f, %.1f) um, %d register and %d gate taps" \
-  [expr {[lindex $core_centre 0] / 1000.0}] [expr {[lindex $core_centre 1] / 1000.0}] \
-  [llength $plain_taps] [llength $gate_taps]]
+set core_loads [lsearch -all -inline -not [$core_tap getITerms] [driver_of $core_tap]]
+set tree_nets [build_upper_tree $block $core_tap $core_loads $upper_tree_fanouts $trunk_buffer core_clk_upper]
+puts [format "core trunk to (%.1f, %.1f) um, %d loads" \
+  [expr {[lindex $core_centre 0] / 1000.0}] [expr {[lindex $core_centre 1] / 1000.0}] [llength $core_loads]]
 
-# The control tree's gates get a tap of their own beside its root.
 set ctrl_root [tree_root_net $block ctrl_clk]
 lappend tree_nets $ctrl_root
-set ctrl_gates 0
-foreach load [$ctrl_root getITerms] {
-  if {![$load isOutputSignal] && [is_clock_gate [$load getInst]]} {
-    incr ctrl_gates
-  }
-}
-if {$ctrl_gates} {
-  lappend tree_nets [split_gate_tap $block $ctrl_root $trunk_buffer ctrl_clk_gate_tap]
-}
 
 # Lane trees as before: the root behind each mux and the nets behind the
 # lane's entry gates, which get a tree only when listed.
@@ -165,36 +139,12 @@ foreach {iterm net_name} $macro_clock_pins {
 estimate_parasitics -placement
 
 # ===========================================================================
-# Gated and plain registers
+# Core leaves
 # ===========================================================================
-# The register and gate trees start together. The earlier of the two gets
-# delay cells in front of its tree, by as much as moves it towards the other
-# without raising the latest arrival.
 set core_sinks [tree_sinks $core_root]
-set gated_sinks [lsearch -all -inline -index 1 $core_sinks 1]
-set plain_sinks [lsearch -all -inline -index 1 $core_sinks 0]
-lassign [arrival_range $gated_sinks] gated_low gated_mean gated_high
-lassign [arrival_range $plain_sinks] plain_low plain_mean plain_high
-set plain_shift [expr {min($gated_low - $plain_low, $gated_high - $plain_high)}]
-set gated_shift [expr {min($plain_low - $gated_low, $plain_high - $gated_high)}]
+lassign [arrival_range [lsearch -all -inline -index 1 $core_sinks 1]] gated_low gated_mean gated_high
+lassign [arrival_range [lsearch -all -inline -index 1 $core_sinks 0]] plain_low plain_mean plain_high
 puts [format "core: plain %.3f to %.3f ns, gated %.3f to %.3f ns" $plain_low $plain_high $gated_low $gated_high]
-set plain_heads {}
-set gate_heads {}
-foreach load [$core_tap getITerms] {
-  set name [[$load getInst] getName]
-  if {[string match core_clk_upper_* $name]} {
-    lappend plain_heads $load
-  } elseif {[string match core_clk_gate_upper_* $name]} {
-    lappend gate_heads $load
-  }
-}
-if {$plain_shift > $balance_tolerance} {
-  set cells [delay_branch $block $plain_heads $plain_sinks $plain_shift core_balance]
-  puts "core register tree: $cells delay cells"
-} elseif {$gated_shift > $balance_tolerance} {
-  set cells [delay_branch $block $gate_heads $gated_sinks $gated_shift core_gate_balance]
-  puts "core gate tree: $cells delay cells"
-}
 
 # Leaves that the tree builder left more than the window before the latest
 # register get one delay cell each.
@@ -309,6 +259,27 @@ puts $report [format "clock gate enables: %d pins, worst setup slack %.3f ns (sl
 close $report
 unset_case_analysis [get_ports $scan_enable]
 puts [exec cat $build_dir/cts_gate_enables.txt]
+
+# Worst slew at a register or gate clock pin, every clock.
+set worst_slew 0.0
+set worst_pin ""
+set clock_pins [get_pins -of_objects [get_cells -filter "ref_name == sg13g2_slgcp_1"] -filter "name == CLK"]
+foreach port {core_clk ctrl_clk lane_clk0 lane_clk1 lane_clk2 lane_clk3} {
+  foreach sink [tree_sinks [tree_root_net $block $port]] {
+    lappend clock_pins [get_pins [[lindex $sink 0] getName]]
+  }
+}
+foreach pin $clock_pins {
+  set slew [get_property $pin slew_max]
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_pin [get_full_name $pin]
+  }
+}
+set report [open $build_dir/cts_clock_slew.txt w]
+puts $report [format "worst clock pin slew: %.3f ns at %s (slow, placement parasitics)" $worst_slew $worst_pin]
+close $report
+puts [exec cat $build_dir/cts_clock_slew.txt]
 report_stage_timing $block $build_dir/cts_timing.txt
 report_checks -corner slow -path_delay max -group_path_count 5 -format full_clock_expanded \
   > $build_dir/cts_setup_paths.txt
