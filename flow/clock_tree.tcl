@@ -820,7 +820,10 @@ proc insertion_budget {iterm trunk_end} {
   set leaf_input [arrival [$leaf_driver findITerm A]]
   set gate_time 0.0
   set tree_end $leaf_input
-  set above [driver_of [[$leaf_driver findITerm A] getNet]]
+  set above ""
+  if {![is_clock_gate $leaf_driver]} {
+    set above [driver_of [[$leaf_driver findITerm A] getNet]]
+  }
   if {$above ne "" && [is_clock_gate [$above getInst]]} {
     set tree_end [arrival [[$above getInst] findITerm CLK]]
     set gate_time [expr {$leaf_input - $tree_end}]
