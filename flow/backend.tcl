@@ -13,7 +13,25 @@ set cts_cluster_size     8
 set cts_cluster_diameter 100
 set cts_cluster_levels   3
 set cts_buffer_distance  600
-set cts_wire_layer       Metal4
+
+# Trunk and upper tree on Metal4 and Metal5. The router keeps leaf clock nets
+# on every signal layer and holds the others to the clock layers. The last
+# routed layout, with clock nets free on Metal2 to Metal5, put 70% of the
+# upper tree on Metal2 and Metal3, and the stages before routing estimated
+# every clock wire at Metal2's 2.49 ohm/um. Clock wires are estimated at the
+# mean of Metal4 and Metal5 instead (nominal, per um, as in common.tcl).
+set clock_layer_min      Metal4
+set clock_layer_max      Metal5
+set clock_wire_resistance  6.57738E-04
+set clock_wire_capacitance 1.26099E-04
+
+proc set_clock_wire_rc {} {
+  global clock_wire_resistance clock_wire_capacitance
+  foreach {corner scale} {slow 1.11 fast 0.89} {
+    set_wire_rc -clock -corner $corner -resistance [expr {$clock_wire_resistance * $scale}] \
+      -capacitance [expr {$clock_wire_capacitance * $scale}]
+  }
+}
 
 # Core trunk from the pin to the centre of the register mass, a
 # sg13g2_buf_16 every 500 um. The estimates take clock wires at 2.5 ohm/um,
@@ -120,7 +138,7 @@ proc load_routing_stage {database} {
   load_stage $database 1
   set ::clock_tree_built 1
   read_sdc $sdc_file
-  set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
+  set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $::clock_layer_min-$::clock_layer_max
   foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }

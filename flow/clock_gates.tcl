@@ -9,7 +9,8 @@ source $flow_dir/clock_tree.tcl
 load_stage $build_dir/3_place.odb 1
 set block [ord::get_db_block]
 
-set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$clock_layer_max
+set_clock_wire_rc
 
 # ===========================================================================
 # Gates and their registers

@@ -817,7 +817,7 @@ proc report_tree_cells {file title} {
 proc insertion_budget {iterm trunk_end} {
   set total [arrival $iterm]
   set leaf_driver [[driver_of [$iterm getNet]] getInst]
-  set leaf_input [arrival [$leaf_driver findITerm A]]
+  set leaf_input [arrival [$leaf_driver findITerm [expr {[is_clock_gate $leaf_driver] ? "CLK" : "A"}]]]
   set gate_time 0.0
   set tree_end $leaf_input
   set above ""

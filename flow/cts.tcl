@@ -12,7 +12,8 @@ source $flow_dir/clock_tree.tcl
 load_stage $build_dir/3_2_gates.odb 1
 set block [ord::get_db_block]
 
-set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$clock_layer_max
+set_clock_wire_rc
 estimate_parasitics -placement
 
 # ===========================================================================
@@ -99,7 +100,6 @@ foreach lane {0 1 2 3} {
 # Leaf clusters are themselves clustered twice more, so that each buffer
 # drives up to eight children. A binary tree over the core's 1,000 leaf
 # clusters, with buffers every 100 um, was 0.8 ns deeper.
-set_wire_rc -clock -layer $cts_wire_layer
 clock_tree_synthesis \
   -clk_nets [join [lmap net $tree_nets {$net getName}] " "] \
   -root_buf $cts_root_buffer \
@@ -116,6 +116,7 @@ clock_tree_synthesis \
   -dont_use_dummy_load \
   -repair_clock_nets
 set_corner_parasitics
+set_clock_wire_rc
 puts "tree buffers copied for the fanout limit: [split_wide_nets $block $cts_cluster_size]"
 
 # The tree builder puts buffers over the macros. They are made legal before
