@@ -320,6 +320,19 @@ proc test_input_tap {nets iterm target} {
     if {[llength $loads] == 0 || [llength $loads] >= $cts_cluster_size} {
       continue
     }
+
+    # A leaf net drives registers through a size-1 driver, and a mux input
+    # hung on one put 0.31 ns of slew on lane 3's registers.
+    set leaf 0
+    foreach load $loads {
+      set inst [$load getInst]
+      if {![is_tree_buffer $inst] && ![is_clock_gate $inst] && [$inst findITerm S] eq "NULL"} {
+        set leaf 1
+      }
+    }
+    if {$leaf} {
+      continue
+    }
     set driver [driver_of $net]
     if {$driver eq ""} {
       continue
