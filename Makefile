@@ -22,7 +22,7 @@ FLOW_TCL       := flow/common.tcl flow/settings.tcl
 # ===========================================================================
 # Flow stages
 # ===========================================================================
-.PHONY: synth floorplan scan pdn global_place place gates cts groute route eco finish gds views
+.PHONY: synth floorplan scan pdn global_place place gates cts groute route eco eco2 finish gds views
 
 synth:
 	@mkdir -p $(BRX_BUILD)
@@ -87,10 +87,19 @@ eco: route
 	    flow/shift_hold.tcl $(BACKEND_TCL) $(BRX_FUNC_SDC) $(BRX_SHIFT_SDC) \
 	  -o $(BRX_BUILD)/5_2_eco.odb $(BRX_BUILD)/eco_drc.rpt $(BRX_BUILD)/eco_after.txt \
 	    $(BRX_BUILD)/eco_shift_routed.txt \
-	  -- env BRX_SHIFT_SDC=$(BRX_SHIFT_SDC) $(OPENROAD) flow/eco.tcl
+	  -- env BRX_SHIFT_SDC=$(BRX_SHIFT_SDC) BRX_ECO_NAME=eco BRX_ECO_INPUT=5_route BRX_ECO_OUTPUT=5_2_eco \
+	       $(OPENROAD) flow/eco.tcl
 
-finish: eco
-	@$(STAGE) finish -i $(BRX_BUILD)/eco.stamp flow/finish.tcl $(BACKEND_TCL) $(BRX_FUNC_SDC) \
+eco2: eco
+	@$(STAGE) eco2 -i $(BRX_BUILD)/eco.stamp flow/eco.tcl flow/eco_procs.tcl flow/extract.tcl \
+	    flow/shift_hold.tcl $(BACKEND_TCL) $(BRX_FUNC_SDC) $(BRX_SHIFT_SDC) \
+	  -o $(BRX_BUILD)/5_3_eco.odb $(BRX_BUILD)/eco2_drc.rpt $(BRX_BUILD)/eco2_after.txt \
+	    $(BRX_BUILD)/eco2_shift_routed.txt \
+	  -- env BRX_SHIFT_SDC=$(BRX_SHIFT_SDC) BRX_ECO_NAME=eco2 BRX_ECO_INPUT=5_2_eco BRX_ECO_OUTPUT=5_3_eco \
+	       $(OPENROAD) flow/eco.tcl
+
+finish: eco2
+	@$(STAGE) finish -i $(BRX_BUILD)/eco2.stamp flow/finish.tcl $(BACKEND_TCL) $(BRX_FUNC_SDC) \
 	  -o $(BRX_BUILD)/6_final.odb $(BRX_BUILD)/6_final.v $(BRX_BUILD)/6_final.def \
 	  -- env BRX_FINISH_STEP=final $(OPENROAD) flow/finish.tcl
 

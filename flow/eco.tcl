@@ -12,10 +12,18 @@ source [file dirname [info script]]/common.tcl
 source $flow_dir/backend.tcl
 source $flow_dir/eco_procs.tcl
 
-set block [load_routing_stage $build_dir/5_route.odb]
+# The stage runs twice. The first pass reads its new nets without
+# parasitics, and on R6 its route left setup at -0.727 ns and SRAM data
+# inputs over their slew limit, so a second pass repairs the layout that the
+# first one routed.
+set name   $::env(BRX_ECO_NAME)
+set input  $::env(BRX_ECO_INPUT)
+set output $::env(BRX_ECO_OUTPUT)
 
-extract_layout $build_dir/5_route.odb eco_before
-set before [report_eco $block $build_dir/eco_before.txt "Routed layout before the repair, extracted"]
+set block [load_routing_stage $build_dir/$input.odb]
+
+extract_layout $build_dir/$input.odb ${name}_before
+set before [report_eco $block $build_dir/${name}_before.txt "Routed layout before the repair, extracted"]
 
 set signatures [net_signatures $block]
 set cells_before [cell_signatures $block]
@@ -44,7 +52,7 @@ proc limit_pins {file} {
 
 set buffered 0
 set done_nets {}
-foreach pin [limit_pins $build_dir/eco_limits.txt] {
+foreach pin [limit_pins $build_dir/${name}_limits.txt] {
   set iterm [sta::sta_to_db_pin $pin]
   set net [$iterm getNet]
   set driver ""
@@ -61,7 +69,7 @@ foreach pin [limit_pins $build_dir/eco_limits.txt] {
     lassign [$iterm getAvgXY] found x y
     insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] \
       -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-      -buffer_name eco_input_$buffered -net_name eco_input_${buffered}_net
+      -buffer_name ${name}_input_$buffered -net_name ${name}_input_${buffered}_net
   } else {
     # Any other pin: a strong buffer next to the net's driver takes every
     # load, so the driver sees one input.
@@ -78,7 +86,7 @@ foreach pin [limit_pins $build_dir/eco_limits.txt] {
     lassign [$driver getAvgXY] found x y
     insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
       -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-      -buffer_name eco_drive_$buffered -net_name eco_drive_${buffered}_net
+      -buffer_name ${name}_drive_$buffered -net_name ${name}_drive_${buffered}_net
   }
   incr buffered
 }
@@ -107,13 +115,13 @@ legalize_changed_cells $block $cells_before
 # that the route below takes up, so the shift repair costs no route of its
 # own. The new cells are made legal here before fill goes in. Fill placed
 # straight after the replay overlapped every one of them.
-write_db $build_dir/5_2_eco_repaired.odb
-shift_session $build_dir/5_2_eco_repaired.odb $build_dir/eco_before $build_dir/eco_shift \
-  $build_dir/eco_shift_edits.txt
+write_db $build_dir/${output}_repaired.odb
+shift_session $build_dir/${output}_repaired.odb $build_dir/${name}_before $build_dir/${name}_shift \
+  $build_dir/${name}_shift_edits.txt
 set cells_repaired [cell_signatures $block]
-apply_edits $block $build_dir/eco_shift_edits.txt
+apply_edits $block $build_dir/${name}_shift_edits.txt
 legalize_changed_cells $block $cells_repaired
-set repaired [report_eco $block $build_dir/eco_repaired.txt \
+set repaired [report_eco $block $build_dir/${name}_repaired.txt \
   "Functional mode after both repairs, new nets without parasitics"]
 
 filler_placement $fill_cells
@@ -123,15 +131,15 @@ global_connect
 # ===========================================================================
 # Route again
 # ===========================================================================
-set antenna_nets [route_again $block $signatures eco]
+set antenna_nets [route_again $block $signatures $name]
 
 # ===========================================================================
 # Reports
 # ===========================================================================
-save_stage 5_2_eco
-extract_layout $build_dir/5_2_eco.odb eco_after
-set after [report_eco $block $build_dir/eco_after.txt "Routed layout after the repair, extracted"]
-report_stage_timing $block $build_dir/eco_timing.txt
-shift_session $build_dir/5_2_eco.odb $build_dir/eco_after $build_dir/eco_shift_routed
+save_stage $output
+extract_layout $build_dir/$output.odb ${name}_after
+set after [report_eco $block $build_dir/${name}_after.txt "Routed layout after the repair, extracted"]
+report_stage_timing $block $build_dir/${name}_timing.txt
+shift_session $build_dir/$output.odb $build_dir/${name}_after $build_dir/${name}_shift_routed
 
-check_route eco $antenna_nets
+check_route $name $antenna_nets
