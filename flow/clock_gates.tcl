@@ -98,7 +98,7 @@ foreach {root port} [list $core_root core_clk $ctrl_root ctrl_clk] {
   foreach cluster [load_clusters [sink_locations $registers]] {
     set buffer [odb::dbInst_create $block $leaf_master ${port}_leaf_$index]
     [$buffer findITerm A] connect $root
-    drive_cluster $block $buffer X $root ${port}_leaf_$index $cluster
+    drive_cluster $block $buffer X $root ${port}_leaf_${index}_net $cluster
     place_at_centroid $buffer $cluster
     incr index
     incr leaf_buffers

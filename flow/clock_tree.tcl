@@ -581,7 +581,7 @@ proc buffer_chain {block input points cell name} {
     lassign $point x y
     set buffer [odb::dbInst_create $block $master ${name}_$step]
     [$buffer findITerm A] connect $input
-    set output [odb::dbNet_create $block ${name}_$step]
+    set output [odb::dbNet_create $block ${name}_${step}_net]
     $output setSigType CLOCK
     [$buffer findITerm X] connect $output
     $buffer setOrient R0
@@ -633,7 +633,7 @@ proc build_upper_tree {block net loads fanouts cell name} {
   foreach region [bisect_sinks [sink_locations $loads] $size] {
     set buffer [odb::dbInst_create $block $master ${name}_$index]
     [$buffer findITerm A] connect $net
-    set output [odb::dbNet_create $block ${name}_$index]
+    set output [odb::dbNet_create $block ${name}_${index}_net]
     $output setSigType CLOCK
     [$buffer findITerm X] connect $output
     lassign [sink_centre $region] x y
@@ -654,7 +654,7 @@ proc split_gate_tap {block net cell name} {
   set master [[ord::get_db] findMaster $cell]
   set buffer [odb::dbInst_create $block $master $name]
   [$buffer findITerm A] connect $net
-  set tap [odb::dbNet_create $block $name]
+  set tap [odb::dbNet_create $block ${name}_net]
   $tap setSigType CLOCK
   [$buffer findITerm X] connect $tap
   lassign [$driver getLocation] x y
