@@ -16,6 +16,7 @@ set kinds {
   gates        "clock gates"
   gate_clones  "clock gate clones"
   tree_buffers "clock tree buffers"
+  leaf_drivers "clock leaf buffers"
   tree_delays  "clock tree delay cells"
   repair       "repair buffers"
   hold         "hold buffers"
@@ -36,6 +37,7 @@ set unknown_names {}
 # Instance names that the flow and its tools give
 set port_names   {^input[0-9]+$ ^output[0-9]+$ _port_buffer}
 set hold_names   {^hold[0-9]+$}
+set leaf_names   {^(core|ctrl)_clk_leaf_[0-9]+$}
 set delay_names  {^delaybuf_ _balance_ _leaf_ _eco_test_}
 set clock_names  {^clkbuf_ ^delaybuf_ _balance_ _leaf_ _eco_test_}
 set repair_names {^place[0-9]+$ ^wire[0-9]+$ ^fanout[0-9]+$ ^load_slew[0-9]+$ ^rebuffer[0-9]+$
@@ -141,7 +143,7 @@ foreach name $gate_names {
 # Count
 # ===========================================================================
 proc kind_of {inst} {
-  global port_names hold_names delay_names clock_names repair_names clone
+  global port_names hold_names leaf_names delay_names clock_names repair_names clone
   set master      [$inst getMaster]
   set master_name [$master getName]
   set name        [$inst getName]
@@ -181,6 +183,9 @@ proc kind_of {inst} {
       return hold
     }
     if {[drives_clock $inst]} {
+      if {[matches $name $leaf_names]} {
+        return leaf_drivers
+      }
       if {[string match sg13g2_dlygate* $master_name]} {
         return tree_delays
       }
