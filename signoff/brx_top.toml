@@ -30,7 +30,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 # Crossings between each lane clock and the core
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_lane[*].u_lane_rx.wr_gray", "g_lane[*].u_lane_rx.rd_gray", "g_lane[*].u_lane_rx.rd_bin", "g_lane[*].u_lane_rx.lane_up", "g_lane[*].u_lane_rx.lane_open"]
+from = ["g_lane[*].u_lane_rx.wr_gray", "g_lane[*].u_lane_rx.wr_bin", "g_lane[*].u_lane_rx.rd_gray", "g_lane[*].u_lane_rx.rd_bin", "g_lane[*].u_lane_rx.lane_up", "g_lane[*].u_lane_rx.lane_open"]
 reason = "Gray buffer pointers (binary top bits merged by synthesis), the lane side's out-of-reset level and the core's port-open level, each through a two-stage synchronizer"
 
 [[crossing]]
