@@ -187,7 +187,7 @@ check-floorplan-selftest: global_place
 # Hand-off views read against the final layout and the sign-off run
 .PHONY: check-views check-views-selftest
 SIGNOFF_OUT ?= build/signoff/brx_top
-CHECK_VIEWS := env BRX_CHECK_DB=$(OWN_DB) BRX_VIEWS=$(BRX_VIEWS) BRX_SIGNOFF=$(SIGNOFF_OUT) \
+CHECK_VIEWS  = env BRX_CHECK_DB=$(OWN_DB) BRX_VIEWS=$(BRX_VIEWS) BRX_SIGNOFF=$(SIGNOFF_OUT) \
                $(OPENROAD) scripts/check_views.tcl
 
 check-views:

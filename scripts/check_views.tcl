@@ -455,9 +455,15 @@ while {[gets $netlist line] >= 0} {
   }
 }
 close $netlist
-set layout_instances [llength [$block getInsts]]
+# The netlist leaves out the fill cells, which carry only the rails.
+set layout_instances 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+    incr layout_instances
+  }
+}
 result file.brx_top.v [expr {$instances == $layout_instances}] \
-  "$instances instances against $layout_instances in the layout"
+  "$instances instances against $layout_instances in the layout without fill"
 
 # ===========================================================================
 # Summary
