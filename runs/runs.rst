@@ -107,6 +107,27 @@ are listed after the table.
      - 0 (router)
      - 1,702,063
      - 86,243
+   * - R5
+     - bd02626 (gated RTL)
+     - clock tree (missed its targets), global route, stopped in detailed
+       route
+     - -0.019 (clock tree stage)
+     - -0.031
+     - +0.093
+     - 0
+     - -
+     - 1,576,525
+     - 75,037
+   * - R6
+     - 9e169cc, second repair e0d0f31
+     - two repairs on the routed layout, GDS, views; sign-off S6
+     - +0.032 (S6, slow)
+     - 0.000
+     - +0.058 (S6, fast)
+     - 0
+     - 0 (router); DRC in S6
+     - 1,568,881
+     - 72,898
 
 .. list-table:: Run records
    :header-rows: 1
@@ -134,3 +155,11 @@ are listed after the table.
      - Clock mux test inputs on the core tree, leaf balance read once,
        electrical repair with margins, repair stages on the routed layout;
        sign-off runs S3 (R3) and S4 (R4)
+   * - :doc:`r08_clock_gating`
+     - Every enabled register bank behind a clock gate (84% of the flops),
+       ABC buffers out of the synthesized netlist; bench, coverage, mutants
+       and gate simulation again
+   * - :doc:`r09_clock_structure`
+     - Gate clones as leaf drivers, trunk and upper tree on Metal4 and
+       Metal5, outline for 26% growth, two repairs on the routed layout;
+       layouts R5 and R6, sign-off run S6

@@ -8,69 +8,77 @@ a timing loop and phase-domain frequency correction, corrects its header
 (Golay) and payload (Reed-Solomon with erasures), and sends one record per
 burst to the MAC over AXI4-Stream. Registers sit on AXI4-Lite. The block,
 `brx_top`, is hardened flat on IHP SG13G2 with eight ring SRAMs and one queue
-SRAM. **It is not signed off:** the latest routed layout is R4, checked in
-full by sign-off run S4 (SIGNOFF FAIL: open slack, clocks and electrical
-items, all listed below and in signoff/pending; DRC clean).
+SRAM, and 84% of its flops sit behind clock gates. **It is not signed off:**
+the latest routed layout is R6, checked by sign-off run S6 (SIGNOFF FAIL on
+electrical, antenna and clock pin slew items, all listed below and in
+signoff/pending). Release 1.0 has not been made, since items remain open.
 
-![Routed brx_top, run R4](runs/layout_route.png)
+![Routed brx_top, run R6](runs/layout_route.png)
 
 ## Targets and results
 
-Each figure names the run that made it (runs/runs.rst and its records). R4
-(commit 8eaf20c) is the latest routed layout (R3 after a second repair on its
-extracted parasitics), S4 the `signoff run` on it, R3 (a514b97) and S3 the
-layout and sign-off run before it, P4 (839b1e9) their placement. Later
-commits changed only documents and records, and folded the repair stage's
-copied procedures into shared ones (4e6adbd), which makes the next `make`
-rerun the flow from the clock tree stage.
+Each figure names the run that made it (runs/runs.rst and its records). R6
+is the latest routed layout: commit 9e169cc through its first repair on the
+routed layout and e0d0f31 for its second, with its final nets renamed as in
+13062d4. S6 is `signoff run` on R6, made in four parts side by side
+(runs/r09_clock_structure.rst), and R6's own-script figures come from
+`make own-signoff` on the same database.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, functional, every corner, 5% OCV, extracted | WNS >= 0 | pass (S3 on R3: -0.651 ns on 17 clock gate enables) | S4 on R4 |
-| Hold, functional, every corner, extracted | >= 0 | pass (S3 on R3: -0.076 ns on up to 11 endpoints) | S4 on R4 |
-| Shift mode at 25 MHz | slack >= 0 | setup passes; hold -0.041 ns (fast) on 4 lane 3 scan inputs and -0.006 ns (typical) on one lane crossing (S2 on R2: -2.90 ns on 180 endpoints) | S4 on R4 |
-| Insertion, core with control | 2.7 ns | 3.501 ns | R4, clock report |
-| Skew, core with control | 0.6 ns | 0.818 ns | R4, clock report |
-| Insertion, each lane | 3.5 ns | 1.370 to 1.433 ns | R4, clock report |
-| Skew, within each lane | 0.5 ns | 0.091 to 0.160 ns | R4, clock report |
-| Clock pins: slew at typical; port registers near the mean | 150 ps; 2% or 300 ps | 2 pins at 239 ps; port registers pass in both modes | S4 on R4 |
-| Gray pointer buses, both corners | 4.0 ns delay, 1.0 ns skew | 0.537 ns, 0.492 ns (slow); 0.220 ns, 0.200 ns (fast) | R4, Gray report |
-| Lane latency, latest marker to aligned marker | 214.5 ns | 144.91 ns (RTL sweep plus layout insertion) | R4, lane latency |
-| Scan shift through all 16 chains | every chain | 16 of 16 pass | R4, scan shift |
-| Reset: no unknown control output after reset | none | 0 unknown samples | R4, reset X check |
-| Utilization | 53% within a point | 54.51% | R4, clock report |
-| Outline | about 1.4:1 | 1.40:1 | P4 |
-| Clear time of eight V/D bursts | 8,200 cycles | 6,137 cycles | bench workload run, S4 |
-| Electrical rules | none | one pin at 300.3 fF (limit 300); slew passes; every port buffered | S4 on R4 |
-| Antennas, routing, LVS, equivalence, gate simulation, crossings, power, grid, static IR | pass | pass | S4 on R4 |
-| DRC | none | clean: main deck and extra-rule parts 0 to 5 (the SRAMs are the kit's black boxes; density not checked); R3 clean as well | S4 on R4, S3 on R3 |
-| Placed cells | about 32,000 (estimate) | 86,243 (60,970 synthesized logic cells; about 4,600 clock balance delay cells) | R4 |
+| Setup, functional, every corner, 5% OCV, extracted | WNS >= 0 | +0.032 ns (slow) | S6 on R6 |
+| Hold, functional, every corner, extracted | >= 0 | +0.058 ns (fast) | S6 on R6 |
+| Shift mode at 25 MHz | slack >= 0 | setup +19.15 ns; hold +0.058 ns (fast), +0.160 ns (typical) | S6 on R6 |
+| Insertion, core with control | 2.7 ns | 2.319 ns | R6, clock report |
+| Skew, core with control | 0.6 ns | 0.481 ns | R6, clock report |
+| Insertion, each lane | 3.5 ns | 1.310 to 1.444 ns | R6, clock report |
+| Skew, within each lane | 0.5 ns | 0.414 to 0.448 ns | R6, clock report |
+| Clock pins: slew at typical; port registers near the mean | 150 ps; 2% or 300 ps | 40 pins up to 163.35 ps; port registers pass in both modes | S6 on R6 |
+| Gray pointer buses, both corners | 4.0 ns delay, 1.0 ns skew | 1.297 ns, 0.144 ns (slow); 0.508 ns, 0.045 ns (fast); report fails on a delay cell in lane 3's rd_gray bit 2 | R6, Gray report |
+| Lane latency, latest marker to aligned marker | 214.5 ns | 144.865 ns (RTL sweep plus layout insertion) | R6, lane latency |
+| Scan shift through all 16 chains | every chain | 16 of 16 pass | R6, scan shift |
+| Reset: no unknown control output after reset | none | 0 unknown samples | R6, reset X check |
+| Utilization | 53% within a point | 52.43% | R6, clock report |
+| Outline | about 1.4:1, die at most 6,000,000 um2 | 2,828.6 x 2,037.4 um (1.39:1), 5,763,128 um2 | S6 on R6 |
+| Clear time of eight V/D bursts | 8,200 cycles | 6,137 cycles | bench workload run, S6 |
+| Electrical rules | none | 16 slew pins (up to 2.883 ns, limit 2.507) and 3 capacitance pins (up to 454.1 fF, limit 300) on two nets that the second repair's route lengthened | S6 on R6 |
+| Antennas | none | one net at 277 (limit 200) | S6 on R6 |
+| Routing, LVS, equivalence, crossings, power, grid, static IR | pass | pass; static drop 0.089%, workload power 51.38 mW | S6 on R6 |
+| Gate simulation, RTL against netlist | pass | GATESIM_RTL | S6 on R6 |
+| DRC | none | DRC_RESULT | S6 on R6 |
+| Bench, coverage, mutants | pass | pass: 11 runs, lines 99.4%, branches 97.5%, mutants 26 of 30 and 17 of 20 | S6 on R6 |
+| Cells | at most 122,000 synthesized | 51,941 synthesized (`synth_cells`); 72,898 placed | S6, `make cell-count` on R6 |
 
 ## Status
 
-Closed: the specification and review table, the reference model and its
-vectors, the complete RTL at full size (`CORR_TAPS` = 4), the bench (eleven
-runs, coverage and mutants passing), constraints for both modes, the flow
-from synthesis to GDS and hand-off views with repairs on the extracted routed
-layout, and the project's sign-off scripts. RTL freeze was declared at commit
-864da59; every later RTL change needs a reason recorded in runs/.
+Closed in this round: clock gating throughout (257 gates in the RTL, cloned
+to 3,429 leaf drivers), the core and control clock tree within its
+insertion and skew targets with 246 delay cells in the trees (R4: 4,589),
+shift-mode hold at every corner, the outline and utilization, the
+synthesized netlist without ABC's buffers, the repeated routing code folded
+into shared procedures, and the review of the clock structure
+(doc/design_review.rst, section 3). RTL changes after the freeze are
+recorded in runs/r08_clock_gating.rst.
 
-Open: the core clock tree's insertion and skew (the correlator history's
-gated branches), five shift-mode hold misses of up to 0.041 ns, one pin
-0.3 fF over its capacitance limit, two clock pins over the slew limit,
-utilization 1.5 points over its target, and the cell count, which is 2.7 times the plan's estimate
-(runs/r02_corr_taps.rst). Every miss stands in signoff/pending with its
-figure and cause. The repair stages still repeat some of the routing stage's
-code (flow/eco.tcl, flow/eco2.tcl, flow/route.tcl); folding it into shared
-procedures reruns the flow from the clock tree on.
+Open (signoff/pending): two nets over the slew and capacitance limits and
+one net over the antenna rule, which the second repair's own route left; 40
+register clock pins up to 13 ps over the 150 ps slew limit at the typical
+corner; a hold delay cell in front of one Gray pointer synchronizer, which
+the project's Gray report fails; and the release, which waits for these.
+A whole `make signoff` from a clean checkout has not been run on the final
+commit; S6 was made in parts on the database that the flow wrote, and its
+second repair and final steps were run from the Makefile's commands by hand
+(runs/r09_clock_structure.rst).
 
 ## Building and testing
 
-The test command is `make ci` (run by `.ci/run`, about 23 minutes from a clean checkout). It runs
-`signoff run signoff/brx_top.toml --only lock,design,bench,coverage,mutants`,
-the flow from synthesis through global placement with its checks
-(`make ci-flow`), the floorplan and scan rule check, `signoff run --early` on
-the placed database, and the reset X check with its self-test. Other targets:
+The test command is `make ci`, which `.ci/run` calls (8 minutes on a clean
+clone of 43ae499 with an empty HOME). It runs `signoff run
+signoff/brx_top.toml --only lock,design,bench,coverage,mutants` beside the
+flow from synthesis through global placement with its checks (`make
+ci-flow`), then the floorplan and scan rule check, `signoff run --early` on
+the placed database, and the reset X check with its self-test. Other
+targets are listed in the following table.
 
 | Target | Does |
 |---|---|
@@ -79,7 +87,9 @@ the placed database, and the reset X check with its self-test. Other targets:
 | `make views` | Hand-off views in build/views/: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode |
 | `make own-signoff`, `make own-selftest` | The project's own sign-off scripts, and their runs on bad inputs |
 | `make check-floorplan` | Holds a database to the floorplan and scan rules |
-| `make signoff` | The flow to GDS, `signoff run`, and the project's own scripts |
+| `make cell-count` | Placed cells of a database by kind |
+| `make check-views`, `make check-views-selftest` | Reads the hand-off views against the layout and a sign-off run, and fails on the two bad inputs |
+| `make signoff` | The flow to GDS and views, `signoff run`, the project's own scripts and the views check |
 
 build/ is created by the flow; each stage is redone only when the content of
 its inputs changes.
