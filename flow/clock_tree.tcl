@@ -366,67 +366,6 @@ proc test_input_tap {nets iterm target} {
   return $best
 }
 
-# Leaves whose latest register arrives after cap lose the nearest balance
-# cell above them, where every register below that cell then still arrives
-# after (cap - window). Walks stop at a mux or a clock gate. Returns the
-# number of cells taken out.
-proc trim_leaves {root_nets cap window} {
-  set removed 0
-  for {set pass 0} {$pass < 4} {incr pass} {
-    set changed 0
-    foreach {loads registers} [leaf_drivers $root_nets] {
-      if {[lindex [arrival_range $registers] 2] <= $cap} {
-        continue
-      }
-      set pin [lindex $loads 0]
-      while {1} {
-        set driver [driver_of [$pin getNet]]
-        if {$driver eq "" || ![is_tree_buffer [$driver getInst]]} {
-          break
-        }
-        set inst [$driver getInst]
-        if {[is_balance_cell $inst]} {
-          set delay [expr {[arrival $driver] - [arrival [$inst findITerm A]]}]
-          set low [lindex [arrival_range [tree_sinks [output_net $inst]]] 0]
-          if {$low - $delay >= $cap - $window} {
-            remove_tree_cell $inst
-            incr removed
-            set changed 1
-          }
-          break
-        }
-        set pin [$inst findITerm A]
-      }
-    }
-    if {!$changed} {
-      break
-    }
-  }
-  return $removed
-}
-
-# Moves the arrival at a clock pin to the target: balance cells straight in
-# front of it come out while it is late, and delay cells go in while it is
-# early. Returns the number of cells taken out and put in.
-proc retarget_pin {block pin target name} {
-  global balance_tolerance
-  set removed 0
-  while {[arrival $pin] > $target + $balance_tolerance} {
-    set driver [driver_of [$pin getNet]]
-    if {$driver eq "" || ![is_balance_cell [$driver getInst]]} {
-      break
-    }
-    remove_tree_cell [$driver getInst]
-    incr removed
-  }
-  set added 0
-  set early [expr {$target - [arrival $pin]}]
-  if {$early > $balance_tolerance} {
-    set added [delay_branch $block [list $pin] [list [list $pin 0]] $early $name]
-  }
-  return [list $removed $added]
-}
-
 # ===========================================================================
 # Gate clusters
 # ===========================================================================
@@ -645,28 +584,6 @@ proc build_upper_tree {block net loads fanouts cell name} {
     incr index
   }
   return $taps
-}
-
-# Moves the clock pins of the gates on a net to a net of their own, driven
-# by a buffer next to the net's driver.
-proc split_gate_tap {block net cell name} {
-  set driver [[driver_of $net] getInst]
-  set master [[ord::get_db] findMaster $cell]
-  set buffer [odb::dbInst_create $block $master $name]
-  [$buffer findITerm A] connect $net
-  set tap [odb::dbNet_create $block ${name}_net]
-  $tap setSigType CLOCK
-  [$buffer findITerm X] connect $tap
-  lassign [$driver getLocation] x y
-  $buffer setOrient R0
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  foreach load [$net getITerms] {
-    if {![$load isOutputSignal] && [is_clock_gate [$load getInst]]} {
-      $load connect $tap
-    }
-  }
-  return $tap
 }
 
 # The nearest net of the tree under root that drives only tree buffers and
