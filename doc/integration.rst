@@ -11,9 +11,12 @@ Laramie-BRX integration notes
 block on IHP SG13G2. It takes four converter lanes on the west edge, has its
 register slave and clocks on the north edge and its record stream on the east
 edge, and is supplied through vertical TopMetal1 straps that the SoC's
-TopMetal2 grid crosses. The block is not signed off. Every figure below names
-the layout that it comes from, routed layout R4 with sign-off run S4
-(runs/runs.rst), and the final run's figures replace them.
+TopMetal2 grid crosses. Every figure below comes from the final routed
+layout R6 or from its sign-off run S6 (runs/runs.rst), which was run in
+parts. The block is not signed off. S6 fails on electrical limits (slew and
+capacitance on a few nets), on one antenna ratio and on the clock slew at 40
+register clock pins, and the results of its DRC and LVS parts are not given
+here.
 
 1. Hand-off views
 =================
@@ -22,9 +25,9 @@ the layout that it comes from, routed layout R4 with sign-off run S4
 database (``build/flow/6_final.odb``). The Liberty and SPEF are written in one
 OpenROAD session for each corner, so that no view takes another corner's
 delays. None of the views is committed. The views are listed in the following
-table with what each was read against on R4.
+table with what each was read against on R6.
 
-.. list-table:: Views and their readings on R4
+.. list-table:: Views and their readings on R6
    :header-rows: 1
    :widths: 16 20 12 40 12
 
@@ -36,9 +39,8 @@ table with what each was read against on R4.
    * - GDS
      - ``brx_top.gds``
      - all
-     - The GDS that S4's DRC and LVS checked (``build/flow/6_final.gds``),
-       by SHA-256
-     - equal
+     - The flow's GDS (``build/flow/6_final.gds``), by SHA-256
+     - equal, check failed
    * - LEF abstract
      - ``brx_top.lef``
      - all
@@ -49,59 +51,61 @@ table with what each was read against on R4.
    * - Liberty
      - ``brx_top.slow.lib``, ``.typ.lib``, ``.fast.lib``
      - slow, typical, fast
-     - The corner's nominal voltage and temperature. S4's functional timing
-       at the same corner: an arc for every port that S4 times, and the
-       setup and hold slack of each lane input against S4's.
+     - The corner's nominal voltage and temperature. S6's functional timing
+       at the same corner: an arc for every port that S6 times, and the
+       setup and hold slack of each lane input against S6's.
      - within the differences below
    * - Netlist
      - ``brx_top.v``
      - all
-     - The routed database's instances, and S4's final netlist by master
-     - equal, fill cells added
+     - The routed database's instances without fill, and S6's final netlist
+     - equal, fill cells left out
    * - SPEF
      - ``brx_top.slow.spef``, ``.typ.spef``, ``.fast.spef``
      - slow, typical, fast
-     - S4's parasitics: the number of nets and the total capacitance
+     - S6's parasitics: the number of nets and the total capacitance
      - within the RC scale below
    * - SDC
      - ``brx_top.func.sdc``, ``brx_top.shift.sdc``
      - functional, shift
-     - The constraints that S4 timed, by SHA-256
+     - The constraints that S6 timed, by SHA-256
      - equal
 
-``scripts/check_views.tcl`` makes these readings, except for the SPEF's, and
-fails on a view that differs. It runs in OpenROAD on the database, the views
-folder and a sign-off run's folder::
+``scripts/check_views.tcl`` makes these readings, except for the SPEF's and
+the comparison with S6's netlist, and fails on a view that differs. It runs
+in OpenROAD on the database, the views folder and a sign-off run's folder::
 
   env BRX_CHECK_DB=build/flow/6_final.odb BRX_VIEWS=build/views \
       BRX_SIGNOFF=build/signoff/brx_top openroad -exit scripts/check_views.tcl
 
 It fails on the two bad inputs in ``tests/cases/`` (``views_fast_arcs_from_slow.tcl``
 and ``views_pin_on_wrong_edge.tcl``, given as ``BRX_VIEWS_EDIT``). The
-readings on R4 and S4 are these:
+readings on R6 and S6 are these:
 
-- The LEF is 2,836.32 by 2,044.98 um, the die of the routed database. Its
+- The LEF is 2,828.64 by 2,037.42 um, the die of the routed database. Its
   240 signal pins equal the database's ports in direction, edge, layer and
   rectangle. Its 36 VDD and 37 VSS TopMetal1 straps are those of the
   database. Metal1 to TopMetal1 are obstructed over the whole block, and no
   pin or obstruction lies on TopMetal2.
 - The timing model leaves out the 5% OCV derate and the input driver
   (``sg13g2_buf_4``) that sign-off applies, so its slack is the higher. For
-  the 60 lane inputs it exceeds S4's by 0.03 to 0.14 ns in setup and 0.07 to
-  0.29 ns in hold, the most at the slow corner, and each view's setup comes
-  nearest S4's at its own corner. Every one of the 222 ports that S4 times
-  for setup has an arc in each view.
+  the 60 lane inputs it exceeds S6's by at most 0.096 ns in setup and
+  0.214 ns in hold at the slow corner, 0.060 and 0.129 ns at the typical and
+  0.042 and 0.081 ns at the fast corner, and each view's setup comes nearest
+  S6's at its own corner. Every one of the 222 ports that S6 times for setup
+  has an arc in each view.
 - The clock tree paths in the Liberty are the timer's latency without the
-  derate. At the slow corner the latest core register is 3.117 ns in the
-  model, 3.273 ns with the derate, and 3.501 ns with the derate and the pin
+  derate. At the slow corner the latest core register is 2.152 ns in the
+  model, 2.260 ns with the derate, and 2.319 ns with the derate and the pin
   driver of the constraints, which is the clock report's figure.
-- The netlist holds the database's 309,430 instances. Apart from 222,557
-  fill cells, which carry no signal, its masters and counts equal those of
-  S4's final netlist.
-- Each SPEF holds 86,803 nets, the number that S4 loads. Its total
-  capacitance is 822.5 pF at the typical corner, equal to S4's. The slow
-  and fast files scale the extraction by 1.11 and 0.89 (913.0 and 732.1 pF),
-  and S4 by 1.12 and 0.88 (921.2 and 723.8 pF).
+- The netlist leaves out the fill cells, which carry no signal. Its 73,468
+  instances are the database's 293,273 less its 219,805 fill cells, and the
+  file is the same, byte for byte, as the final netlist that S6's layout
+  part wrote from the database.
+- Each SPEF holds 73,458 nets, the number that S6 loads. Its total
+  capacitance is 781.0 pF at the typical corner, equal to S6's. The slow
+  and fast files scale the extraction by 1.11 and 0.89 (866.9 and 695.1 pF),
+  and S6 by 1.12 and 0.88 (874.7 and 687.3 pF).
 - ``brx_top.views.sdc`` is the functional SDC less its ``set_driving_cell``
   line, and is what the Liberty was written with.
 
@@ -109,25 +113,30 @@ Some things were not checked. The Liberty's output arcs, and the input arcs
 of ports whose budget refers to the clock at the registers (AXI4-Lite, the
 stream and scan), were checked for presence only. No timing model is written
 for the shift mode. The LEF carries no antenna data and the Liberty no
-supply pins. The GDS is compared as a file with the one that S4 checked,
-not shape by shape with the LEF.
+supply pins. The GDS is compared as a file, not shape by shape with the
+LEF. On R6 the check fails on the GDS only because S6 was run in parts. The
+view equals ``build/flow/6_final.gds`` by SHA-256, but the check takes that
+file's hash from the sign-off report, and the part of S6 that it was given
+(``build/signoff/s6_layout``) had not read the GDS.
 
 2. Pins
 =======
 
 All signal pins lie on the block's edges, on Metal2 along the north and south
 edges and on Metal3 along the west and east edges. The following table gives
-their order along each edge (R4).
+their number and order along each edge (R6).
 
 .. list-table:: Pin order
    :header-rows: 1
-   :widths: 12 10 78
+   :widths: 12 10 8 70
 
    * - Edge
      - Layer
+     - Pins
      - Pins, in order
    * - North, west to east
      - Metal2
+     - 107
      - ``lane_rst0_n`` to ``lane_rst3_n``, ``core_rst_n``, ``ctrl_rst_n``,
        the read address, write address and write response pins,
        ``s_axil_rdata[0]`` to ``s_axil_rdata[24]``, ``ctrl_clk``,
@@ -136,14 +145,17 @@ their order along each edge (R4).
        data pins, ``ctrl_irq``
    * - West, north to south
      - Metal3
+     - 64
      - Lane 0 to lane 3, each as ``lane_clkN``, ``laneN_data[0]`` to
        ``laneN_data[11]``, ``laneN_marker``, ``laneN_tag``, ``laneN_valid``
    * - East, north to south
      - Metal3
+     - 35
      - ``m_axis_tdata[0]`` to ``m_axis_tdata[31]``, ``m_axis_tlast``,
        ``m_axis_tready``, ``m_axis_tvalid``
    * - South, west to east
      - Metal2
+     - 34
      - ``scan_in[i]`` and ``scan_out[i]`` for chains 0 to 9, ``scan_en``,
        ``test_mode``, chains 10 to 15
 
@@ -183,10 +195,11 @@ off the margin of the 2:1 crossing, so the two should be routed from the
 divider as a matched pair.
 
 The block's insertion delays, for the SoC's clock balancing, are given in the
-following table. They are the Liberty's clock tree paths from the pin to the
-registers (R4, extracted, without OCV derate, from an ideal edge at the pin).
+following table. They are the Liberty's shortest and longest clock tree
+paths from the pin (R6, extracted, without OCV derate, from an ideal edge at
+the pin).
 
-.. list-table:: Insertion delay from the pin to the registers, R4 (ns)
+.. list-table:: Clock tree paths in the Liberty, R6 (ns)
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -195,35 +208,36 @@ registers (R4, extracted, without OCV derate, from an ideal edge at the pin).
      - Typical
      - Fast
    * - ``core_clk``
-     - 2.214 to 3.183
-     - 1.377 to 2.058
-     - 0.908 to 1.395
+     - 0.899 to 2.152
+     - 0.583 to 1.408
+     - 0.403 to 0.971
    * - ``ctrl_clk``
-     - 2.525 to 2.716
-     - 1.588 to 1.710
-     - 1.075 to 1.144
+     - 1.798 to 2.062
+     - 1.144 to 1.306
+     - 0.776 to 0.873
    * - ``lane_clk0``
-     - 1.080 to 1.267
-     - 0.685 to 0.805
-     - 0.466 to 0.535
+     - 0.762 to 1.224
+     - 0.485 to 0.789
+     - 0.327 to 0.530
    * - ``lane_clk1``
-     - 1.103 to 1.283
-     - 0.698 to 0.815
-     - 0.474 to 0.541
+     - 0.784 to 1.249
+     - 0.497 to 0.800
+     - 0.335 to 0.534
    * - ``lane_clk2``
-     - 1.095 to 1.250
-     - 0.695 to 0.796
-     - 0.474 to 0.525
+     - 0.844 to 1.303
+     - 0.534 to 0.830
+     - 0.358 to 0.553
    * - ``lane_clk3``
-     - 1.109 to 1.241
-     - 0.713 to 0.812
-     - 0.490 to 0.552
+     - 0.798 to 1.237
+     - 0.508 to 0.798
+     - 0.341 to 0.536
 
-The project's clock report on R4 (runs/r07_third_route.rst), which includes
-the pin driver and the 5% derate at the slow corner, gives 2.683 to 3.501 ns
-for core and control together and 1.210 to 1.433 ns for the lanes. The core
-tree misses the specification's 2.7 ns insertion and 0.6 ns skew on R4, and
-this is an open item of the block.
+The project's clock report on R6 (``scripts/clock_report.sh``) counts the
+registers alone and includes the pin driver and the 5% derate at the slow
+corner. It gives 1.838 to 2.319 ns for core and control together, a skew of
+0.481 ns, which meets the specification's 2.7 ns insertion and 0.6 ns skew
+(section 4.2). The lane trees' latest registers are at 1.310 to 1.444 ns,
+with a skew of 0.414 to 0.448 ns in each tree.
 
 4. Resets
 =========
@@ -324,9 +338,9 @@ In scan test ``test_mode`` is held at 1 throughout. Every domain is then
 clocked from ``core_clk``, and the reset pins reach the registers directly.
 With ``scan_en`` at 1 the chains shift at up to 25 MHz and every clock gate
 is open. Every register is a scan flop. The chains are given in the
-following table (R4).
+following table (R6).
 
-.. list-table:: Scan chains, R4
+.. list-table:: Scan chains, R6
    :header-rows: 1
    :widths: 20 30 50
 
@@ -343,11 +357,10 @@ following table (R4).
      - ``core_clk``
      - 1,156 or 1,157
 
-The shift through all 16 chains was simulated on R4's netlist and passes.
-Capture cycles were not simulated, and no test patterns are delivered. S4
-found a shift-mode hold miss of 0.041 ns at the fast corner from
-``scan_in[3]`` into lane 3, so the SoC's path to that pin should add at least
-0.05 ns until the final run closes it.
+The shift through all 16 chains was simulated on R6's netlist and passes.
+Capture cycles were not simulated, and no test patterns are delivered. S6
+meets shift-mode hold at every corner, with 0.058 ns of slack at the fast
+corner.
 
 8. Power
 ========
@@ -361,33 +374,31 @@ cross the block east to west and connect to the TopMetal1 straps of their
 own net at every crossing.
 
 Static IR drop is limited to 3% of the supply on each rail, and because the
-SoC grid's drop and the block's add, the limit is shared. S4 measured the
-block's own drop at the typical corner on the workload's power (92.94 mW),
-fed from 468 points on each net. These are the crossings with 13 VDD and 13
-VSS TopMetal2 straps, 4.0 um wide at a pitch of 151.2 um. The results are
-given in the following table.
+SoC grid's drop and the block's add, the limit is shared. The block's share
+is 0.25% (3.0 mV) on each rail, and the SoC grid has 2.75% (33.0 mV) from
+the supply pads to the block's feed points (the specification, section 7).
+S6 measured the block's own drop at the typical corner on the workload's
+power (51.38 mW), fed from 468 points on each net. These are the crossings
+with 13 VDD and 13 VSS TopMetal2 straps, 4.0 um wide at a pitch of 151.2 um.
+The results are given in the following table against the block's share.
 
-.. list-table:: Static IR drop inside the block, S4 on R4
+.. list-table:: Static IR drop inside the block, S6 on R6
    :header-rows: 1
-   :widths: 20 25 25 30
+   :widths: 20 40 40
 
    * - Rail
      - Drop
-     - Limit
-     - Left to the SoC grid
+     - Part of the block's share
    * - VDD
-     - 0.134% (1.61 mV)
-     - 3%
-     - 2.86%
+     - 0.0782% (0.938 mV)
+     - 31%
    * - VSS
-     - 0.169% (2.02 mV)
-     - 3%
-     - 2.83%
+     - 0.0888% (1.065 mV)
+     - 36%
 
-The SoC grid must keep its own drop, from the supply pads to these feed
-points, within what is left. A TopMetal2 pitch coarser than 151.2 um feeds
-the block at fewer points and raises its share, and then needs the block's
-drop measured again.
+The SoC grid must keep its own drop within its share. A coarser TopMetal2
+pitch feeds the block at fewer points and raises its drop, which then needs
+to be measured again.
 
 9. Assumption to confirm
 ========================
