@@ -379,7 +379,9 @@ synchronizer. ``make check-views`` on R6's views passed the LEF, the
 Liberty of each corner and the SDC readings against S6's layout part and
 the netlist against the layout without fill. Its GDS reading needs the
 report of the part that read the GDS, and it failed against the layout
-part; the GDS's SHA-256 was compared with ``s6_drc``'s report by hand.
+part; the GDS's SHA-256 (607eca0dde30...) was compared with ``s6_drc``'s
+report by hand and is equal. The DRC part read the GDS written before the
+net names were changed, which the renaming does not alter.
 
 Open items and the next run
 ===========================

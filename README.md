@@ -45,7 +45,7 @@ routed layout and e0d0f31 for its second, with its final nets renamed as in
 | Antennas | none | one net at 277 (limit 200) | S6 on R6 |
 | Routing, LVS, equivalence, crossings, power, grid, static IR | pass | pass; static drop 0.089%, workload power 51.38 mW | S6 on R6 |
 | Gate simulation, RTL against netlist | pass | GATESIM_RTL | S6 on R6 |
-| DRC | none | DRC_RESULT | S6 on R6 |
+| DRC | none | clean: main deck and extra-rule parts (the SRAMs are the kit's black boxes; density not checked) | S6 on R6 |
 | Bench, coverage, mutants | pass | pass: 11 runs, lines 99.4%, branches 97.5%, mutants 26 of 30 and 17 of 20 | S6 on R6 |
 | Cells | at most 122,000 synthesized | 51,941 synthesized (`synth_cells`); 72,898 placed | S6, `make cell-count` on R6 |
 
