@@ -325,8 +325,11 @@ structure, crossings, lvs, goals, record), the layout and timing checks
 the binary write pointer's top bit, which synthesis merges with the Gray
 pointer's and which the configuration did not list; with it listed
 (commit 18fc670) a run of the check alone passed (``s6_crossings``). The
-verdict lines, failed items and figures of the parts are in
-``r09_signoff_s6.txt``. The main figures against S4 are these.
+goals and the record need the figures of a whole run and could not be
+judged in ``s6_logic``. The goals passed in a short run of their own with
+the bench and placement checks (``s6_goals``). The record was not judged,
+and runs/signoff.csv still holds R4's figures. The verdict lines, failed
+items and figures of the parts are in ``r09_signoff_s6.txt``. The main figures against S4 are these.
 
 .. list-table:: S4 on R4 against S6 on R6
    :header-rows: 1

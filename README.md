@@ -40,11 +40,11 @@ routed layout and e0d0f31 for its second, with its final nets renamed as in
 | Reset: no unknown control output after reset | none | 0 unknown samples | R6, reset X check |
 | Utilization | 53% within a point | 52.43% | R6, clock report |
 | Outline | about 1.4:1, die at most 6,000,000 um2 | 2,828.6 x 2,037.4 um (1.39:1), 5,763,128 um2 | S6 on R6 |
-| Clear time of eight V/D bursts | 8,200 cycles | 6,137 cycles | bench workload run, S6 |
+| Clear time of eight V/D bursts, die area goals | 8,200 cycles; 6,000,000 um2 | 6,137 cycles; 5,763,128 um2 (goals pass) | bench workload run, S6 |
 | Electrical rules | none | 16 slew pins (up to 2.883 ns, limit 2.507) and 3 capacitance pins (up to 454.1 fF, limit 300) on two nets that the second repair's route lengthened | S6 on R6 |
 | Antennas | none | one net at 277 (limit 200) | S6 on R6 |
 | Routing, LVS, equivalence, crossings, power, grid, static IR | pass | pass; static drop 0.089%, workload power 51.38 mW | S6 on R6 |
-| Gate simulation, RTL against netlist | pass | GATESIM_RTL | S6 on R6 |
+| Gate simulation, RTL against netlist | pass | pass: every run on the synthesized and final netlists from three random starts and all ones; RTL against netlist proved or sampled | S6 on R6 |
 | DRC | none | clean: main deck and extra-rule parts (the SRAMs are the kit's black boxes; density not checked) | S6 on R6 |
 | Bench, coverage, mutants | pass | pass: 11 runs, lines 99.4%, branches 97.5%, mutants 26 of 30 and 17 of 20 | S6 on R6 |
 | Cells | at most 122,000 synthesized | 51,941 synthesized (`synth_cells`); 72,898 placed | S6, `make cell-count` on R6 |
@@ -61,7 +61,9 @@ into shared procedures, and the review of the clock structure
 recorded in runs/r08_clock_gating.rst.
 
 Open (signoff/pending): two nets over the slew and capacitance limits and
-one net over the antenna rule, which the second repair's own route left; 40
+one net over the antenna rule, which the second repair's own route left; the
+record of sign-off figures (runs/signoff.csv, still R4's), which needs a
+whole run; 40
 register clock pins up to 13 ps over the 150 ps slew limit at the typical
 corner; a hold delay cell in front of one Gray pointer synchronizer, which
 the project's Gray report fails; and the release, which waits for these.
