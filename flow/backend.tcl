@@ -93,11 +93,6 @@ set eco_hold_margin      0.05
 # the typical corner, which the flow does not load.
 set shift_hold_margin    0.08
 
-# Latest core register arrival that the repair on the routed layout aims
-# for: the insertion target of 2.7 ns less what repair and the second route
-# add.
-set eco_insertion_cap    2.60
-
 # ===========================================================================
 # Global route
 # ===========================================================================

@@ -21,7 +21,7 @@ estimate_parasitics -placement
 # ===========================================================================
 # The tree builder gives macros a tree of their own, which clocked the rings
 # apart from the registers that capture their read data. Their clock pins
-# are taken off before the tree and hung on the register tree after it.
+# are taken off before the tree and hung on the upper tree after it.
 set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
