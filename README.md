@@ -20,8 +20,8 @@ signoff/pending). Release 1.0 has not been made, since items remain open.
 Each figure names the run that made it (runs/runs.rst and its records). R6
 is the latest routed layout: commit 9e169cc through its first repair on the
 routed layout and e0d0f31 for its second, with its final nets renamed as in
-13062d4. S6 is `signoff run` on R6, made in four parts side by side
-(runs/r09_clock_structure.rst), and R6's own-script figures come from
+13062d4. S6 is `signoff run` on R6, made in four parts side by side, with
+crossings and the goals run again alone (runs/r09_clock_structure.rst), and R6's own-script figures come from
 `make own-signoff` on the same database.
 
 | Target | Limit | Measured | Run |
