@@ -9,7 +9,7 @@ SHELL          := /bin/bash
 # Settings
 # ===========================================================================
 export TMPDIR        := /tmp
-export NUM_CORES     := 8
+export NUM_CORES     := 12
 export BRX_BUILD     := build/flow
 export BRX_RTL_FILES := rtl/brx_pkg.sv $(filter-out rtl/brx_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 export BRX_FUNC_SDC  := constraints/brx_top.func.sdc
@@ -338,13 +338,21 @@ own-selftest:
 # ===========================================================================
 # Sign-off
 # ===========================================================================
-# The whole sign-off: the flow to GDS and the hand-off views, the signoff
-# command, then the project's own scripts, which run even when the command
-# fails so that every miss is reported.
+# The whole sign-off: the flow to GDS, then the signoff command beside the
+# hand-off views and the project's own scripts, which all run even when one
+# of them fails so that every miss is reported. The views are read against
+# the command's port figures once both are done. SIGNOFF_ARGS passes
+# options such as --record to the command.
 .PHONY: signoff
+SIGNOFF_ARGS ?=
 
-signoff: views
-	status=0; signoff run signoff/brx_top.toml --out $(SIGNOFF_OUT) || status=$$?; \
+signoff: gds
+	@mkdir -p build/signoff
+	signoff run signoff/brx_top.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > build/signoff/signoff_run.log 2>&1 & \
+	run=$$!; \
+	views=0; $(MAKE) --no-print-directory views || views=$$?; \
 	own=0; $(MAKE) --no-print-directory own-signoff || own=$$?; \
-	views=0; $(MAKE) --no-print-directory check-views || views=$$?; \
+	status=0; wait $$run || status=$$?; \
+	cat build/signoff/signoff_run.log; \
+	if (( views == 0 )); then $(MAKE) --no-print-directory check-views || views=$$?; fi; \
 	exit $$(( status || own || views ))

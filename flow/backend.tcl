@@ -50,10 +50,12 @@ set upper_tree_fanouts   {1}
 # corner) and about 40 ps more delay, so both drive clusters of the same load,
 # and the tree builder sees a gate and a plain leaf buffer as alike sinks.
 # A cluster is cut until its estimated load (clock pins and the wire of its
-# bounding box, typical corner) stays within 30 fF, which holds the 150 ps
-# clock slew limit with margin, and within the fanout limit of 8.
+# bounding box, typical corner) stays within 25 fF and within the fanout
+# limit of 8. At 30 fF the routed leaf nets of R6 came out longer than the
+# estimate, and 40 register clock pins read up to 163.35 ps at the typical
+# corner (limit 150); 25 fF leaves the estimate about 17% below that.
 set leaf_buffer          sg13g2_buf_1
-set leaf_max_load        0.030
+set leaf_max_load        0.025
 set leaf_max_fanout      8
 set leaf_pin_capacitance 0.00294
 set leaf_wire_capacitance 0.000145
@@ -94,6 +96,53 @@ set eco_hold_margin      0.05
 set shift_hold_margin    0.08
 
 # ===========================================================================
+# Hold repair clear of the synchronizers
+# ===========================================================================
+# A delay cell in front of a synchronizer's first stage is logic in the
+# crossing, and the Gray bus report then fails the bit. The nets from each
+# first stage's D pin back through buffers and delay cells to the launching
+# register are held out of a first repair, and take plain buffers in a
+# second. On R6 the second repair stage's shift session put a delay cell on
+# lane 3's rd_gray[2] ahead of the buffers that the first had placed, since
+# only the net at the D pin was held out.
+proc synchronizer_input_nets {block} {
+  set nets {}
+  foreach inst [$block getInsts] {
+    set data [$inst findITerm D]
+    if {![string match *_sync.stage1* [$inst getName]] || $data eq "NULL"} {
+      continue
+    }
+    set net [$data getNet]
+    while {$net ne "NULL"} {
+      lappend nets [$net getName]
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![regexp {^sg13g2_(buf_[0-9]+|dlygate4sd[0-9]_1)$} [[$driver getMaster] getName]]} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  return [lmap name [lsort -unique $nets] {get_nets $name}]
+}
+
+proc repair_hold_clear_of_synchronizers {block margin args} {
+  set crossing_nets [synchronizer_input_nets $block]
+  puts "synchronizer input nets held out of the first hold repair: [llength $crossing_nets]"
+  set_dont_touch $crossing_nets
+  repair_timing -hold -hold_margin $margin {*}$args
+  unset_dont_touch $crossing_nets
+  set delay_cells [get_lib_cells */sg13g2_dlygate*]
+  set_dont_use $delay_cells
+  repair_timing -hold -hold_margin $margin {*}$args
+  unset_dont_use $delay_cells
+}
+
+# ===========================================================================
 # Global route
 # ===========================================================================
 # Metal2 holds the macro pins and most local wiring, so it keeps the most
@@ -112,7 +161,7 @@ set congestion_iterations 100
 set antenna_cell         sg13g2_antennanp
 set antenna_iterations   5
 set antenna_margin       30
-set antenna_route_rounds 3
+set antenna_route_rounds 5
 
 # Plain fill only. Decap cells next to signal wires break M1.b.
 set fill_cells           {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -174,16 +223,16 @@ proc detailed_route_with_antennas {block name} {
   return [check_antennas -report_file $build_dir/${name}_antennas.rpt]
 }
 
-# The stage stops on any router DRC marker or antenna violation left.
-proc check_route {name antenna_nets} {
+# The stage stops on any router DRC marker left. Antenna violations are
+# reported by the stage and carried on: each repair stage routes every net
+# again with antenna rounds of its own, and sign-off's antenna check judges
+# what the last one leaves.
+proc check_route {name} {
   global build_dir
   set markers [llength [regexp -all -inline -line {^violation type} [exec cat $build_dir/${name}_drc.rpt]]]
   puts "router DRC markers: $markers"
   if {$markers > 0} {
     error "the $name route left $markers DRC markers, see $build_dir/${name}_drc.rpt"
-  }
-  if {$antenna_nets > 0} {
-    error "$antenna_nets nets break the antenna rules, see $build_dir/${name}_antennas.rpt"
   }
 }
 

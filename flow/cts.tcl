@@ -231,7 +231,7 @@ repair_electrical
 set_case_analysis 0 [get_ports $scan_enable]
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -max_passes $repair_passes
 unset_case_analysis [get_ports $scan_enable]
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+repair_hold_clear_of_synchronizers $block $hold_margin -allow_setup_violations
 
 # ===========================================================================
 # Legal placement

@@ -24,7 +24,7 @@ if {$step eq "global"} {
   set_case_analysis 0 [get_ports $scan_enable]
   repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -max_passes $repair_passes
   unset_case_analysis [get_ports $scan_enable]
-  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+  repair_hold_clear_of_synchronizers $block $hold_margin -allow_setup_violations
   # Timing repair resizes and adds buffers, so the limits are checked again.
   repair_electrical
 
@@ -79,8 +79,8 @@ if {$step eq "detailed"} {
   save_stage 5_route
 
   # Antenna violations left here go on to the repair stage, which routes
-  # every net again with antenna rounds of its own and stops on any that
-  # remain. The gated layout R5 kept one net over the rule after three rounds.
+  # every net again with antenna rounds of its own. The gated layout R5 kept
+  # one net over the rule after three rounds.
   puts "antenna violations carried to the repair stage: $antenna_nets"
-  check_route route 0
+  check_route route
 }

@@ -64,24 +64,7 @@ report_shift_hold ${report}_before.txt "Scan shift mode, extracted, before the s
 set cells_before [cell_signatures $block]
 set nets_before [net_signatures $block]
 
-# A delay cell in front of a synchronizer's first stage is logic in the
-# crossing, and the Gray bus report then fails the bit. The synchronizer
-# inputs are held out of the first repair and take plain buffers in the
-# second.
-set crossing_nets {}
-foreach inst [$block getInsts] {
-  set data [$inst findITerm D]
-  if {[string match *_sync.stage1* [$inst getName]] && $data ne "NULL" && [$data getNet] ne "NULL"} {
-    lappend crossing_nets [get_nets [[$data getNet] getName]]
-  }
-}
-puts "synchronizer inputs held out of the first repair: [llength $crossing_nets]"
-
-set_dont_touch $crossing_nets
-repair_timing -hold -hold_margin $shift_hold_margin
-unset_dont_touch $crossing_nets
-set_dont_use [get_lib_cells */sg13g2_dlygate*]
-repair_timing -hold -hold_margin $shift_hold_margin
+repair_hold_clear_of_synchronizers $block $shift_hold_margin
 
 write_edits $block $cells_before $nets_before $::env(BRX_SHIFT_EDITS)
 report_shift_hold ${report}_after.txt \
