@@ -22,7 +22,7 @@ FLOW_TCL       := flow/common.tcl flow/settings.tcl
 # ===========================================================================
 # Flow stages
 # ===========================================================================
-.PHONY: synth floorplan scan pdn global_place place gates cts groute route eco eco2 finish gds views
+.PHONY: synth floorplan scan pdn global_place place gates cts groute route eco eco2 limits finish gds views
 
 synth:
 	@mkdir -p $(BRX_BUILD)
@@ -98,8 +98,15 @@ eco2: eco
 	  -- env BRX_SHIFT_SDC=$(BRX_SHIFT_SDC) BRX_ECO_NAME=eco2 BRX_ECO_INPUT=5_2_eco BRX_ECO_OUTPUT=5_3_eco \
 	       $(OPENROAD) flow/eco.tcl
 
-finish: eco2
-	@$(STAGE) finish -i $(BRX_BUILD)/eco2.stamp flow/finish.tcl $(BACKEND_TCL) $(BRX_FUNC_SDC) \
+limits: eco2
+	@$(STAGE) limits -i $(BRX_BUILD)/eco2.stamp flow/limits.tcl flow/eco_procs.tcl flow/extract.tcl \
+	    flow/shift_hold.tcl $(BACKEND_TCL) $(BRX_FUNC_SDC) $(BRX_SHIFT_SDC) \
+	  -o $(BRX_BUILD)/5_4_limits.odb $(BRX_BUILD)/limits_drc.rpt $(BRX_BUILD)/limits_after.txt \
+	    $(BRX_BUILD)/limits_shift_routed.txt \
+	  -- env BRX_SHIFT_SDC=$(BRX_SHIFT_SDC) $(OPENROAD) flow/limits.tcl
+
+finish: limits
+	@$(STAGE) finish -i $(BRX_BUILD)/limits.stamp flow/finish.tcl $(BACKEND_TCL) $(BRX_FUNC_SDC) \
 	  -o $(BRX_BUILD)/6_final.odb $(BRX_BUILD)/6_final.v $(BRX_BUILD)/6_final.def \
 	  -- env BRX_FINISH_STEP=final $(OPENROAD) flow/finish.tcl
 

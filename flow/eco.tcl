@@ -33,64 +33,7 @@ global_route -start_incremental
 # ===========================================================================
 # Buffers at the limits
 # ===========================================================================
-# Pins over a limit at either corner, read from the timer's report, as
-# timer objects.
-proc limit_pins {file} {
-  report_check_types -max_slew -max_capacitance -violators > $file
-  set pins {}
-  foreach line [split [exec cat $file] "\n"] {
-    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} {
-      # The timer prints names plainly; its search takes the instance's
-      # brackets escaped, as the database writes them, and the pin's not.
-      set slash [string last / $name]
-      set inst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]
-      lappend pins $inst[string range $name $slash end]
-    }
-  }
-  return [lmap name [lsort -unique $pins] {get_pins $name}]
-}
-
-set buffered 0
-set done_nets {}
-foreach pin [limit_pins $build_dir/${name}_limits.txt] {
-  set iterm [sta::sta_to_db_pin $pin]
-  set net [$iterm getNet]
-  set driver ""
-  foreach other [$net getITerms] {
-    if {[$other isOutputSignal]} {
-      set driver $other
-    }
-  }
-  if {$driver eq ""} {
-    continue
-  }
-  if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
-    # A slow edge at an SRAM input: a buffer next to the input.
-    lassign [$iterm getAvgXY] found x y
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] \
-      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-      -buffer_name ${name}_input_$buffered -net_name ${name}_input_${buffered}_net
-  } else {
-    # Any other pin: a strong buffer next to the net's driver takes every
-    # load, so the driver sees one input.
-    if {[lsearch -exact $done_nets [$net getName]] >= 0} {
-      continue
-    }
-    lappend done_nets [$net getName]
-    set pins {}
-    foreach load [$net getITerms] {
-      if {![$load isOutputSignal]} {
-        lappend pins [get_pins [$load getName]]
-      }
-    }
-    lassign [$driver getAvgXY] found x y
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
-      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-      -buffer_name ${name}_drive_$buffered -net_name ${name}_drive_${buffered}_net
-  }
-  incr buffered
-}
-puts "buffers at the limits: $buffered"
+buffer_limit_pins $block $name
 
 # ===========================================================================
 # Timing repair

@@ -12,7 +12,7 @@ set step     $::env(BRX_FINISH_STEP)
 if {$step eq "final"} {
   source $flow_dir/common.tcl
   source $flow_dir/backend.tcl
-  load_stage $build_dir/5_3_eco.odb 1
+  load_stage $build_dir/5_4_limits.odb 1
   set block [ord::get_db_block]
 
   write_db $build_dir/6_final.odb

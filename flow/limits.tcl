@@ -1,0 +1,94 @@
+# ---------------------------------------------------------------------------
+# limits.tcl : last electrical repair on the routed layout
+# ---------------------------------------------------------------------------
+# Each repair stage routes every net again, and each such route comes out a
+# little different, so a net within its limit before can leave above it
+# (R6: 16 slew and 3 capacitance pins after the second repair). The flow's
+# extraction also reads a little below sign-off's: R7's second repair left no
+# pin over a limit by its own reading, and sign-off run S7 found one SRAM
+# output, g_ring[5]'s A_DOUT[12], at 65.35 fF (limit 64), where the flow read
+# it at the limit. The flow takes the kit's nominal rules 11% high for the
+# slow corner, sign-off 12%.
+#
+# This stage extracts the layout of the second repair, reads it with every
+# resistance and capacitance a further 5% high, buffers every pin then over
+# a limit as the repair stages do (buffer_limit_pins), and routes only the
+# nets that changed, keeping every other wire, so that the edit moves
+# nothing else. Timing is not repaired here; the stage reports it before
+# and after.
+
+source [file dirname [info script]]/common.tcl
+source $flow_dir/backend.tcl
+source $flow_dir/eco_procs.tcl
+
+set limit_margin 1.05
+
+# Only the nets that changed lose their wires, and the others keep theirs,
+# for an edit of a few cells whose route must not move the rest: every net
+# routed again by route_again comes out a little different, and on R6 the
+# second repair's route took nets that had been within their limits over
+# them. Returns the count of nets that break the antenna rules.
+proc route_changed {block signatures name} {
+  global build_dir
+  set changed 0
+  dict for {net pins} [net_signatures $block] {
+    if {![dict exists $signatures $net] || [dict get $signatures $net] ne $pins} {
+      set wire [[$block findNet $net] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr changed
+    }
+  }
+  puts "nets changed by the repair, routed again: $changed"
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $build_dir/${name}_congestion.rpt
+  set antenna_nets [detailed_route_with_antennas $block $name]
+  global_connect
+  check_placement
+  return $antenna_nets
+}
+
+# SPEF files of PREFIX with their resistance and capacitance units scaled by
+# FACTOR, read for both corners. The header must hold the units as
+# flow/extract.tcl writes them.
+proc read_scaled_parasitics {prefix factor} {
+  foreach corner {slow fast} {
+    set scaled ${prefix}_margin.$corner.spef
+    exec sed -e "1,40s/^\\*C_UNIT 1 PF\$/*C_UNIT $factor PF/" \
+      -e "1,40s/^\\*R_UNIT 1 OHM\$/*R_UNIT $factor OHM/" $prefix.$corner.spef > $scaled
+    set units [exec head -40 $scaled]
+    if {[string first "*C_UNIT $factor PF" $units] < 0 || [string first "*R_UNIT $factor OHM" $units] < 0} {
+      error "the units of $prefix.$corner.spef are not those that flow/extract.tcl writes"
+    }
+    read_spef -corner $corner $scaled
+  }
+}
+
+set block [load_routing_stage $build_dir/5_3_eco.odb]
+extract_layout $build_dir/5_3_eco.odb limits_before
+report_eco $block $build_dir/limits_before.txt "Routed layout before the last electrical repair, extracted"
+read_scaled_parasitics $build_dir/limits_before $limit_margin
+report_eco $block $build_dir/limits_margin.txt \
+  "Routed layout before the last electrical repair, extracted, resistance and capacitance x$limit_margin"
+
+set signatures [net_signatures $block]
+set cells_before [cell_signatures $block]
+remove_fillers
+global_route -start_incremental
+buffer_limit_pins $block limits
+legalize_changed_cells $block $cells_before
+filler_placement $fill_cells
+check_placement
+global_connect
+
+set antenna_nets [route_changed $block $signatures limits]
+
+save_stage 5_4_limits
+extract_layout $build_dir/5_4_limits.odb limits_after
+report_eco $block $build_dir/limits_after.txt "Routed layout after the last electrical repair, extracted"
+report_stage_timing $block $build_dir/limits_timing.txt
+shift_session $build_dir/5_4_limits.odb $build_dir/limits_after $build_dir/limits_shift_routed
+
+puts "antenna violations left by the limits route: $antenna_nets, see $build_dir/limits_antennas.rpt"
+check_route limits
