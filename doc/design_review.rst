@@ -204,7 +204,8 @@ lists the findings.
      - major
      - Each gate clone is cut by load as well as by count: at most eight
        registers and 30 fF of pins and wire, about 132 ps at the typical
-       corner (spec 4.1).
+       corner (spec 4.1). R6's routed leaf nets exceeded the estimate (40
+       pins up to 163 ps), and the load was cut to 25 fF from R7 on.
      - ``gates`` and ``cts`` stage reports (``cts_clock_slew.txt``);
        signoff ``clocks`` (slew at the typical corner)
    * - C2

@@ -757,7 +757,10 @@ reach about 132 ps of slew at 30 fF, against the 150 ps limit at register
 clock pins, and the gate takes about 40 ps longer. Every core and control
 register therefore hangs on exactly one leaf driver, either a clock gate or,
 for an ungated register, a ``sg13g2_buf_1``, and each leaf driver carries at
-most eight registers and 30 fF of pins and wire. After placement the flow
+most eight registers and 25 fF of pins and wire by the placement estimate.
+The routed leaf nets come out longer than that estimate: at 30 fF, layout
+R6 had 40 register clock pins up to 163 ps at the typical corner, so the
+cluster load was cut to 25 fF from R7 on. After placement the flow
 clones each gate once for every such cluster of its registers and places
 each clone at its cluster. The clones share the original's enable and test
 input. Lane gates drive their 16 entry registers through a short tree of
@@ -800,7 +803,7 @@ trunk's end.
        drivers, up to 1,800 um with detours
    * - Leaf driver
      - 0.30 ns
-     - ``sg13g2_slgcp_1`` or ``sg13g2_buf_1`` with 30 fF
+     - ``sg13g2_slgcp_1`` or ``sg13g2_buf_1`` with 25 fF
    * - Insertion, planned
      - 2.30 ns
      - limit 2.7 ns, 0.4 ns kept for routing

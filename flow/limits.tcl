@@ -13,15 +13,20 @@
 # This stage extracts the layout of the second repair, reads it with every
 # resistance and capacitance a further 5% high, buffers every pin then over
 # a limit as the repair stages do (buffer_limit_pins), and routes only the
-# nets that changed, keeping every other wire, so that the edit moves
-# nothing else. Timing is not repaired here; the stage reports it before
-# and after.
+# nets that changed, keeping every other wire. The detailed router still
+# moves some wires next to the new cells: on R7's layout one such round
+# put 7 buffers in and left one SRAM address pin at 0.61 ns (limit 0.60)
+# and one net at the capacitance limit that it had not touched. The stage
+# therefore extracts its result and repeats, at most limit_rounds times,
+# until no pin is over a limit with the margin. Timing is not repaired here;
+# the stage reports it before and after.
 
 source [file dirname [info script]]/common.tcl
 source $flow_dir/backend.tcl
 source $flow_dir/eco_procs.tcl
 
 set limit_margin 1.05
+set limit_rounds 4
 
 # Only the nets that changed lose their wires, and the others keep theirs,
 # for an edit of a few cells whose route must not move the rest: every net
@@ -68,27 +73,47 @@ proc read_scaled_parasitics {prefix factor} {
 set block [load_routing_stage $build_dir/5_3_eco.odb]
 extract_layout $build_dir/5_3_eco.odb limits_before
 report_eco $block $build_dir/limits_before.txt "Routed layout before the last electrical repair, extracted"
-read_scaled_parasitics $build_dir/limits_before $limit_margin
-report_eco $block $build_dir/limits_margin.txt \
-  "Routed layout before the last electrical repair, extracted, resistance and capacitance x$limit_margin"
 
-set signatures [net_signatures $block]
-set cells_before [cell_signatures $block]
-remove_fillers
-global_route -start_incremental
-buffer_limit_pins $block limits
-legalize_changed_cells $block $cells_before
-filler_placement $fill_cells
-check_placement
-global_connect
+set parasitics $build_dir/limits_before
+set rounds 0
+while 1 {
+  set name limits[expr {$rounds + 1}]
+  read_scaled_parasitics $parasitics $limit_margin
+  report_eco $block $build_dir/${name}_margin.txt \
+    "Layout before round [expr {$rounds + 1}] of the last electrical repair, resistance and capacitance x$limit_margin"
+  if {[llength [limit_pins $build_dir/${name}_margin_limits.txt]] == 0 || $rounds == $limit_rounds} {
+    break
+  }
+  incr rounds
+  set signatures [net_signatures $block]
+  set cells_before [cell_signatures $block]
+  remove_fillers
+  global_route -start_incremental
+  buffer_limit_pins $block $name
+  legalize_changed_cells $block $cells_before
+  filler_placement $fill_cells
+  check_placement
+  global_connect
+  set antenna_nets [route_changed $block $signatures $name]
+  puts "antenna violations left by the $name route: $antenna_nets, see $build_dir/${name}_antennas.rpt"
+  check_route $name
+  save_stage 5_4_limits
+  extract_layout $build_dir/5_4_limits.odb ${name}_routed
+  set parasitics $build_dir/${name}_routed
+}
+puts "rounds of the last electrical repair: $rounds"
 
-set antenna_nets [route_changed $block $signatures limits]
+# The stage's router report is that of its last route.
+if {$rounds > 0} {
+  file copy -force $build_dir/limits${rounds}_drc.rpt $build_dir/limits_drc.rpt
+} else {
+  set report [open $build_dir/limits_drc.rpt w]
+  puts $report "no pin was over a limit with the margin, so the stage routed nothing"
+  close $report
+}
 
 save_stage 5_4_limits
 extract_layout $build_dir/5_4_limits.odb limits_after
 report_eco $block $build_dir/limits_after.txt "Routed layout after the last electrical repair, extracted"
 report_stage_timing $block $build_dir/limits_timing.txt
 shift_session $build_dir/5_4_limits.odb $build_dir/limits_after $build_dir/limits_shift_routed
-
-puts "antenna violations left by the limits route: $antenna_nets, see $build_dir/limits_antennas.rpt"
-check_route limits
