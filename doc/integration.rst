@@ -12,11 +12,9 @@ block on IHP SG13G2. It takes four converter lanes on the west edge, has its
 register slave and clocks on the north edge and its record stream on the east
 edge, and is supplied through vertical TopMetal1 straps that the SoC's
 TopMetal2 grid crosses. Every figure below comes from the final routed
-layout R6 or from its sign-off run S6 (runs/runs.rst), which was run in
-parts. The block is not signed off. S6 fails on electrical limits (slew and
-capacitance on a few nets), on one antenna ratio and on the clock slew at 40
-register clock pins, and the results of its DRC and LVS parts are not given
-here.
+layout R8 or from its sign-off run S8, made by one ``make signoff`` in a
+clean clone (runs/runs.rst and runs/r10_closure.rst), and from the
+release run REL on R8, which gave SIGNOFF PASS (release 1.0).
 
 1. Hand-off views
 =================
@@ -25,9 +23,9 @@ here.
 database (``build/flow/6_final.odb``). The Liberty and SPEF are written in one
 OpenROAD session for each corner, so that no view takes another corner's
 delays. None of the views is committed. The views are listed in the following
-table with what each was read against on R6.
+table with what each was read against on R8.
 
-.. list-table:: Views and their readings on R6
+.. list-table:: Views and their readings on R8
    :header-rows: 1
    :widths: 16 20 12 40 12
 
@@ -39,8 +37,8 @@ table with what each was read against on R6.
    * - GDS
      - ``brx_top.gds``
      - all
-     - The flow's GDS (``build/flow/6_final.gds``), by SHA-256
-     - equal, check failed
+     - The GDS that sign-off read (``build/flow/6_final.gds``), by SHA-256
+     - equal
    * - LEF abstract
      - ``brx_top.lef``
      - all
@@ -51,28 +49,28 @@ table with what each was read against on R6.
    * - Liberty
      - ``brx_top.slow.lib``, ``.typ.lib``, ``.fast.lib``
      - slow, typical, fast
-     - The corner's nominal voltage and temperature. S6's functional timing
-       at the same corner: an arc for every port that S6 times, and the
-       setup and hold slack of each lane input against S6's.
+     - The corner's nominal voltage and temperature. S8's functional timing
+       at the same corner: an arc for every port that S8 times, and the
+       setup and hold slack of each lane input against S8's.
      - within the differences below
    * - Netlist
      - ``brx_top.v``
      - all
-     - The routed database's instances without fill, and S6's final netlist
+     - The routed database's instances without fill, and S8's final netlist
      - equal, fill cells left out
    * - SPEF
      - ``brx_top.slow.spef``, ``.typ.spef``, ``.fast.spef``
      - slow, typical, fast
-     - S6's parasitics: the number of nets and the total capacitance
+     - S8's parasitics: the number of nets and the total capacitance
      - within the RC scale below
    * - SDC
      - ``brx_top.func.sdc``, ``brx_top.shift.sdc``
      - functional, shift
-     - The constraints that S6 timed, by SHA-256
+     - The constraints that S8 timed, by SHA-256
      - equal
 
 ``scripts/check_views.tcl`` makes these readings, except for the SPEF's and
-the comparison with S6's netlist, and fails on a view that differs. It runs
+the comparison with S8's netlist, and fails on a view that differs. It runs
 in OpenROAD on the database, the views folder and a sign-off run's folder::
 
   env BRX_CHECK_DB=build/flow/6_final.odb BRX_VIEWS=build/views \
@@ -80,7 +78,8 @@ in OpenROAD on the database, the views folder and a sign-off run's folder::
 
 It fails on the two bad inputs in ``tests/cases/`` (``views_fast_arcs_from_slow.tcl``
 and ``views_pin_on_wrong_edge.tcl``, given as ``BRX_VIEWS_EDIT``). The
-readings on R6 and S6 are these:
+readings on R8, against REL's folder (``BRX_SIGNOFF=build/signoff/release``,
+excerpt in runs/r10_views_r8.txt), are these:
 
 - The LEF is 2,828.64 by 2,037.42 um, the die of the routed database. Its
   240 signal pins equal the database's ports in direction, edge, layer and
@@ -89,23 +88,24 @@ readings on R6 and S6 are these:
   pin or obstruction lies on TopMetal2.
 - The timing model leaves out the 5% OCV derate and the input driver
   (``sg13g2_buf_4``) that sign-off applies, so its slack is the higher. For
-  the 60 lane inputs it exceeds S6's by at most 0.096 ns in setup and
+  the 60 lane inputs it exceeds REL's by at most 0.096 ns in setup and
   0.214 ns in hold at the slow corner, 0.060 and 0.129 ns at the typical and
   0.042 and 0.081 ns at the fast corner, and each view's setup comes nearest
-  S6's at its own corner. Every one of the 222 ports that S6 times for setup
+  REL's at its own corner. Every one of the 222 ports that REL times for setup
   has an arc in each view.
 - The clock tree paths in the Liberty are the timer's latency without the
-  derate. At the slow corner the latest core register is 2.152 ns in the
-  model, 2.260 ns with the derate, and 2.319 ns with the derate and the pin
-  driver of the constraints, which is the clock report's figure.
-- The netlist leaves out the fill cells, which carry no signal. Its 73,468
-  instances are the database's 293,273 less its 219,805 fill cells, and the
-  file is the same, byte for byte, as the final netlist that S6's layout
-  part wrote from the database.
-- Each SPEF holds 73,458 nets, the number that S6 loads. Its total
-  capacitance is 781.0 pF at the typical corner, equal to S6's. The slow
-  and fast files scale the extraction by 1.11 and 0.89 (866.9 and 695.1 pF),
-  and S6 by 1.12 and 0.88 (874.7 and 687.3 pF).
+  derate. At the slow corner the latest core register is 2.227 ns in the
+  model, and 2.397 ns with the derate and the pin driver of the
+  constraints, which is the clock report's figure.
+- The netlist leaves out the fill cells, which carry no signal. Its 74,403
+  instances are the database's 292,838 less its 218,435 fill cells, and the
+  file is the same, byte for byte, as the final netlist that S8 wrote from
+  the database (``layout/final.v``, compared with ``cmp``).
+- Each SPEF holds 74,447 nets, the number that S8's SPEF files hold. Its
+  total capacitance is 786.8 pF at the typical corner, equal to S8's. The
+  slow and fast files scale the extraction by 1.11 and 0.89 (873.3 and
+  700.2 pF), and S8 by 1.12 and 0.88 (881.2 and 692.3 pF). These counts and
+  sums were read from the files' ``*D_NET`` lines with ``awk``.
 - ``brx_top.views.sdc`` is the functional SDC less its ``set_driving_cell``
   line, and is what the Liberty was written with.
 
@@ -114,17 +114,14 @@ of ports whose budget refers to the clock at the registers (AXI4-Lite, the
 stream and scan), were checked for presence only. No timing model is written
 for the shift mode. The LEF carries no antenna data and the Liberty no
 supply pins. The GDS is compared as a file, not shape by shape with the
-LEF. On R6 the check fails on the GDS only because S6 was run in parts. The
-view equals ``build/flow/6_final.gds`` by SHA-256, but the check takes that
-file's hash from the sign-off report, and the part of S6 that it was given
-(``build/signoff/s6_layout``) had not read the GDS.
+LEF. The GDS view equals the GDS that REL read, by SHA-256.
 
 2. Pins
 =======
 
 All signal pins lie on the block's edges, on Metal2 along the north and south
 edges and on Metal3 along the west and east edges. The following table gives
-their number and order along each edge (R6).
+their number and order along each edge (R8).
 
 .. list-table:: Pin order
    :header-rows: 1
@@ -196,10 +193,10 @@ divider as a matched pair.
 
 The block's insertion delays, for the SoC's clock balancing, are given in the
 following table. They are the Liberty's shortest and longest clock tree
-paths from the pin (R6, extracted, without OCV derate, from an ideal edge at
+paths from the pin (R8, extracted, without OCV derate, from an ideal edge at
 the pin).
 
-.. list-table:: Clock tree paths in the Liberty, R6 (ns)
+.. list-table:: Clock tree paths in the Liberty, R8 (ns)
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -208,36 +205,36 @@ the pin).
      - Typical
      - Fast
    * - ``core_clk``
-     - 0.899 to 2.152
-     - 0.583 to 1.408
-     - 0.403 to 0.971
+     - 1.120 to 2.227
+     - 0.723 to 1.467
+     - 0.497 to 1.013
    * - ``ctrl_clk``
-     - 1.798 to 2.062
-     - 1.144 to 1.306
-     - 0.776 to 0.873
+     - 1.740 to 2.022
+     - 1.118 to 1.298
+     - 0.763 to 0.882
    * - ``lane_clk0``
-     - 0.762 to 1.224
-     - 0.485 to 0.789
-     - 0.327 to 0.530
+     - 0.763 to 1.226
+     - 0.485 to 0.790
+     - 0.327 to 0.531
    * - ``lane_clk1``
-     - 0.784 to 1.249
-     - 0.497 to 0.800
-     - 0.335 to 0.534
+     - 0.785 to 1.256
+     - 0.498 to 0.804
+     - 0.336 to 0.537
    * - ``lane_clk2``
-     - 0.844 to 1.303
-     - 0.534 to 0.830
-     - 0.358 to 0.553
+     - 0.842 to 1.303
+     - 0.532 to 0.831
+     - 0.357 to 0.553
    * - ``lane_clk3``
-     - 0.798 to 1.237
-     - 0.508 to 0.798
-     - 0.341 to 0.536
+     - 0.806 to 1.251
+     - 0.511 to 0.805
+     - 0.344 to 0.537
 
-The project's clock report on R6 (``scripts/clock_report.sh``) counts the
+The project's clock report on R8 (``scripts/clock_report.sh``) counts the
 registers alone and includes the pin driver and the 5% derate at the slow
-corner. It gives 1.838 to 2.319 ns for core and control together, a skew of
-0.481 ns, which meets the specification's 2.7 ns insertion and 0.6 ns skew
-(section 4.2). The lane trees' latest registers are at 1.310 to 1.444 ns,
-with a skew of 0.414 to 0.448 ns in each tree.
+corner. It gives 1.840 to 2.397 ns for core and control together, a skew of
+0.557 ns, which meets the specification's 2.7 ns insertion and 0.6 ns skew
+(section 4.2). The lane trees' latest registers are at 1.310 to 1.443 ns,
+with a skew of 0.416 to 0.450 ns in each tree.
 
 4. Resets
 =========
@@ -338,9 +335,9 @@ In scan test ``test_mode`` is held at 1 throughout. Every domain is then
 clocked from ``core_clk``, and the reset pins reach the registers directly.
 With ``scan_en`` at 1 the chains shift at up to 25 MHz and every clock gate
 is open. Every register is a scan flop. The chains are given in the
-following table (R6).
+following table (R8).
 
-.. list-table:: Scan chains, R6
+.. list-table:: Scan chains, R8
    :header-rows: 1
    :widths: 20 30 50
 
@@ -357,10 +354,10 @@ following table (R6).
      - ``core_clk``
      - 1,156 or 1,157
 
-The shift through all 16 chains was simulated on R6's netlist and passes.
-Capture cycles were not simulated, and no test patterns are delivered. S6
-meets shift-mode hold at every corner, with 0.058 ns of slack at the fast
-corner.
+The shift through all 16 chains was simulated on R8's netlist and passes.
+Capture cycles were not simulated, and no test patterns are delivered. S8
+meets shift-mode hold at every corner, with 0.056 ns of slack at the fast
+corner and 0.157 ns at the typical one.
 
 8. Power
 ========
@@ -377,12 +374,12 @@ Static IR drop is limited to 3% of the supply on each rail, and because the
 SoC grid's drop and the block's add, the limit is shared. The block's share
 is 0.25% (3.0 mV) on each rail, and the SoC grid has 2.75% (33.0 mV) from
 the supply pads to the block's feed points (the specification, section 7).
-S6 measured the block's own drop at the typical corner on the workload's
-power (51.38 mW), fed from 468 points on each net. These are the crossings
+S8 measured the block's own drop at the typical corner on the workload's
+power (57.44 mW), fed from 468 points on each net. These are the crossings
 with 13 VDD and 13 VSS TopMetal2 straps, 4.0 um wide at a pitch of 151.2 um.
 The results are given in the following table against the block's share.
 
-.. list-table:: Static IR drop inside the block, S6 on R6
+.. list-table:: Static IR drop inside the block, S8 on R8
    :header-rows: 1
    :widths: 20 40 40
 
@@ -390,11 +387,11 @@ The results are given in the following table against the block's share.
      - Drop
      - Part of the block's share
    * - VDD
-     - 0.0782% (0.938 mV)
-     - 31%
+     - 0.110% (1.32 mV)
+     - 44%
    * - VSS
-     - 0.0888% (1.065 mV)
-     - 36%
+     - 0.115% (1.38 mV)
+     - 46%
 
 The SoC grid must keep its own drop within its share. A coarser TopMetal2
 pitch feeds the block at fewer points and raises its drop, which then needs

@@ -128,6 +128,26 @@ are listed after the table.
      - 0 (router); DRC in S6
      - 1,568,881
      - 72,898
+   * - R7
+     - 027bd4b, clean clone
+     - two repairs on the routed layout, GDS, views; sign-off S7
+     - +0.088 (S7, slow)
+     - 0.000
+     - +0.052 (S7, fast)
+     - 0
+     - 0 (router); DRC clean in S7
+     - 1,603,000 (S7)
+     - 73,877
+   * - R8
+     - ccc6848, clean clone; limits stage of 5e65e70
+     - R7's flow, then the limits stage; sign-off S8, release run
+     - +0.088 (REL, slow)
+     - 0.000
+     - +0.055 (REL, fast)
+     - 0
+     - 0 (router); DRC clean in REL
+     - 1,603,210 (REL)
+     - 73,887
 
 .. list-table:: Run records
    :header-rows: 1
@@ -163,3 +183,7 @@ are listed after the table.
      - Gate clones as leaf drivers, trunk and upper tree on Metal4 and
        Metal5, outline for 26% growth, two repairs on the routed layout;
        layouts R5 and R6, sign-off run S6
+   * - :doc:`r10_closure`
+     - Hold repair clear of the synchronizers, electrical repair on
+       placement estimates, 25 fF leaf clusters, the limits stage; layouts
+       R7 and R8, sign-off runs S7 and S8, release 1.0

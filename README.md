@@ -8,74 +8,93 @@ a timing loop and phase-domain frequency correction, corrects its header
 (Golay) and payload (Reed-Solomon with erasures), and sends one record per
 burst to the MAC over AXI4-Stream. Registers sit on AXI4-Lite. The block,
 `brx_top`, is hardened flat on IHP SG13G2 with eight ring SRAMs and one queue
-SRAM, and 84% of its flops sit behind clock gates. **It is not signed off:**
-the latest routed layout is R6, checked by sign-off run S6 (SIGNOFF FAIL on
-electrical, antenna and clock pin slew items, all listed below and in
-signoff/pending). Release 1.0 has not been made, since items remain open.
+SRAM, and 84% of its flops sit behind clock gates. **Release 1.0 is signed off:** `signoff run
+signoff/brx_top.toml --release` on layout R8 at commit aca6f86 gave SIGNOFF
+PASS (30 checks passed; frozen, rebuilt, levels and faults not applicable),
+and the project's own scripts gave OWN SIGNOFF PASS on the same layout
+(runs/r10_release_r8.txt, runs/r10_own_signoff_r8.txt). Nothing is open in
+signoff/pending.
 
-![Routed brx_top, run R6](runs/layout_route.png)
+![Routed brx_top, layout R8](runs/layout_route.png)
 
 ## Targets and results
 
-Each figure names the run that made it (runs/runs.rst and its records). R6
-is the latest routed layout: commit 9e169cc through its first repair on the
-routed layout and e0d0f31 for its second, with its final nets renamed as in
-13062d4. S6 is `signoff run` on R6, made in four parts side by side, with
-crossings and the goals run again alone (runs/r09_clock_structure.rst), and R6's own-script figures come from
-`make own-signoff` on the same database.
+Each figure names the run that made it (runs/runs.rst and its records,
+runs/r10_closure.rst for R7 and R8). R8 is the final layout: `make signoff
+SIGNOFF_ARGS=--record` in a clean clone of ccc6848 with an empty build
+folder, brought to 5e65e70 and 0772bbe before its `limits` stage (those
+commits change no file that an earlier stage reads). S8 is the `signoff
+run` inside that `make signoff`; the figures of runs/signoff.csv come from a
+run of the recording checks on R8 (commit aca6f86), and REL is `signoff run
+--release` on R8 at aca6f86. R8's own-script figures come from `make
+own-signoff` in the same `make signoff`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, functional, every corner, 5% OCV, extracted | WNS >= 0 | +0.032 ns (slow) | S6 on R6 |
-| Hold, functional, every corner, extracted | >= 0 | +0.058 ns (fast) | S6 on R6 |
-| Shift mode at 25 MHz | slack >= 0 | setup +19.15 ns; hold +0.058 ns (fast), +0.160 ns (typical) | S6 on R6 |
-| Insertion, core with control | 2.7 ns | 2.319 ns | R6, clock report |
-| Skew, core with control | 0.6 ns | 0.481 ns | R6, clock report |
-| Insertion, each lane | 3.5 ns | 1.310 to 1.444 ns | R6, clock report |
-| Skew, within each lane | 0.5 ns | 0.414 to 0.448 ns | R6, clock report |
-| Clock pins: slew at typical; port registers near the mean | 150 ps; 2% or 300 ps | 40 pins up to 163.35 ps; port registers pass in both modes | S6 on R6 |
-| Gray pointer buses, both corners | 4.0 ns delay, 1.0 ns skew | 1.297 ns, 0.144 ns (slow); 0.508 ns, 0.045 ns (fast); report fails on a delay cell in lane 3's rd_gray bit 2 | R6, Gray report |
-| Lane latency, latest marker to aligned marker | 214.5 ns | 144.865 ns (RTL sweep plus layout insertion) | R6, lane latency |
-| Scan shift through all 16 chains | every chain | 16 of 16 pass | R6, scan shift |
-| Reset: no unknown control output after reset | none | 0 unknown samples | R6, reset X check |
-| Utilization | 53% within a point | 52.43% | R6, clock report |
-| Outline | about 1.4:1, die at most 6,000,000 um2 | 2,828.6 x 2,037.4 um (1.39:1), 5,763,128 um2 | S6 on R6 |
-| Clear time of eight V/D bursts, die area goals | 8,200 cycles; 6,000,000 um2 | 6,137 cycles; 5,763,128 um2 (goals pass) | bench workload run, S6 |
-| Electrical rules | none | 16 slew pins (up to 2.883 ns, limit 2.507) and 3 capacitance pins (up to 454.1 fF, limit 300) on two nets that the second repair's route lengthened | S6 on R6 |
-| Antennas | none | one net at 277 (limit 200) | S6 on R6 |
-| Routing, LVS, equivalence, crossings, power, grid, static IR | pass | pass; static drop 0.089%, workload power 51.38 mW | S6 on R6 |
-| Gate simulation, RTL against netlist | pass | pass: every run on the synthesized and final netlists from three random starts and all ones; RTL against netlist proved or sampled | S6 on R6 |
-| DRC | none | clean: main deck and extra-rule parts (the SRAMs are the kit's black boxes; density not checked) | S6 on R6 |
-| Bench, coverage, mutants | pass | pass: 11 runs, lines 99.4%, branches 97.5%, mutants 26 of 30 and 17 of 20 | S6 on R6 |
-| Cells | at most 122,000 synthesized | 51,941 synthesized (`synth_cells`); 72,898 placed | S6, `make cell-count` on R6 |
+| Setup, functional, every corner, 5% OCV, extracted | WNS >= 0 | +0.088 ns (slow) | REL on R8 |
+| Hold, functional, every corner, extracted | >= 0 | +0.056 ns (fast), +0.157 ns (typical) | REL on R8 |
+| Shift mode at 25 MHz | slack >= 0 | setup +18.66 ns; hold +0.056 ns at registers and +0.055 ns at the `ctrl_irq` output (fast), +0.157 ns (typical) | REL on R8 |
+| Insertion, core with control | 2.7 ns | 2.397 ns | R8, clock report |
+| Skew, core with control | 0.6 ns | 0.557 ns | R8, clock report |
+| Insertion, each lane | 3.5 ns | 1.310 to 1.443 ns | R8, clock report |
+| Skew, within each lane | 0.5 ns | 0.416 to 0.450 ns | R8, clock report |
+| Clock pins: slew at typical; port registers near the mean | 150 ps; 2% or 300 ps | 138.51 ps worst, 0 of 14,325 pins over; port registers pass in both modes | REL on R8 |
+| Gray pointer buses, both corners | 4.0 ns delay, 1.0 ns skew | 1.296 ns, 0.143 ns (slow); 0.508 ns, 0.049 ns (fast); every bus passes | R8, Gray report |
+| Lane latency, latest marker to aligned marker | 214.5 ns | 144.862 ns (RTL sweep plus layout insertion) | R8, lane latency |
+| Scan shift through all 16 chains | every chain | 16 of 16 pass | R8, scan shift |
+| Reset: no unknown control output after reset | none | 0 unknown samples | R8, reset X check |
+| Utilization | 53% within a point | 53.00% | R8, clock report |
+| Outline | about 1.4:1, die at most 6,000,000 um2 | 2,828.6 x 2,037.4 um (1.39:1), 5,763,128 um2 | REL on R8 |
+| Clear time of eight V/D bursts, die area goals | 8,200 cycles; 6,000,000 um2 | 6,137 cycles; 5,763,128 um2 (goals pass) | REL on R8 |
+| Electrical rules | none | pass: no pin over a limit; worst slew 0.552 ns (SRAM input, limit 0.595), capacitance 61.31 fF (SRAM output, limit 64), fanout 7 (8) at the slow corner | REL on R8 |
+| Antennas | none | pass | REL on R8 |
+| Routing, LVS, equivalence, crossings, power, grid, static IR | pass | pass; static drop 0.110% (VDD) and 0.115% (VSS) against the block's 0.25% share, workload power 57.44 mW | REL on R8 |
+| Gate simulation, RTL against netlist | pass | pass: every run on the synthesized and final netlists from three random starts and all ones; RTL against netlist proved or sampled | REL on R8 |
+| DRC | none | clean: the main deck in REL (a release of over 10,000 cells leaves the kit's extra rules out); main deck and extra rules in S8 still running at this commit (the SRAMs are the kit's black boxes; density not checked) | REL on R8 |
+| Bench, coverage, mutants | pass | pass: 11 runs, lines 99.4%, branches 97.5%, mutants 26 of 30 and 17 of 20 (survivors 14, 16, 17, 18, 92, 97, 105, read in tb/README.rst) | REL on R8 |
+| Record of the main figures | within 2% of runs/signoff.csv | pass: 14 figures, each equal to the record | REL on R8 |
+| Cells | at most 122,000 synthesized | 51,941 synthesized (`synth_cells`); 73,887 placed | REL, `make cell-count` on R8 |
 
 ## Status
 
-Closed in this round: clock gating throughout (257 gates in the RTL, cloned
-to 3,429 leaf drivers), the core and control clock tree within its
-insertion and skew targets with 246 delay cells in the trees (R4: 4,589),
-shift-mode hold at every corner, the outline and utilization, the
-synthesized netlist without ABC's buffers, the repeated routing code folded
-into shared procedures, and the review of the clock structure
-(doc/design_review.rst, section 3). RTL changes after the freeze are
-recorded in runs/r08_clock_gating.rst.
+Closed for release 1.0 (runs/r10_closure.rst): the core and control clock
+tree within its insertion and skew limits with 61 delay cells in the trees
+(R4: 4,589), register clock pins within 150 ps at the typical corner
+(leaf clusters cut at 25 fF), shift-mode hold at every corner, the
+electrical rules (a last repair stage with the extraction read 5% high and
+only the changed nets routed again), antennas, the Gray pointer report
+(hold repair kept clear of the synchronizers), utilization and outline,
+the synthesized netlist without ABC's buffers, and the record of sign-off
+figures. RTL changes after the freeze are recorded in
+runs/r08_clock_gating.rst.
 
-Open (signoff/pending): two nets over the slew and capacitance limits and
-one net over the antenna rule, which the second repair's own route left; the
-record of sign-off figures (runs/signoff.csv, still R4's), which needs a
-whole run; 40
-register clock pins up to 13 ps over the 150 ps slew limit at the typical
-corner; a hold delay cell in front of one Gray pointer synchronizer, which
-the project's Gray report fails; and the release, which waits for these.
-A whole `make signoff` from a clean checkout has not been run on the final
-commit; S6 was made in parts on the database that the flow wrote, and its
-second repair and final steps were run from the Makefile's commands by hand
-(runs/r09_clock_structure.rst).
+How the release was made: `make signoff SIGNOFF_ARGS=--record` ran in a
+clean clone of ccc6848 with an empty build folder (R8, S8). Before its
+`limits` stage the clone was brought to 5e65e70, which changed that stage
+alone, and to 0772bbe, which emptied signoff/pending. runs/signoff.csv was
+then recorded from R8 by the checks that give the recorded figures (aca6f86),
+and `signoff run --release` ran on R8 at aca6f86 beside the rest of S8.
+Commits after aca6f86 change documents, records and the cell-count script
+only. S8 itself had passed every check but its DRC part, which runs the
+kit's extra rules as well, when this was written.
+
+Not done or not checked: capture cycles of scan test were not simulated and
+no test patterns are delivered; the SRAMs are the kit's black boxes for DRC
+and LVS; density was not checked; the views' limits are listed in
+doc/integration.rst, section 1. Weaknesses seen and left: every tie cell
+serves one pin (3,728 ties); the flow's own fanout count in its repair
+reports reads one net over eight where sign-off reads at most seven, and
+that difference was not traced; `place_at_centroid` and `sink_centre` in
+flow/clock_tree.tcl could share one helper; the settings `sync_modules`,
+`view_corners` and `view_library_prefix` are read by nothing;
+`route_changed` (flow/limits.tcl) and `route_again` (flow/eco_procs.tcl)
+end with the same six lines, left as they are so that the flow stays the
+one that built R8.
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls (8 minutes on a clean
-clone of 43ae499 with an empty HOME). It runs `signoff run
+The test command is `make ci`, which `.ci/run` calls (611 s on a clean
+clone of aca6f86 with an empty HOME, beside a sign-off run). It runs `signoff run
 signoff/brx_top.toml --only lock,design,bench,coverage,mutants` beside the
 flow from synthesis through global placement with its checks (`make
 ci-flow`), then the floorplan and scan rule check, `signoff run --early` on
@@ -91,7 +110,7 @@ targets are listed in the following table.
 | `make check-floorplan` | Holds a database to the floorplan and scan rules |
 | `make cell-count` | Placed cells of a database by kind |
 | `make check-views`, `make check-views-selftest` | Reads the hand-off views against the layout and a sign-off run, and fails on the two bad inputs |
-| `make signoff` | The flow to GDS and views, `signoff run`, the project's own scripts and the views check |
+| `make signoff` | The flow to GDS, then `signoff run` beside the views and the project's own scripts, then the views check; `SIGNOFF_ARGS` passes options such as `--record` |
 
 build/ is created by the flow; each stage is redone only when the content of
 its inputs changes.
