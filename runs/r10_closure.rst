@@ -214,13 +214,17 @@ counts the ``limits`` buffers as repair buffers):
 
 S8 is the ``signoff run --record`` inside R8's ``make signoff``. Its checks
 before the DRC part all passed, with ``lock`` compared against the locked
-files; its DRC part, which also runs the kit's extra rules, was still
-running when this record was first written. The own scripts gave OWN SIGNOFF PASS
+files, and gave SIGNOFF PASS: 29 checks passed, frozen, rebuilt, levels
+and faults were not applicable, and the record was written, not compared.
+Its DRC part, with the kit's extra rules, took 5,878 s and found nothing
+(runs/r10_signoff_s8.txt). The own scripts gave OWN SIGNOFF PASS
 (runs/r10_own_signoff_r8.txt): reset X 0, scan 16 of 16 chains, Gray buses
 at most 1.296 ns and 0.143 ns (slow), 0.508 and 0.049 ns (fast), core and
 control insertion 2.397 ns with 0.557 ns of skew, lanes at most 1.443 ns
 and 0.450 ns, utilization 53.00%, lane latency 144.862 ns. The views check
-runs after S8 in the same ``make signoff``.
+ran after S8 in the same ``make signoff`` and passed, and ``make signoff``
+ended with exit status 0. runs/signoff.csv as S8 wrote it equals the one
+committed at aca6f86.
 
 S8 took an hour or more for its DRC part alone, so the record was not left
 to it. Once R8's GDS was written, the checks that give the recorded figures

@@ -145,7 +145,7 @@ are listed after the table.
      - 0.000
      - +0.055 (REL, fast)
      - 0
-     - 0 (router); DRC clean in REL
+     - 0 (router); DRC clean in REL and S8
      - 1,603,210 (REL)
      - 73,887
 

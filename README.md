@@ -8,11 +8,15 @@ a timing loop and phase-domain frequency correction, corrects its header
 (Golay) and payload (Reed-Solomon with erasures), and sends one record per
 burst to the MAC over AXI4-Stream. Registers sit on AXI4-Lite. The block,
 `brx_top`, is hardened flat on IHP SG13G2 with eight ring SRAMs and one queue
-SRAM, and 84% of its flops sit behind clock gates. **Release 1.0 is signed off:** `signoff run
-signoff/brx_top.toml --release` on layout R8 at commit aca6f86 gave SIGNOFF
-PASS (30 checks passed; frozen, rebuilt, levels and faults not applicable),
-and the project's own scripts gave OWN SIGNOFF PASS on the same layout
-(runs/r10_release_r8.txt, runs/r10_own_signoff_r8.txt). Nothing is open in
+SRAM, and 84% of its flops sit behind clock gates.
+
+**Release 1.0 is signed off.** `signoff run signoff/brx_top.toml --release`
+on layout R8 at commit aca6f86 gave SIGNOFF PASS (30 checks passed; frozen,
+rebuilt, levels and faults not applicable), and the project's own scripts
+gave OWN SIGNOFF PASS on the same layout (runs/r10_release_r8.txt,
+runs/r10_own_signoff_r8.txt). R8 was built by one `make signoff` from a
+clean clone with an empty build folder, which gave SIGNOFF PASS and OWN
+SIGNOFF PASS (S8, runs/r10_signoff_s8.txt). Nothing is open in
 signoff/pending.
 
 ![Routed brx_top, layout R8](runs/layout_route.png)
@@ -50,7 +54,7 @@ own-signoff` in the same `make signoff`.
 | Antennas | none | pass | REL on R8 |
 | Routing, LVS, equivalence, crossings, power, grid, static IR | pass | pass; static drop 0.110% (VDD) and 0.115% (VSS) against the block's 0.25% share, workload power 57.44 mW | REL on R8 |
 | Gate simulation, RTL against netlist | pass | pass: every run on the synthesized and final netlists from three random starts and all ones; RTL against netlist proved or sampled | REL on R8 |
-| DRC | none | clean: the main deck in REL (a release of over 10,000 cells leaves the kit's extra rules out); main deck and extra rules in S8 still running at this commit (the SRAMs are the kit's black boxes; density not checked) | REL on R8 |
+| DRC | none | clean: the main deck in REL (a release of over 10,000 cells leaves the kit's extra rules out); main deck and the kit's extra rules in S8 (the SRAMs are the kit's black boxes; density not checked) | REL and S8 on R8 |
 | Bench, coverage, mutants | pass | pass: 11 runs, lines 99.4%, branches 97.5%, mutants 26 of 30 and 17 of 20 (survivors 14, 16, 17, 18, 92, 97, 105, read in tb/README.rst) | REL on R8 |
 | Record of the main figures | within 2% of runs/signoff.csv | pass: 14 figures, each equal to the record | REL on R8 |
 | Cells | at most 122,000 synthesized | 51,941 synthesized (`synth_cells`); 73,887 placed | REL, `make cell-count` on R8 |
@@ -75,8 +79,10 @@ alone, and to 0772bbe, which emptied signoff/pending. runs/signoff.csv was
 then recorded from R8 by the checks that give the recorded figures (aca6f86),
 and `signoff run --release` ran on R8 at aca6f86 beside the rest of S8.
 Commits after aca6f86 change documents, records and the cell-count script
-only. S8 itself had passed every check but its DRC part, which runs the
-kit's extra rules as well, when this was written.
+only. S8 itself gave SIGNOFF PASS (29 passed; frozen, rebuilt, levels and
+faults not applicable, and the record written, not compared), its own
+scripts OWN SIGNOFF PASS and its views check PASS, and `make signoff` ended
+with exit status 0 (runs/r10_signoff_s8.txt).
 
 Not done or not checked: capture cycles of scan test were not simulated and
 no test patterns are delivered; the SRAMs are the kit's black boxes for DRC
