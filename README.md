@@ -99,8 +99,8 @@ one that built R8.
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls (611 s on a clean
-clone of aca6f86 with an empty HOME, beside a sign-off run). It runs `signoff run
+The test command is `make ci`, which `.ci/run` calls (620 s on a clean
+clone of 82ec9f7 with an empty HOME). It runs `signoff run
 signoff/brx_top.toml --only lock,design,bench,coverage,mutants` beside the
 flow from synthesis through global placement with its checks (`make
 ci-flow`), then the floorplan and scan rule check, `signoff run --early` on
