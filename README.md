@@ -97,6 +97,20 @@ flow/clock_tree.tcl could share one helper; the settings `sync_modules`,
 end with the same six lines, left as they are so that the flow stays the
 one that built R8.
 
+## Releases
+
+The following table gives each release, the commit that builds it and its
+sign-off run.
+
+| Release | Commit | Layout and sign-off |
+|---|---|---|
+| 1.0 | 0994529 | R8; `signoff run --release` SIGNOFF PASS on R8 at aca6f86, whose flow 0994529 keeps (commits after aca6f86 change documents, records and the cell-count script only) |
+| 1.1 | not yet released | power and area recovery at the 1.0 targets, in progress (section Status) |
+
+To rebuild a release, check its commit out into a clean clone with an empty
+build folder and run `make signoff`. The flow pins its thread count
+(`NUM_CORES` in the Makefile), so the layout repeats exactly.
+
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls (620 s on a clean
