@@ -78,7 +78,6 @@ set scan_swap {
   sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
   sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
 }
-set sync_modules         {brx_sync brx_reset_sync}
 
 # Chain index and the clock pin of the domain that it serves.
 set scan_chains {
