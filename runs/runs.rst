@@ -148,6 +148,16 @@ are listed after the table.
      - 0 (router); DRC clean in REL and S8
      - 1,603,210 (REL)
      - 73,887
+   * - R8 again
+     - 0994529, clean clone
+     - release 1.0 rebuilt to the final layout; ``signoff --only power``
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not counted
 
 .. list-table:: Run records
    :header-rows: 1
@@ -187,3 +197,6 @@ are listed after the table.
      - Hold repair clear of the synchronizers, electrical repair on
        placement estimates, 25 fF leaf clusters, the limits stage; layouts
        R7 and R8, sign-off runs S7 and S8, release 1.0
+   * - :doc:`r11_measure_1_0`
+     - Release 1.0 rebuilt and its power split by group, unit and repair,
+       ahead of release 1.1's recovery

@@ -111,6 +111,15 @@ To rebuild a release, check its commit out into a clean clone with an empty
 build folder and run `make signoff`. The flow pins its thread count
 (`NUM_CORES` in the Makefile), so the layout repeats exactly.
 
+Release 1.1 (power and area recovery at 1.0's targets) is in progress.
+Its first step measured release 1.0 again: the clock network takes 38.78 of
+57.44 mW, and its 1,410 sg13g2_buf_16 tree buffers 27.73 mW
+(runs/r11_measure_1_0.rst). The new leaf structure, the sized upper tree,
+shared ties and the outline that follow from them are not built yet, and
+1.1's targets (`power_mw` at most 46.0, `cell_area_um2` at most 1,475,000,
+a smaller die at 53% utilization, no margin of 1.0 given away) are not yet
+in signoff/brx_top.toml.
+
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls (620 s on a clean
