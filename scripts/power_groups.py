@@ -12,13 +12,13 @@ REPAIR_PREFIXES = ("place", "fanout", "wire", "load_slew", "max_cap", "rebuffer"
 
 def group_of(name, cell):
     base = name.rsplit(".", 1)[-1]
-    if cell.startswith(("RM_IHPSG13",)):
+    if cell.startswith("RM_IHPSG13"):
         return "SRAM macros"
     if cell.startswith("sg13g2_slgcp"):
         return "clock gates and clones"
     if re.match(r"sg13g2_s?dfr", cell) or cell.startswith(("sg13g2_sdfbbp", "sg13g2_dllrq")):
         return "registers"
-    if name.startswith(("clkbuf", "core_clk_trunk", "core_clk_upper")) or "_split_" in name and name.startswith("clkbuf"):
+    if name.startswith(("clkbuf", "core_clk_trunk", "core_clk_upper")):
         return "clock tree buffers"
     if "_clk_leaf_" in name:
         return "leaf buffers"
