@@ -53,8 +53,9 @@ global_place: pdn
 	  -- $(OPENROAD) flow/global_place.tcl
 
 place: global_place
-	@$(STAGE) place -i $(BRX_BUILD)/global_place.stamp flow/place.tcl $(FLOW_TCL) $(BRX_FUNC_SDC) \
-	  -o $(BRX_BUILD)/3_place.odb $(BRX_BUILD)/place_timing.txt \
+	@$(STAGE) place -i $(BRX_BUILD)/global_place.stamp flow/place.tcl flow/clock_tree.tcl $(FLOW_TCL) \
+	    $(BRX_FUNC_SDC) \
+	  -o $(BRX_BUILD)/3_place.odb $(BRX_BUILD)/place_timing.txt $(BRX_BUILD)/ties.txt \
 	  -- $(OPENROAD) flow/place.tcl
 
 BACKEND_TCL    := flow/backend.tcl $(FLOW_TCL)

@@ -752,40 +752,101 @@ reset, so that the reset also reaches them at clock edges. Across the block
 counted at each register's clock pin).
 
 The kit's only integrated clock gate, ``sg13g2_slgcp_1``, is a size-1 cell.
-Its output stage is that of a ``sg13g2_buf_1``: at the typical corner both
-reach about 132 ps of slew at 30 fF, against the 150 ps limit at register
-clock pins, and the gate takes about 40 ps longer. Every core and control
-register therefore hangs on exactly one leaf driver, either a clock gate or,
-for an ungated register, a ``sg13g2_buf_1``, and each leaf driver carries at
-most eight registers and 25 fF of pins and wire by the placement estimate.
-The routed leaf nets come out longer than that estimate: at 30 fF, layout
-R6 had 40 register clock pins up to 163 ps at the typical corner, so the
-cluster load was cut to 25 fF from R7 on. After placement the flow
-clones each gate once for every such cluster of its registers and places
-each clone at its cluster. The clones share the original's enable and test
-input. Lane gates drive their 16 entry registers through a short tree of
-their own.
+Its output stage is that of a ``sg13g2_buf_1``: at the slow corner, with
+0.1 ns of input slew, both give 0.17 ns of slew at 25 fF and 0.30 ns at
+45 fF, against the 150 ps limit at register clock pins at the typical
+corner. Release 1.0 therefore let each gate drive at most 25 fF of
+register clock pins and wire, and since eight clock pins alone take
+23.5 fF, a leaf held about three registers and the 257 gates were cloned to
+4,200 leaf gates.
+
+From release 1.1 every core and control register sits two cells below the
+upper tree:
+
+- A leaf buffer, a ``sg13g2_buf_2``, drives a cluster of at most eight
+  registers (the kit's fanout limit) within 40 fF of pins and wire by the
+  placement estimate. At 40 fF it gives 0.092 ns of slew at the typical
+  corner, which leaves room for the routed leaf nets, which come out longer
+  than their estimate (at 30 fF on a size-1 driver, layout R6 had 40
+  register clock pins up to 163 ps).
+- Above the leaf buffers, a clock gate drives at most eight of its own leaf
+  buffers (2.45 fF each) within 45 fF: 0.34 ns of delay and 0.30 ns of slew
+  at the slow corner. A gate whose leaf buffers need more such groups is
+  cloned, one clone per group, placed at the group's centre; the clones
+  share the original's enable, test input and clock.
+- Ungated registers get leaf buffers of the same load, and above them
+  branch buffers, ``sg13g2_buf_1``, the gate's output stage, with the same
+  group limits. A gated and an ungated register thus see the same number
+  and kind of stages below the tree.
+
+The leaf clusters are cut by recursive bisection of each gate's registers
+along the longer side of their spread, and the groups by the same cut of
+its leaf buffers. The flow builds this structure after placement (stage
+``gates``) and reports the cells and the largest estimated loads in
+``gates.txt``. Lane gates drive their 16 entry registers through a short
+tree of their own, as in release 1.0.
 
 4.2 Clock tree
 --------------
 
 Core and control form one balanced tree. A trunk of ``sg13g2_buf_16``
 cells runs from the ``core_clk`` pin on the north edge down the spine to the
-centre of the core registers' spread, and the tree builder spreads from the
-trunk's end to the leaf drivers, taking gates and ungated leaf buffers alike
-as its sinks, so that every core register sees the same number of stages.
-The SRAM clock pins hang on upper-tree nets, within the kit's fanout limit of
-eight, so that they are clocked before the registers that capture their read
-data. The trunk and upper tree are routed on Metal4 and Metal5 (about
-0.66 ohm/um), and only the leaf nets use the lower layers. ``ctrl_clk``
-enters next to ``core_clk`` and its tree is built the same way behind its
-mux. It is short, so a few delay cells in front of the mux's functional
-input bring its registers to the core registers' mean arrival.
+centre of the core registers' spread, one cell every 500 um. Below its end
+the tree builder spreads to the gates, their clones and the branch buffers
+of section 4.1, about 1,100 sinks (release 1.0: 4,871 gates and leaf
+buffers), so that every core register sees the same number of stages. The
+SRAM clock pins hang on upper-tree nets, within the kit's fanout limit of
+eight. The trunk and upper tree are routed on Metal4 and Metal5 (about
+0.66 ohm/um), and only the gate, branch and leaf nets use the lower layers.
+``ctrl_clk`` enters next to ``core_clk`` and its tree is built the same way
+behind its mux. It is short, so a few delay cells in front of the mux's
+functional input bring its registers to the core registers' mean arrival.
+In shift mode each lane mux's test input takes the core tree at the arrival
+that puts the lane registers' mean at the core registers' mean; where no
+upper-tree net within 600 um arrives by then, the input gets a chain of
+trunk buffers of its own from the nearest trunk cell.
 
-The tree's budget at the slow corner is derived in the following table from
-the kit's Liberty and the floorplan of section 7. The core registers span
-about 2,200 x 1,400 um, so the farthest leaf lies about 1,800 um from the
-trunk's end.
+Each level of the tree is sized for its load at the slow corner, from the
+kit's Liberty (0.1 ns input slew) and clock wire at about 0.14 fF/um:
+
+.. list-table:: Clock tree levels, slow corner
+   :header-rows: 1
+   :widths: 22 30 18 30
+
+   * - Level
+     - Load
+     - Cell
+     - Delay and slew
+   * - Trunk
+     - 500 um of Metal4 and Metal5 and the next cell, about 90 fF
+     - ``sg13g2_buf_16``
+     - 0.16 ns, 0.06 ns
+   * - Upper tree
+     - two to eight buffers over up to 600 um, 150 to 300 fF
+     - ``sg13g2_buf_16``
+     - 0.18 to 0.22 ns, at most 0.14 ns
+   * - Sink cluster
+     - up to eight gate or branch clock pins (4.6 or 2.1 fF) within 100 um,
+       50 to 80 fF
+     - ``sg13g2_buf_8``
+     - 0.16 to 0.18 ns, at most 0.08 ns
+   * - Gate or branch
+     - up to eight leaf buffers (2.45 fF) and wire, at most 45 fF
+     - ``sg13g2_slgcp_1``, ``sg13g2_buf_1``
+     - at most 0.34 ns, 0.30 ns
+   * - Leaf
+     - up to eight register clock pins and wire, at most 40 fF
+     - ``sg13g2_buf_2``
+     - at most 0.23 ns, 0.15 ns (typical 0.09 ns)
+
+The trunk stays at the largest size, since its cells drive the whole tree
+and their delay adds to every register. A ``sg13g2_buf_8`` tree over
+``sg13g2_buf_4`` sink clusters, tried on one placement, put the latest core
+register 0.29 ns later with the same skew.
+
+The tree's budget at the slow corner follows. The core registers span about
+2,200 x 1,400 um, so the farthest sink lies about 1,800 um from the trunk's
+end.
 
 .. list-table:: Core clock budget, slow corner
    :header-rows: 1
@@ -795,24 +856,29 @@ trunk's end.
      - Delay
      - Basis
    * - Trunk, pin to centre
-     - 0.50 ns
+     - 0.40 ns
      - ``sg13g2_buf_16`` every 500 um, about 1,000 um on Metal4 and Metal5
    * - Upper tree
-     - 1.50 ns
-     - five to six buffer levels at a fanout of eight above about 4,000 leaf
-       drivers, up to 1,800 um with detours
-   * - Leaf driver
-     - 0.30 ns
-     - ``sg13g2_slgcp_1`` or ``sg13g2_buf_1`` with 25 fF
+     - 1.10 to 1.55 ns
+     - four to five levels at a fanout of up to eight above about 1,100
+       sinks, up to 1,800 um with detours
+   * - Gate or branch
+     - 0.20 to 0.34 ns
+     - ``sg13g2_slgcp_1`` or ``sg13g2_buf_1`` with up to 45 fF
+   * - Leaf
+     - 0.20 to 0.30 ns
+     - ``sg13g2_buf_2`` with up to 40 fF
    * - Insertion, planned
-     - 2.30 ns
-     - limit 2.7 ns, 0.4 ns kept for routing
+     - 2.50 ns
+     - limit 2.7 ns
    * - Skew, planned
      - 0.50 ns
-     - gate against leaf buffer 0.05 ns, placement 0.35 ns, 5% OCV on the
+     - placement and loads 0.40 ns after the leaf balance, 5% OCV on the
        unshared control tree 0.10 ns; limit 0.6 ns
 
-The measured figures of each layout are given in runs/.
+Leaf buffers that arrive more than 0.45 ns before the latest register get
+delay cells in front of them. The measured figures of each layout are given
+in runs/.
 
 5. Memories
 ===========
@@ -898,9 +964,13 @@ the aligned marker is at most 3 x 54.107 + 6 x 8.695 = 214.5 ns.
 The core is sized so that cells and macros fill 53% of it. The macros take
 1,297,086 um2 (eight rings of 150,101 um2 and the queue of 96,266 um2). The
 cells are taken from the synthesized netlist with every flop as its scan
-twin, and grow by about a quarter through port buffers, the clock trees,
-repair and hold buffers. The following table derives the outline from the
-gated RTL's synthesis (``make synth``) and the growth that run R5 measured.
+twin, and grow through port buffers, the clock trees, repair and hold
+buffers. Release 1.0 grew by 26% (run R5 measured 24.8% through global
+route). Release 1.1's leaf structure (section 4.1), sized tree (section
+4.2) and shared ties cut that growth: on the 1.1 flow, run R12 measured
+15.2% at the clock tree stage (1,467,064 um2), and the routed repair adds
+about a third of a point more. The following table derives the outline from
+the gated RTL's synthesis (``make synth``) and that growth.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -916,17 +986,24 @@ gated RTL's synthesis (``make synth``) and the growth that run R5 measured.
      - 207,930 um2
      - 14,325 flops
    * - Growth to the routed layout
-     - 26%
-     - 24.8% through global route in R5, plus the routed repair
+     - 15.5%
+     - 15.2% through the clock tree stage in R12, plus the routed repair
    * - Cells, routed
-     - 1,603,958 um2
-     -
+     - 1,470,295 um2
+     - target at most 1,475,000 um2 (section 9)
    * - Core at 53%
-     - 5,473,000 um2
-     - 2,768.2 x 1,976.9 um, 1.40:1
+     - 5,222,660 um2
+     - 2,703.8 x 1,931.6 um, 1.40:1
    * - Die
-     - 5,763,000 um2
-     - 2,828.6 x 2,037.4 um with a 30.24 um margin; limit 6,000,000 um2
+     - 5,506,762 um2
+     - 2,764.3 x 1,992.1 um with a 30.24 um margin; limit 6,000,000 um2,
+       release 1.0 5,763,128 um2
+
+The margin between core and die edge is 30.24 um on each side, as in
+release 1.0: eight rows (63 sites), a multiple of both the site width and
+the row height, so that the core's rows and sites start on the grid. The
+pins sit on the die edge beyond it. Release 1.0's outline was 2,768.2 x 1,976.9 um
+of core in a 2,828.6 x 2,037.4 um die.
 
 The macros form two columns of four horizontal strips. In each column the top
 two face each other across channel A and the bottom two across channel B, and
@@ -985,3 +1062,43 @@ rate of section 1.1 and keep their marker skew within 15 words at their rate.
 The Gray bus delay and skew, the lane latency, clock insertion and skew,
 utilization, scan shift and the four-state reset run are the project's own
 scripts.
+
+9. Release 1.1 targets
+======================
+
+Release 1.1 keeps every target of release 1.0 and recovers power and area.
+Its own targets, which the sign-off configuration holds as goals, are:
+
+.. list-table:: Release 1.1 targets
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Figure
+     - Target
+     - Release 1.0
+   * - Workload power (``power_mw``)
+     - at most 46.0 mW
+     - 57.44 mW, of which the clock network 38.80 mW (``clock_power_mw``,
+       recorded beside it)
+   * - Standard cell area (``cell_area_um2``)
+     - at most 1,475,000 um2
+     - 1,603,210 um2
+   * - Die area (``die_area_um2``)
+     - below 5,763,128 um2, at 53% utilization within one point
+     - 5,763,128 um2
+   * - Setup slack, every mode and corner
+     - at least +0.088 ns
+     - +0.088 ns
+   * - Hold slack, every mode and corner
+     - at least +0.055 ns
+     - +0.0547 ns
+   * - Core and control skew, slow corner
+     - at most 0.557 ns
+     - 0.557 ns
+   * - Lane skew, slow corner
+     - at most 0.450 ns
+     - 0.450 ns
+
+The hold goal is set at +0.0546 ns, release 1.0's +0.054676 ns, which its
+reports print as +0.055 ns. The skews are the project's clock report's.
+

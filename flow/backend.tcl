@@ -5,9 +5,22 @@
 # ===========================================================================
 # Clock tree
 # ===========================================================================
-# The kit's fanout limit of 8 binds clock nets too, so no leaf cluster may
-# hold more sinks than that.
+# The kit's fanout limit of 8 binds clock nets too, so no cluster may hold
+# more sinks than that. Below the trunk the tree builder drives the gates,
+# clones and branch buffers, about 1,100 sinks instead of 1.0's 4,871. Each
+# level is sized for its load at the slow corner (specification, clock
+# tree): a sink cluster of up to eight gate clock pins (4.6 fF each) within
+# 100 um takes 50 to 80 fF with its wire, where a sg13g2_buf_8 gives 0.16 to
+# 0.18 ns and at most 0.08 ns of slew; the levels above drive two to eight
+# buffers over up to 600 um of Metal4 and Metal5, 150 to 300 fF, where a
+# sg13g2_buf_16 gives 0.18 to 0.22 ns and at most 0.14 ns of slew. On one
+# placement (run R12, clock tree stage), a sg13g2_buf_4 sink level under a
+# sg13g2_buf_8 tree put the latest core register at 2.806 ns and needed 583
+# balance cells; this sizing gave 2.512 ns with the same skew (0.527 ns),
+# and 741 tree buffers against 1.0's 1,410 sg13g2_buf_16.
 set cts_root_buffer      sg13g2_buf_16
+set cts_tree_buffer      sg13g2_buf_16
+set cts_sink_buffer      sg13g2_buf_8
 set cts_buffers          {sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size     8
 set cts_cluster_diameter 100
@@ -43,22 +56,32 @@ set trunk_spacing        500
 # of four and of sixteen regions ({1 4} and {1 4 4}) were slower.
 set upper_tree_fanouts   {1}
 
-# Leaf drivers. Every core and control register hangs on one leaf driver
-# below the tree builder's buffers: a clone of its clock gate, or for a
-# plain register a sg13g2_buf_1. The kit's only gate, sg13g2_slgcp_1, has the
-# output stage of a sg13g2_buf_1 (133 and 131 ps of slew at 30 fF, typical
-# corner) and about 40 ps more delay, so both drive clusters of the same load,
-# and the tree builder sees a gate and a plain leaf buffer as alike sinks.
-# A cluster is cut until its estimated load (clock pins and the wire of its
-# bounding box, typical corner) stays within 25 fF and within the fanout
-# limit of 8. At 30 fF the routed leaf nets of R6 came out longer than the
-# estimate, and 40 register clock pins read up to 163.35 ps at the typical
-# corner (limit 150); 25 fF leaves the estimate about 17% below that.
-set leaf_buffer          sg13g2_buf_1
-set leaf_max_load        0.025
+# Leaf structure. Every core and control register hangs on a leaf buffer,
+# and every leaf buffer on a clock gate or, for plain registers, on a branch
+# buffer. A leaf buffer drives a cluster of at most eight registers (the
+# kit's fanout limit), cut until its estimated load (clock pins and the wire
+# of its bounding box, typical corner) stays within 40 fF. Eight register
+# clock pins alone take 23.5 fF, so the 25 fF of the size-1 gates of 1.0
+# held a cluster to three registers and needed 4,200 gate clones. A
+# sg13g2_buf_2 gives 0.092 ns of slew at 40 fF (typical corner, 0.1 ns
+# input slew) against the limit of 150 ps, room for the routed leaf nets
+# of R6, which came out longer than their estimates.
+set leaf_buffer          sg13g2_buf_2
+set leaf_max_load        0.040
 set leaf_max_fanout      8
 set leaf_pin_capacitance 0.00294
 set leaf_wire_capacitance 0.000145
+
+# A gate or branch buffer drives at most eight leaf buffers (2.45 fF input
+# at the slow corner) within 45 fF: 0.34 ns of delay and 0.30 ns of slew at
+# the slow corner. The kit's only gate, sg13g2_slgcp_1, has the output stage
+# of a sg13g2_buf_1 (slow corner, 0.1 ns input slew: 0.266 and 0.226 ns of
+# delay, 0.173 and 0.170 ns of slew at 25 fF), so the branch buffer is a
+# sg13g2_buf_1 and gated and plain registers see matching stages.
+set branch_buffer        sg13g2_buf_1
+set gate_max_load        0.045
+set gate_max_fanout      8
+set leaf_input_capacitance 0.00245
 
 # Lane gates keep a tree from the tree builder below them, and are cloned
 # only for clusters of more than 32 registers.
@@ -88,8 +111,13 @@ set repair_tns_percent   100
 set repair_passes        10
 
 # The repair on the routed layout reads extracted parasitics, the same as
-# sign-off's, so it keeps a smaller hold margin than the stages before it.
-set eco_hold_margin      0.05
+# sign-off's, so it keeps smaller margins than the stages before it. Release
+# 1.1's goals keep 1.0's slack, +0.088 ns setup and +0.055 ns hold, where
+# 1.0 repaired to +0.05 ns hold and 0.0 setup and ended at +0.0547 and
+# +0.088; the margins sit above the goals, since sign-off reads its own
+# extraction 1% higher at the slow corner.
+set eco_hold_margin      0.065
+set eco_setup_margin     0.10
 
 # Hold margin of the shift session on the routed layout. Sign-off also times
 # the typical corner, which the flow does not load.

@@ -32,15 +32,48 @@ foreach gate $gates {
 }
 
 # ===========================================================================
-# Clones
+# Leaf buffers, gate clones and branch buffers
 # ===========================================================================
-# Each core and control gate drives its registers itself, so its registers
-# are cut into clusters of the leaf load, and each cluster gets a gate at its
-# centre. The original keeps the first cluster, and each clone takes the
-# original's GATE, SCE and CLK nets. Lane gates keep a tree from the tree
-# builder and are cloned only for more than a cluster of registers.
+# Every core and control register sits two cells below the upper tree: a
+# leaf buffer that drives a cluster of at most eight registers within the
+# leaf load, and above it a clock gate, or for a plain register a branch
+# buffer, that drives at most eight leaf buffers within the gate load. A
+# gate whose leaf buffers need more than one such group is cloned, one
+# clone per group at the group's centre; each clone takes the original's
+# GATE, SCE and CLK nets, and the original keeps the first group. Lane
+# gates keep a tree from the tree builder and are cloned only for more than
+# a cluster of registers.
+set leaf_master [[ord::get_db] findMaster $leaf_buffer]
+set branch_master [[ord::get_db] findMaster $branch_buffer]
+set leaf_index [dict create core_clk 0 ctrl_clk 0]
+
+# Leaf buffers on the load clusters of a list of register clock pins that
+# now hang on net: each cluster moves to the output of a new leaf buffer at
+# its centre, whose input stays unconnected. Returns the buffers' inputs as
+# {iterm x y}.
+proc leaf_buffers_for {block port net registers} {
+  global leaf_master leaf_index
+  set inputs {}
+  foreach cluster [load_clusters [sink_locations $registers]] {
+    set index [dict get $leaf_index $port]
+    dict incr leaf_index $port
+    set buffer [odb::dbInst_create $block $leaf_master ${port}_leaf_$index]
+    drive_cluster $block $buffer X $net ${port}_leaf_${index}_net $cluster
+    place_at_centroid $buffer $cluster
+    lappend inputs [$buffer findITerm A]
+  }
+  return [sink_locations $inputs]
+}
+
+# Groups of leaf buffer inputs that one gate or branch buffer drives.
+proc leaf_groups {inputs} {
+  global gate_max_fanout gate_max_load leaf_input_capacitance
+  return [load_clusters $inputs $gate_max_fanout $gate_max_load $leaf_input_capacitance]
+}
+
 set clones 0
 set cloned_gates 0
+set gate_leaf_buffers 0
 set dbu [$block getDbUnitsPerMicron]
 foreach gate $gates {
   set gclk [output_net $gate]
@@ -48,43 +81,50 @@ foreach gate $gates {
     continue
   }
   set loads [lsearch -all -inline -not [$gclk getITerms] [driver_of $gclk]]
+  if {![llength $loads]} {
+    continue
+  }
   set clock_net [[$gate findITerm CLK] getNet]
   if {$clock_net eq $core_root || $clock_net eq $ctrl_root} {
-    set clusters [load_clusters [sink_locations $loads]]
+    set port [expr {$clock_net eq $core_root ? "core_clk" : "ctrl_clk"}]
+    set inputs [leaf_buffers_for $block $port $gclk $loads]
+    incr gate_leaf_buffers [llength $inputs]
+    set groups [leaf_groups $inputs]
+    foreach input [lindex $groups 0] {
+      [lindex $input 0] connect $gclk
+    }
   } elseif {[llength $loads] > $lane_gate_cluster_size} {
-    set clusters [bisect_sinks [sink_locations $loads] $lane_gate_cluster_size \
+    set groups [bisect_sinks [sink_locations $loads] $lane_gate_cluster_size \
       [expr {$lane_gate_cluster_span * $dbu}]]
   } else {
     continue
   }
-  place_at_centroid $gate [lindex $clusters 0]
-  if {[llength $clusters] == 1} {
+  place_at_centroid $gate [lindex $groups 0]
+  if {[llength $groups] == 1} {
     continue
   }
   incr cloned_gates
   set index 0
-  foreach cluster [lrange $clusters 1 end] {
+  foreach group [lrange $groups 1 end] {
     incr index
     set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone_$index"]
     foreach pin {GATE SCE CLK} {
       [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
     }
-    drive_cluster $block $clone GCLK $gclk "[$gclk getName]_clone_$index" $cluster
-    place_at_centroid $clone $cluster
+    drive_cluster $block $clone GCLK $gclk "[$gclk getName]_clone_$index" $group
+    place_at_centroid $clone $group
     lappend gates $clone
     incr clones
   }
 }
-puts "clock gates cloned: $cloned_gates, clones: $clones"
+puts "clock gates cloned: $cloned_gates, clones: $clones, gate leaf buffers: $gate_leaf_buffers"
 
-# ===========================================================================
-# Plain leaf buffers
-# ===========================================================================
-# The plain core and control registers get leaf buffers on clusters of the
-# same load as a gate's, so that every register sits one leaf driver below
-# the tree.
-set leaf_buffers 0
-set leaf_master [[ord::get_db] findMaster $leaf_buffer]
+# The plain core and control registers get leaf buffers of the same load,
+# and branch buffers of the same size as a gate's output stage above them,
+# so that a plain register sits as many stages below the tree as a gated
+# one.
+set plain_leaf_buffers 0
+set branch_buffers 0
 foreach {root port} [list $core_root core_clk $ctrl_root ctrl_clk] {
   set registers {}
   foreach iterm [$root getITerms] {
@@ -94,17 +134,19 @@ foreach {root port} [list $core_root core_clk $ctrl_root ctrl_clk] {
       lappend registers $iterm
     }
   }
+  set inputs [leaf_buffers_for $block $port $root $registers]
+  incr plain_leaf_buffers [llength $inputs]
   set index 0
-  foreach cluster [load_clusters [sink_locations $registers]] {
-    set buffer [odb::dbInst_create $block $leaf_master ${port}_leaf_$index]
+  foreach group [leaf_groups $inputs] {
+    set buffer [odb::dbInst_create $block $branch_master ${port}_branch_$index]
     [$buffer findITerm A] connect $root
-    drive_cluster $block $buffer X $root ${port}_leaf_${index}_net $cluster
-    place_at_centroid $buffer $cluster
+    drive_cluster $block $buffer X $root ${port}_branch_${index}_net $group
+    place_at_centroid $buffer $group
     incr index
-    incr leaf_buffers
+    incr branch_buffers
   }
 }
-puts "plain leaf buffers: $leaf_buffers"
+puts "plain leaf buffers: $plain_leaf_buffers, branch buffers: $branch_buffers"
 
 # ===========================================================================
 # Enable buffering and legal placement
@@ -139,24 +181,42 @@ foreach gate $gates {
   }
   lappend sizes_after $loads
 }
-set largest_load 0.0
+# Estimated loads: of the leaf buffers (register clock pins) and of the
+# gates and branch buffers (leaf buffer inputs).
+set largest_leaf_load 0.0
+set largest_group_load 0.0
 foreach inst [$block getInsts] {
-  if {[is_clock_gate $inst] || [string match *_clk_leaf_* [$inst getName]]} {
-    set net [output_net $inst]
-    set sinks [sink_locations [lsearch -all -inline -not [$net getITerms] [driver_of $net]]]
-    if {[llength $sinks] && [llength $sinks] <= $leaf_max_fanout} {
-      set largest_load [expr {max($largest_load, [cluster_load $sinks])}]
-    }
+  set name [$inst getName]
+  set leaf [regexp {^(core|ctrl)_clk_leaf_[0-9]+$} $name]
+  set group [expr {[regexp {^(core|ctrl)_clk_branch_[0-9]+$} $name]
+                   || ([is_clock_gate $inst] && [[[$inst findITerm CLK] getNet] getName] in
+                       [list [$core_root getName] [$ctrl_root getName]])}]
+  if {!$leaf && !$group} {
+    continue
+  }
+  set net [output_net $inst]
+  set sinks [sink_locations [lsearch -all -inline -not [$net getITerms] [driver_of $net]]]
+  if {![llength $sinks]} {
+    continue
+  }
+  if {$leaf} {
+    set largest_leaf_load [expr {max($largest_leaf_load, [cluster_load $sinks])}]
+  } else {
+    set largest_group_load [expr {max($largest_group_load, [cluster_load $sinks $leaf_input_capacitance])}]
   }
 }
 puts $report [format "%-34s %8d %8d" "clock gates" [llength $sizes_before] [llength $sizes_after]]
 puts $report [format "%-34s %8d %8d" "gated registers" [tcl::mathop::+ {*}$sizes_before] [tcl::mathop::+ {*}$sizes_after]]
 puts $report [format "%-34s %8d %8d" "largest gate (registers)" \
   [tcl::mathfunc::max {*}$sizes_before] [tcl::mathfunc::max {*}$sizes_after]]
-puts $report [format "%-34s %8d %8d" "plain leaf buffers" 0 $leaf_buffers]
-puts $report [format "%-34s %8s %8.1f" "largest leaf load, estimate (fF)" "" [expr {1000 * $largest_load}]]
+puts $report [format "%-34s %8d %8d" "gate leaf buffers" 0 $gate_leaf_buffers]
+puts $report [format "%-34s %8d %8d" "plain leaf buffers" 0 $plain_leaf_buffers]
+puts $report [format "%-34s %8d %8d" "branch buffers" 0 $branch_buffers]
+puts $report [format "%-34s %8s %8.1f" "largest leaf load, estimate (fF)" "" [expr {1000 * $largest_leaf_load}]]
+puts $report [format "%-34s %8s %8.1f" "largest gate load, estimate (fF)" "" [expr {1000 * $largest_group_load}]]
 puts $report ""
 puts $report "leaf load $leaf_max_load pF, fanout $leaf_max_fanout, leaf buffer $leaf_buffer"
+puts $report "gate load $gate_max_load pF, fanout $gate_max_fanout, branch buffer $branch_buffer"
 close $report
 puts [exec cat $build_dir/gates.txt]
 

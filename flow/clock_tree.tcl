@@ -392,10 +392,14 @@ proc bisect_sinks {sinks size {span 1e12}} {
                  [bisect_sinks [lrange $sorted $cut end] $size $span]]
 }
 
-# Estimated load of a leaf driver at the centre of a cluster of {iterm x y}:
-# the clock pins and a Steiner tree over the bounding box, in pF.
-proc cluster_load {sinks} {
+# Estimated load of a driver at the centre of a cluster of {iterm x y}: the
+# input pins, each of pin_cap (pF, a register clock pin by default), and a
+# Steiner tree over the bounding box, in pF.
+proc cluster_load {sinks {pin_cap ""}} {
   global leaf_pin_capacitance leaf_wire_capacitance
+  if {$pin_cap eq ""} {
+    set pin_cap $leaf_pin_capacitance
+  }
   set count [llength $sinks]
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
@@ -405,21 +409,28 @@ proc cluster_load {sinks} {
   # Steiner length over half-perimeter, by pin count (driver included)
   set factors {1.0 1.0 1.0 1.0 1.08 1.15 1.22 1.28 1.34 1.40}
   set factor [lindex $factors [expr {min($count + 1, [llength $factors] - 1)}]]
-  return [expr {$count * $leaf_pin_capacitance + $factor * $span * $leaf_wire_capacitance}]
+  return [expr {$count * $pin_cap + $factor * $span * $leaf_wire_capacitance}]
 }
 
 # Splits a list of {iterm x y} in halves along the longer side until every
 # cluster is within the fanout limit and its estimated load within the
-# leaf limit.
-proc load_clusters {sinks} {
+# load limit: by default the leaf limits for register clock pins, or the
+# given fanout, load (pF) and input pin capacitance (pF).
+proc load_clusters {sinks {max_fanout ""} {max_load ""} {pin_cap ""}} {
   global leaf_max_load leaf_max_fanout
+  if {$max_fanout eq ""} {
+    set max_fanout $leaf_max_fanout
+  }
+  if {$max_load eq ""} {
+    set max_load $leaf_max_load
+  }
   set count [llength $sinks]
-  if {$count <= 1 || ($count <= $leaf_max_fanout && [cluster_load $sinks] <= $leaf_max_load)} {
+  if {$count <= 1 || ($count <= $max_fanout && [cluster_load $sinks $pin_cap] <= $max_load)} {
     return [list $sinks]
   }
   set clusters {}
   foreach half [bisect_sinks $sinks [expr {($count + 1) / 2}]] {
-    lappend clusters {*}[load_clusters $half]
+    lappend clusters {*}[load_clusters $half $max_fanout $max_load $pin_cap]
   }
   return $clusters
 }
@@ -431,20 +442,32 @@ proc sink_locations {iterms} {
   }]
 }
 
-# Places an instance with its centre at the mean of a cluster's pins.
-proc place_at_centroid {inst cluster} {
+# Mean location of a list of entries whose first element is an iterm, such
+# as {iterm x y} clusters or {iterm gated} sinks, in dbu.
+proc mean_location {entries} {
   set x 0.0
   set y 0.0
-  foreach sink $cluster {
-    set x [expr {$x + [lindex $sink 1]}]
-    set y [expr {$y + [lindex $sink 2]}]
+  foreach entry $entries {
+    lassign [[lindex $entry 0] getAvgXY] found px py
+    set x [expr {$x + $px}]
+    set y [expr {$y + $py}]
   }
+  set count [expr {max(1, [llength $entries])}]
+  return [list [expr {int($x / $count)}] [expr {int($y / $count)}]]
+}
+
+# Places an instance with its centre at a point (dbu).
+proc place_centred {inst point} {
   set master [$inst getMaster]
-  set x [expr {int($x / [llength $cluster] - [$master getWidth] / 2)}]
-  set y [expr {int($y / [llength $cluster] - [$master getHeight] / 2)}]
+  lassign $point x y
   $inst setOrient R0
-  $inst setLocation $x $y
+  $inst setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]
   $inst setPlacementStatus PLACED
+}
+
+# Places an instance with its centre at the mean of a cluster's pins.
+proc place_at_centroid {inst cluster} {
+  place_centred $inst [mean_location $cluster]
 }
 
 # A new net of the same signal type as model, driven by output of inst and
@@ -462,19 +485,6 @@ proc drive_cluster {block inst output model name cluster} {
 # ===========================================================================
 # Trunk
 # ===========================================================================
-# Mean location of the register clock pins below a net, in dbu.
-proc sink_centre {sinks} {
-  set x 0.0
-  set y 0.0
-  foreach sink $sinks {
-    lassign [[lindex $sink 0] getAvgXY] found sx sy
-    set x [expr {$x + $sx}]
-    set y [expr {$y + $sy}]
-  }
-  set count [expr {max(1, [llength $sinks])}]
-  return [list [expr {int($x / $count)}] [expr {int($y / $count)}]]
-}
-
 # Centre of the bounding box of the register clock pins below a net, in
 # dbu: the point whose farthest register is nearest.
 proc sink_span_centre {sinks} {
@@ -532,6 +542,34 @@ proc buffer_chain {block input points cell name} {
   return $input
 }
 
+# A chain of buffers from the core trunk net whose driver lies nearest to
+# an iterm, across first and then down, one buffer at the trunk driver and
+# the rest at equal steps of at most spacing (um), the last at the iterm.
+# Returns the last buffer's output net.
+proc trunk_branch {block iterm cell spacing name} {
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_distance 1e12
+  foreach net [$block getNets] {
+    if {![regexp {^core_clk_trunk_[0-9]+_net$} [$net getName]]} {
+      continue
+    }
+    lassign [[[driver_of $net] getInst] getLocation] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+      set start [list $dx $dy]
+    }
+  }
+  if {$best eq ""} {
+    error "no core trunk net for [$iterm getName]"
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set steps [expr {max(1, int(ceil($best_distance / ($spacing * $dbu))))}]
+  return [buffer_chain $block $best [chain_points $start [list $x $y] $steps 0] $cell $name]
+}
+
 # A chain of buffers from a clock pin to a point, down first and then
 # across, one at the pin and the rest at equal steps of at most spacing
 # (um). Every load of the pin's net moves to the last buffer's output,
@@ -575,10 +613,7 @@ proc build_upper_tree {block net loads fanouts cell name} {
     set output [odb::dbNet_create $block ${name}_${index}_net]
     $output setSigType CLOCK
     [$buffer findITerm X] connect $output
-    lassign [sink_centre $region] x y
-    $buffer setOrient R0
-    $buffer setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]
-    $buffer setPlacementStatus PLACED
+    place_at_centroid $buffer $region
     lappend taps {*}[build_upper_tree $block $output [lmap sink $region {lindex $sink 0}] \
       [lrange $fanouts 1 end] $cell ${name}_$index]
     incr index
@@ -672,11 +707,12 @@ proc split_wide_nets {block limit} {
 # Tree cells
 # ===========================================================================
 # Cells of every clock tree by kind: trunk buffers, tree buffers, delay
-# cells, gates, gate clones, gate leaf buffers and plain leaf buffers.
+# cells, gates, gate clones, branch buffers, gate leaf buffers and plain
+# leaf buffers.
 proc report_tree_cells {file title} {
   global balance_cells
   set block [ord::get_db_block]
-  set kinds {trunk 0 tree 0 delay 0 gate 0 clone 0 "gate leaf" 0 "plain leaf" 0}
+  set kinds {trunk 0 tree 0 delay 0 gate 0 clone 0 branch 0 "gate leaf" 0 "plain leaf" 0}
   set nets {}
   foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] eq "CLOCK" || [string match *clk* [$bterm getName]]} {
@@ -706,12 +742,14 @@ proc report_tree_cells {file title} {
       } elseif {[is_tree_buffer $inst]} {
         if {[regexp {^[a-z]+_clk_trunk_[0-9]+$} $name]} {
           set kind trunk
-        } elseif {[lsearch -exact $balance_cells $master] >= 0 || [string match delaybuf* $name]} {
-          set kind delay
-        } elseif {[regexp {_leaf_[0-9]+$} $name] && [is_gate_output [[$inst findITerm A] getNet]]} {
+        } elseif {[regexp {^[a-z]+_clk_leaf_[0-9]+$} $name] && [is_gate_output [[$inst findITerm A] getNet]]} {
           set kind "gate leaf"
         } elseif {[regexp {^[a-z]+_clk_leaf_[0-9]+$} $name]} {
           set kind "plain leaf"
+        } elseif {[regexp {^[a-z]+_clk_branch_[0-9]+$} $name]} {
+          set kind branch
+        } elseif {[lsearch -exact $balance_cells $master] >= 0 || [string match delaybuf* $name]} {
+          set kind delay
         } else {
           set kind tree
         }
@@ -741,9 +779,10 @@ proc report_tree_cells {file title} {
 # Insertion budget
 # ===========================================================================
 # Splits the late arrival at a register clock pin into trunk (to the end of
-# the core trunk), upper tree (down to the gate or the leaf driver), gate
-# (gate and its leaf buffer, or a gate that drives its registers itself)
-# and leaf (leaf driver and its wire).
+# the core trunk), upper tree (down to the gate or branch buffer, or to the
+# leaf driver without one), gate (gate or branch buffer with its wire to the
+# leaf buffer, or a gate that drives its registers itself) and leaf (leaf
+# driver and its wire).
 proc insertion_budget {iterm trunk_end} {
   set total [arrival $iterm]
   set leaf_driver [[driver_of [$iterm getNet]] getInst]
@@ -754,8 +793,10 @@ proc insertion_budget {iterm trunk_end} {
   if {![is_clock_gate $leaf_driver]} {
     set above [driver_of [[$leaf_driver findITerm A] getNet]]
   }
-  if {$above ne "" && [is_clock_gate [$above getInst]]} {
-    set tree_end [arrival [[$above getInst] findITerm CLK]]
+  if {$above ne "" && ([is_clock_gate [$above getInst]]
+                        || [regexp {_clk_branch_[0-9]+$} [[$above getInst] getName]])} {
+    set tree_end [arrival [[$above getInst] findITerm \
+      [expr {[is_clock_gate [$above getInst]] ? "CLK" : "A"}]]]
     set gate_time [expr {$leaf_input - $tree_end}]
   }
   set leaf_time [expr {$total - $leaf_input}]

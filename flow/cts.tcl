@@ -103,6 +103,8 @@ foreach lane {0 1 2 3} {
 clock_tree_synthesis \
   -clk_nets [join [lmap net $tree_nets {$net getName}] " "] \
   -root_buf $cts_root_buffer \
+  -tree_buf $cts_tree_buffer \
+  -sink_clustering_buffer $cts_sink_buffer \
   -buf_list $cts_buffers \
   -sink_clustering_enable \
   -sink_clustering_size $cts_cluster_size \
@@ -208,8 +210,18 @@ foreach {iterm net_name} $mux_test_pins {
   set tap [test_input_tap $core_tree_nets $iterm $target]
   $iterm connect $tap
   estimate_parasitics -placement
-  set shift [expr {$target - [arrival $iterm]}]
   regsub -all {[^A-Za-z0-9_]+} [$mux getName] _ name
+  # With one leaf stage more below the gates, the tree reaches the west
+  # band later, and no net within reach of a lane mux arrives by its
+  # target: the lane inputs landed on leaf nets 1.0 ns late. Such an input
+  # gets a chain of trunk buffers of its own from the nearest trunk net.
+  if {[arrival $iterm] > $target + $balance_tolerance} {
+    $iterm disconnect
+    set tap [trunk_branch $block $iterm $trunk_buffer $trunk_spacing core_clk_trunk_${name}]
+    $iterm connect $tap
+    estimate_parasitics -placement
+  }
+  set shift [expr {$target - [arrival $iterm]}]
   set cells [delay_branch $block [list $iterm] [list [list $iterm 0]] $shift ${name}_test]
   puts [format "%s A1: target %.3f ns, on %s, %d delay cells, arrival %.3f ns" [$mux getName] \
     $target [$tap getName] $cells [arrival $iterm]]

@@ -40,7 +40,7 @@ buffer_limit_pins $block $name
 # ===========================================================================
 repair_hold_clear_of_synchronizers $block $eco_hold_margin -allow_setup_violations
 set_case_analysis 0 [get_ports $scan_enable]
-repair_timing -setup -setup_margin 0.0 -repair_tns $repair_tns_percent -max_passes $repair_passes
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $repair_tns_percent -max_passes $repair_passes
 unset_case_analysis [get_ports $scan_enable]
 
 # ===========================================================================
@@ -83,7 +83,7 @@ global_connect
 # ===========================================================================
 # Route again
 # ===========================================================================
-set antenna_nets [route_again $block $signatures $name]
+set antenna_nets [route_edited $block $signatures $name all]
 
 # ===========================================================================
 # Reports

@@ -30,32 +30,32 @@ proc shift_session {database spef prefix {edits ""}} {
     > $build_dir/logs/[file tail $prefix].log 2>@1
 }
 
-# Signal nets with more loads than the limit, antenna diodes aside. The
-# timer's own fanout count stopped the session with a crash here.
+# Signal and clock nets with more loads than the limit, as {net loads},
+# antenna diodes aside. A load is an input pin of a cell or a port that the
+# net drives out; a port that drives the net in is its driver. The timer's
+# own fanout count stopped the session with a crash here.
 proc fanout_violations {block limit} {
-  set count 0
+  set found {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" && [$net getSigType] ne "CLOCK"} {
       continue
     }
-    set loads [llength [$net getBTerms]]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+    set loads 0
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] ne "INPUT"} {
         incr loads
       }
     }
-    # A port that the net drives out counts as a load, one that drives it in
-    # does not.
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        incr loads -1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+        incr loads
       }
     }
     if {$loads > $limit} {
-      incr count
+      lappend found [list [$net getName] $loads]
     }
   }
-  return $count
+  return $found
 }
 
 # Pins over the slew, capacitance and fanout limits at either corner, and
@@ -67,7 +67,7 @@ proc report_eco {block file title} {
   set figures [dict create \
     slew [sta::max_slew_violation_count] \
     capacitance [sta::max_capacitance_violation_count] \
-    fanout [fanout_violations $block $repair_max_fanout]]
+    fanout [llength [set fanout_nets [fanout_violations $block $repair_max_fanout]]]]
   set_case_analysis 0 [get_ports $scan_enable]
   set worst [find_timing_paths -corner slow -sort_by_slack -group_path_count 1]
   dict set figures setup [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : 0.0}]
@@ -88,6 +88,11 @@ proc report_eco {block file title} {
   puts $report ""
   dict for {name value} $figures {
     puts $report [format "%-12s %s" $name $value]
+  }
+  close $report
+  set report [open $file a]
+  foreach entry $fanout_nets {
+    puts $report [format "fanout over %d: %s, %d loads" $repair_max_fanout {*}$entry]
   }
   close $report
   report_check_types -max_slew -max_capacitance -violators >> $file
@@ -298,25 +303,40 @@ proc apply_edits {block file} {
 # ===========================================================================
 # Route again
 # ===========================================================================
-# Every net loses its wires, global routing updates the guides of the nets
-# that changed, and the detailed router routes the whole layout again from
-# the guides. Routing only the changed nets around the wires of the others
-# left about 600 Metal2 shorts that the router did not clear in ten
-# iterations, where new and resized cells sat under kept wires. Returns the
-# count of nets that break the antenna rules.
-proc route_again {block signatures name} {
+# Routes the layout again after an edit; signatures are the nets' pins
+# before it. With scope "all", every net loses its wires, global routing
+# updates the guides of the nets that changed, and the detailed router
+# routes the whole layout again from the guides: routing only the changed
+# nets around the wires of the others left about 600 Metal2 shorts that the
+# router did not clear in ten iterations, where new and resized cells sat
+# under kept wires. With scope "changed", only the nets that changed lose
+# their wires, for an edit of a few cells whose route must not move the
+# rest: every net routed again comes out a little different, and on R6 the
+# second repair's route took nets that had been within their limits over
+# them. Returns the count of nets that break the antenna rules.
+proc route_edited {block signatures name scope} {
   global build_dir
+  if {$scope ne "all" && $scope ne "changed"} {
+    error "route_edited: scope $scope is neither all nor changed"
+  }
   set changed 0
   dict for {net pins} [net_signatures $block] {
     if {![dict exists $signatures $net] || [dict get $signatures $net] ne $pins} {
       incr changed
+      if {$scope eq "changed"} {
+        set wire [[$block findNet $net] getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+      }
     }
   }
-  puts "nets changed by the repair: $changed"
-
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+  puts "nets changed by the repair: $changed, routed again: $scope"
+  if {$scope eq "all"} {
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
   }
   global_route -end_incremental -allow_congestion \

@@ -18,8 +18,10 @@
 # put 7 buffers in and left one SRAM address pin at 0.61 ns (limit 0.60)
 # and one net at the capacitance limit that it had not touched. The stage
 # therefore extracts its result and repeats, at most limit_rounds times,
-# until no pin is over a limit with the margin. Timing is not repaired here;
-# the stage reports it before and after.
+# until no pin is over a limit with the margin, and says so when the bound
+# ends the rounds with pins still over. Each layout is extracted once: the
+# final one is that of the last round, or the input's when no round ran.
+# Timing is not repaired here; the stage reports it before and after.
 
 source [file dirname [info script]]/common.tcl
 source $flow_dir/backend.tcl
@@ -27,32 +29,6 @@ source $flow_dir/eco_procs.tcl
 
 set limit_margin 1.05
 set limit_rounds 4
-
-# Only the nets that changed lose their wires, and the others keep theirs,
-# for an edit of a few cells whose route must not move the rest: every net
-# routed again by route_again comes out a little different, and on R6 the
-# second repair's route took nets that had been within their limits over
-# them. Returns the count of nets that break the antenna rules.
-proc route_changed {block signatures name} {
-  global build_dir
-  set changed 0
-  dict for {net pins} [net_signatures $block] {
-    if {![dict exists $signatures $net] || [dict get $signatures $net] ne $pins} {
-      set wire [[$block findNet $net] getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      incr changed
-    }
-  }
-  puts "nets changed by the repair, routed again: $changed"
-  global_route -end_incremental -allow_congestion \
-    -congestion_report_file $build_dir/${name}_congestion.rpt
-  set antenna_nets [detailed_route_with_antennas $block $name]
-  global_connect
-  check_placement
-  return $antenna_nets
-}
 
 # SPEF files of PREFIX with their resistance and capacitance units scaled by
 # FACTOR, read for both corners. The header must hold the units as
@@ -76,12 +52,14 @@ report_eco $block $build_dir/limits_before.txt "Routed layout before the last el
 
 set parasitics $build_dir/limits_before
 set rounds 0
+set left 0
 while 1 {
   set name limits[expr {$rounds + 1}]
   read_scaled_parasitics $parasitics $limit_margin
   report_eco $block $build_dir/${name}_margin.txt \
     "Layout before round [expr {$rounds + 1}] of the last electrical repair, resistance and capacitance x$limit_margin"
-  if {[llength [limit_pins $build_dir/${name}_margin_limits.txt]] == 0 || $rounds == $limit_rounds} {
+  set left [llength [limit_pins $build_dir/${name}_margin_limits.txt]]
+  if {$left == 0 || $rounds == $limit_rounds} {
     break
   }
   incr rounds
@@ -94,7 +72,7 @@ while 1 {
   filler_placement $fill_cells
   check_placement
   global_connect
-  set antenna_nets [route_changed $block $signatures $name]
+  set antenna_nets [route_edited $block $signatures $name changed]
   puts "antenna violations left by the $name route: $antenna_nets, see $build_dir/${name}_antennas.rpt"
   check_route $name
   save_stage 5_4_limits
@@ -102,6 +80,11 @@ while 1 {
   set parasitics $build_dir/${name}_routed
 }
 puts "rounds of the last electrical repair: $rounds"
+set bound_note ""
+if {$left > 0} {
+  set bound_note "round bound of $limit_rounds reached with $left pins still over a limit with the margin x$limit_margin, listed in $build_dir/limits[expr {$rounds + 1}]_margin_limits.txt"
+  puts "WARNING: limits stage: $bound_note"
+}
 
 # The stage's router report is that of its last route.
 if {$rounds > 0} {
@@ -110,10 +93,18 @@ if {$rounds > 0} {
   set report [open $build_dir/limits_drc.rpt w]
   puts $report "no pin was over a limit with the margin, so the stage routed nothing"
   close $report
+  save_stage 5_4_limits
 }
 
-save_stage 5_4_limits
-extract_layout $build_dir/5_4_limits.odb limits_after
+# The final layout's own extraction, read without the margin.
+foreach corner {slow fast} {
+  read_spef -corner $corner $parasitics.$corner.spef
+}
 report_eco $block $build_dir/limits_after.txt "Routed layout after the last electrical repair, extracted"
+if {$bound_note ne ""} {
+  set report [open $build_dir/limits_after.txt a]
+  puts $report "WARNING: $bound_note"
+  close $report
+}
 report_stage_timing $block $build_dir/limits_timing.txt
-shift_session $build_dir/5_4_limits.odb $build_dir/limits_after $build_dir/limits_shift_routed
+shift_session $build_dir/5_4_limits.odb $parasitics $build_dir/limits_shift_routed

@@ -3,10 +3,77 @@
 # ---------------------------------------------------------------------------
 
 source [file dirname [info script]]/common.tcl
+source $flow_dir/clock_tree.tcl
 load_stage $build_dir/3_1_global_place.odb 1
 set block [ord::get_db_block]
 
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
+
+# ===========================================================================
+# Shared ties
+# ===========================================================================
+# The floorplan gives every tied pin a tie of its own, which global
+# placement puts beside it. Here the tied pins of each tie cell are cut into
+# groups of at most the fanout limit within tie_group_span of each other,
+# and each group keeps one tie at its centre; the other ties go. The pins
+# tied and the ties kept are written to ties.txt.
+proc share_ties {block master_name size span report} {
+  set dbu [$block getDbUnitsPerMicron]
+  set ties {}
+  set loads {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend ties $inst
+      foreach iterm [[output_net $inst] getITerms] {
+        if {![$iterm isOutputSignal]} {
+          lappend loads $iterm
+        }
+      }
+    }
+  }
+  set pins [dict create]
+  foreach iterm $loads {
+    set inst [$iterm getInst]
+    set unit [lindex [split [$inst getName] "./"] 0]
+    if {$unit eq [$inst getName]} {
+      set unit "(top level)"
+    }
+    regsub {\[[0-9]+\]$} [[$iterm getMTerm] getName] {[*]} pin
+    dict incr pins [format "%-34s %-16s %-22s" [[$inst getMaster] getName] $pin $unit]
+  }
+  set groups [bisect_sinks [sink_locations $loads] $size [expr {$span * $dbu}]]
+  if {[llength $groups] > [llength $ties]} {
+    error "share_ties: [llength $groups] groups of $master_name pins but only [llength $ties] ties"
+  }
+  foreach group $groups tie [lrange $ties 0 [expr {[llength $groups] - 1}]] {
+    set net [output_net $tie]
+    foreach load $group {
+      [lindex $load 0] connect $net
+    }
+    place_at_centroid $tie $group
+  }
+  foreach tie [lrange $ties [llength $groups] end] {
+    set net [output_net $tie]
+    if {[llength [$net getITerms]] != 1} {
+      error "share_ties: [$tie getName] still drives [expr {[llength [$net getITerms]] - 1}] pins"
+    }
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+  }
+  puts $report "$master_name: [llength $loads] tied pins, [llength $ties] ties before, [llength $groups] after"
+  puts $report [format "  %-34s %-16s %-22s %6s" cell pin unit pins]
+  foreach key [lsort [dict keys $pins]] {
+    puts $report [format "  %s %6d" $key [dict get $pins $key]]
+  }
+  puts $report ""
+}
+
+set report [open $build_dir/ties.txt w]
+foreach master {sg13g2_tielo sg13g2_tiehi} {
+  share_ties $block $master $repair_max_fanout $tie_group_span $report
+}
+close $report
+puts [exec cat $build_dir/ties.txt]
 
 # ===========================================================================
 # Port buffers

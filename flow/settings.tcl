@@ -12,10 +12,16 @@ set core_margin         30.24
 set manufacturing_grid  0.005
 
 # Logic area with scan twins grows by this share through port buffers,
-# repair, the clock tree and hold repair. With the gated RTL, run R5 grew by
-# 24.8% from scan to global route (1,272,983 to 1,588,393 um2), and the
-# repair on the routed layout adds about one point more.
-set repair_growth       0.26
+# repair, the clock tree and hold repair. Release 1.0 grew by 26% (R5: 24.8%
+# from scan to global route). With the leaf structure, the sized tree and
+# shared ties, run R12 grew by 15.2% from scan to the clock tree stage
+# (1,272,983 to 1,467,064 um2), and the repair on the routed layout adds
+# about a third of a point more.
+set repair_growth       0.155
+
+# Tied pins share a tie within this distance (um) on either side of their
+# group, up to the fanout limit.
+set tie_group_span      40.0
 
 # ===========================================================================
 # Regions (um)

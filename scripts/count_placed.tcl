@@ -16,7 +16,7 @@ set kinds {
   gates        "clock gates"
   gate_clones  "clock gate clones"
   tree_buffers "clock tree buffers"
-  leaf_drivers "clock leaf buffers"
+  leaf_drivers "clock leaf and branch buffers"
   tree_delays  "clock tree delay cells"
   repair       "repair buffers"
   hold         "hold buffers"
@@ -37,7 +37,7 @@ set unknown_names {}
 # Instance names that the flow and its tools give
 set port_names   {^input[0-9]+$ ^output[0-9]+$ _port_buffer}
 set hold_names   {^hold[0-9]+$}
-set leaf_names   {^(core|ctrl)_clk_leaf_[0-9]+$}
+set leaf_names   {^(core|ctrl)_clk_leaf_[0-9]+$ ^(core|ctrl)_clk_branch_[0-9]+$}
 set delay_names  {^delaybuf_ _balance_ _leaf_ _eco_test_}
 set clock_names  {^clkbuf_ ^delaybuf_ _balance_ _leaf_ _eco_test_}
 set repair_names {^place[0-9]+$ ^wire[0-9]+$ ^fanout[0-9]+$ ^load_slew[0-9]+$ ^max_cap[0-9]+$ ^rebuffer[0-9]+$

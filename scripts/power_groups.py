@@ -22,6 +22,8 @@ def group_of(name, cell):
         return "clock tree buffers"
     if "_clk_leaf_" in name:
         return "leaf buffers"
+    if "_clk_branch_" in name:
+        return "branch buffers"
     if re.search(r"_leaf_\d+$", name) or "_balance_" in name or name.endswith("_test"):
         return "clock delay cells"
     if cell.startswith("sg13g2_tie"):

@@ -62,3 +62,30 @@ reason = "registers are word aligned, so the byte offset is ignored"
 what = "constant_output"
 names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
 reason = "the slave answers only OKAY (00) and SLVERR (10), so bit 0 of each response is always 0"
+
+# Release 1.1 targets (specification, section 9): power and area recovered
+# at 1.0's targets, with no timing margin given away. 1.0's figures:
+# power_mw 57.44, cell_area_um2 1,603,210, die_area_um2 5,763,128,
+# setup_slack_ns +0.088431, hold_slack_ns +0.054676 (printed +0.055).
+[[goal]]
+figure = "power_mw"
+max = 46.0
+
+[[goal]]
+figure = "clock_power_mw"
+
+[[goal]]
+figure = "cell_area_um2"
+max = 1475000
+
+[[goal]]
+figure = "die_area_um2"
+max = 5763127
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.088
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0546
