@@ -260,3 +260,104 @@ lists the findings.
      - The block's measured drop is stated as its share, with the rest left
        to the SoC (spec 7, integration notes).
      - signoff ``ir``
+
+4. Release 1.1 clock round
+==========================
+
+The leaf structure and the sized tree of release 1.1 (spec 4.1 and 4.2)
+were read against the statement of work by a reviewer who had no part in
+them and who received only the requirements and those two sections. The
+reviewer checked the arithmetic against the quoted Liberty figures. The
+following table lists the findings, what changed and the run that covers
+each.
+
+.. list-table:: Release 1.1 clock findings
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - L1
+     - The budget's upper limits add to 2.59 ns, over the planned 2.50 ns,
+       and leave out the sink-cluster level; the upper-tree range does not
+       follow from the level table.
+     - fault
+     - The budget counts the sink cluster in the upper tree, plans at most
+       2.60 ns and gives R12's measured parts beside the plan (spec 4.2).
+     - ``cts_budget_final.txt`` in R12 and the release run; own
+       ``clock-report`` (insertion at most 2.7 ns)
+   * - L2
+     - The skew budget leaves out on-chip variation and gives placement
+       0.40 ns where the balance window allows 0.45 ns.
+     - fault
+     - The skew row takes the 0.45 ns window; the text says that sign-off's
+       5% derates apply on top of the arrivals in every check (spec 4.2).
+     - signoff ``slack`` (setup and hold with derates, both corners); own
+       ``clock-report`` (skew at most 0.6 ns)
+   * - L3
+     - At eight registers a leaf and eight leaves a gate, about 400 sinks
+       would follow, not 1,100.
+     - fault
+     - The text gives the measured cluster sizes (4.6 registers a leaf,
+       2.6 leaves a gate, limited by the loads of interleaved banks) and
+       R12's count (spec 4.2).
+     - ``gates.txt`` in R12 and the release run
+   * - L4
+     - The leaf's slew was read at 0.1 ns input slew, where the gate gives
+       it 0.30 ns, and routed leaf nets ran above their estimates in R6.
+     - risk
+     - The level table reads the leaf at 0.30 ns input slew: 0.15 ns slow,
+       0.10 ns typical at 40 fF (spec 4.2).
+     - signoff ``clocks`` (clock-pin slew at most 150 ps, typical corner,
+       routed)
+   * - L5
+     - SRAM clock pins on upper-tree nets arrive well before their
+       neighbouring registers, which the section did not state.
+     - fault
+     - The early SRAM clock is stated as intended, with the ring read's
+       1.2 ns of margin (spec 4.2), as in release 1.0.
+     - signoff ``slack`` at the SRAM pins, both corners
+   * - L6
+     - The control tree is not built like the core tree, its balance is
+       made at the slow corner, and its shift-mode source is not stated.
+     - risk
+     - Unchanged from release 1.0; the mux select is ``test_mode``, and
+       the control mux's test input is given its functional input's
+       arrival (flow notes 9.4).
+     - signoff ``slack`` in both modes at both corners
+   * - L7
+     - A lane's shift-mode target may be earlier than any core tree net,
+       and trunk-buffer chains only add delay.
+     - risk
+     - The chain from the nearest trunk buffer brought every lane input
+       within 0.17 ns of its target in R12, where the tree nets in reach
+       arrived about 1.0 ns late (flow notes 9.4).
+     - ``cts`` log of the release run; signoff ``slack`` and ``clocks`` in
+       shift mode; own ``scan-shift``
+   * - L8
+     - The lane trees have no level table, and "16 entry registers" is
+       unclear.
+     - minor
+     - The text says that each lane has one gate for each of its 16
+       entries, each with a short tree from the tree builder, unchanged
+       from release 1.0 (spec 4.1).
+     - own ``clock-report`` (lane insertion at most 3.5 ns, skew at most
+       0.5 ns)
+   * - L9
+     - A gate and a branch buffer share only the output stage, so their
+       delays differ and scale apart between corners.
+     - risk
+     - Not changed; the balance is made at the slow corner, and hold is
+       repaired at the fast corner on the routed layout.
+     - signoff ``slack`` (hold, fast corner)
+   * - L10
+     - Each clone clocks its enable check a gate and a leaf ahead of its
+       registers, and the enable fans out to every clone.
+     - risk
+     - The enable nets are buffered to the fanout limit in the ``gates``
+       stage; gate enable setup is reported at the clock tree stage.
+     - ``cts_gate_enables.txt``; signoff ``slack`` and ``electrical``;
+       own ``reset-xcheck``

@@ -783,8 +783,9 @@ The leaf clusters are cut by recursive bisection of each gate's registers
 along the longer side of their spread, and the groups by the same cut of
 its leaf buffers. The flow builds this structure after placement (stage
 ``gates``) and reports the cells and the largest estimated loads in
-``gates.txt``. Lane gates drive their 16 entry registers through a short
-tree of their own, as in release 1.0.
+``gates.txt``. Each lane has one gate for each of its 16 buffer entries,
+and each gate drives its entry's registers through a short tree from the
+tree builder, cloned only above 32 registers, as in release 1.0.
 
 4.2 Clock tree
 --------------
@@ -793,10 +794,16 @@ Core and control form one balanced tree. A trunk of ``sg13g2_buf_16``
 cells runs from the ``core_clk`` pin on the north edge down the spine to the
 centre of the core registers' spread, one cell every 500 um. Below its end
 the tree builder spreads to the gates, their clones and the branch buffers
-of section 4.1, about 1,100 sinks (release 1.0: 4,871 gates and leaf
-buffers), so that every core register sees the same number of stages. The
-SRAM clock pins hang on upper-tree nets, within the kit's fanout limit of
-eight. The trunk and upper tree are routed on Metal4 and Metal5 (about
+of section 4.1, so that every core register sees the same number of stages.
+A gate's registers lie interleaved with other banks, so a leaf cluster
+holds about 4.6 registers before its bounding box reaches 40 fF, and a gate
+drives about 2.6 leaf buffers before its group reaches 45 fF: run R12
+counted 1,023 gates and clones and 144 branch buffers, about 1,170 sinks
+(release 1.0: 4,871 gates and leaf buffers). The SRAM clock pins hang on
+upper-tree nets, within the kit's fanout limit of eight, so that they are
+clocked before the registers that capture their read data; the ring read
+leaves about 1.2 ns of margin, and sign-off times every SRAM pin at both
+corners. The trunk and upper tree are routed on Metal4 and Metal5 (about
 0.66 ohm/um), and only the gate, branch and leaf nets use the lower layers.
 ``ctrl_clk`` enters next to ``core_clk`` and its tree is built the same way
 behind its mux. It is short, so a few delay cells in front of the mux's
@@ -837,44 +844,58 @@ kit's Liberty (0.1 ns input slew) and clock wire at about 0.14 fF/um:
    * - Leaf
      - up to eight register clock pins and wire, at most 40 fF
      - ``sg13g2_buf_2``
-     - at most 0.23 ns, 0.15 ns (typical 0.09 ns)
+     - at most 0.30 ns, 0.15 ns with the gate's 0.30 ns of input slew
+       (typical corner 0.10 ns)
 
 The trunk stays at the largest size, since its cells drive the whole tree
 and their delay adds to every register. A ``sg13g2_buf_8`` tree over
 ``sg13g2_buf_4`` sink clusters, tried on one placement, put the latest core
 register 0.29 ns later with the same skew.
 
-The tree's budget at the slow corner follows. The core registers span about
-2,200 x 1,400 um, so the farthest sink lies about 1,800 um from the trunk's
-end.
+The tree's budget at the slow corner follows, with the figures that run
+R12 measured at the clock tree stage (placement parasitics, after the leaf
+balance) beside the plan. The core registers span about 2,200 x 1,400 um,
+so the farthest sink lies about 1,800 um from the trunk's end. The upper
+tree counts from the trunk's end to the gate or branch clock pin, the
+sink-cluster level included.
 
 .. list-table:: Core clock budget, slow corner
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 30 18 18 34
 
    * - Part
-     - Delay
+     - Planned
+     - R12
      - Basis
    * - Trunk, pin to centre
      - 0.40 ns
+     - 0.39 ns
      - ``sg13g2_buf_16`` every 500 um, about 1,000 um on Metal4 and Metal5
    * - Upper tree
      - 1.10 to 1.55 ns
-     - four to five levels at a fanout of up to eight above about 1,100
-       sinks, up to 1,800 um with detours
+     - 1.12 to 1.53 ns
+     - four to five levels of 0.18 to 0.22 ns and the sink cluster, with
+       the wire of up to 1,800 um
    * - Gate or branch
      - 0.20 to 0.34 ns
+     - 0.21 to 0.30 ns
      - ``sg13g2_slgcp_1`` or ``sg13g2_buf_1`` with up to 45 fF
    * - Leaf
      - 0.20 to 0.30 ns
+     - 0.22 to 0.30 ns
      - ``sg13g2_buf_2`` with up to 40 fF
-   * - Insertion, planned
-     - 2.50 ns
+   * - Insertion
+     - at most 2.60 ns
+     - 1.99 to 2.51 ns
      - limit 2.7 ns
-   * - Skew, planned
+   * - Skew
      - 0.50 ns
-     - placement and loads 0.40 ns after the leaf balance, 5% OCV on the
-       unshared control tree 0.10 ns; limit 0.6 ns
+     - 0.53 ns
+     - the balance window of 0.45 ns, then legalization and repair;
+       limit 0.6 ns
+
+Sign-off's 5% derates, early and late, apply on top of these arrivals in
+every setup and hold check, and are not part of the skew figure.
 
 Leaf buffers that arrive more than 0.45 ns before the latest register get
 delay cells in front of them. The measured figures of each layout are given
