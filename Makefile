@@ -209,6 +209,18 @@ check-views-selftest:
 	    --reference build/selftest/views_good.log -- env BRX_VIEWS_EDIT=$$case $(CHECK_VIEWS) || exit 1; \
 	done
 
+# Repair buffers by the net they repair (global placement and final
+# layout), and hold buffers and routed wire by class (final layout)
+.PHONY: measure
+measure:
+	env BRX_CHECK_DB=$(BRX_BUILD)/3_1_global_place.odb BRX_REPORT=$(BRX_BUILD)/repair_roots_place.txt \
+	  $(OPENROAD) scripts/repair_roots.tcl > $(BRX_BUILD)/logs/repair_roots_place.log
+	env BRX_CHECK_DB=$(BRX_BUILD)/6_final.odb BRX_REPORT=$(BRX_BUILD)/repair_roots_final.txt \
+	  $(OPENROAD) scripts/repair_roots.tcl > $(BRX_BUILD)/logs/repair_roots_final.log
+	env BRX_CHECK_DB=$(BRX_BUILD)/6_final.odb BRX_REPORT=$(BRX_BUILD)/hold_classes.txt \
+	  $(OPENROAD) scripts/hold_classes.tcl > $(BRX_BUILD)/logs/hold_classes.log
+	@cat $(BRX_BUILD)/repair_roots_place.txt $(BRX_BUILD)/repair_roots_final.txt $(BRX_BUILD)/hold_classes.txt
+
 .PHONY: cell-count
 cell-count:
 	env BRX_CHECK_DB=$(CHECK_DB) $(OPENROAD) scripts/count_placed.tcl | tee $(BRX_BUILD)/logs/cell_count.log
