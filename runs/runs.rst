@@ -158,6 +158,16 @@ are listed after the table.
      - not run
      - not run
      - not counted
+   * - R12
+     - 6b58d6c with the 1.1 changes, r 0.10
+     - placement, then five trials of ``gates`` and ``cts`` on copies of it
+     - +0.046 to +0.069 (CTS, est.)
+     - 0.000
+     - +0.094 to +0.099 (CTS, est.)
+     - not routed
+     - not routed
+     - 1,459,674 to 1,494,024 (CTS)
+     - 68,700 to 71,793
 
 .. list-table:: Run records
    :header-rows: 1
@@ -200,3 +210,6 @@ are listed after the table.
    * - :doc:`r11_measure_1_0`
      - Release 1.0 rebuilt and its power split by group, unit and repair,
        ahead of release 1.1's recovery
+   * - :doc:`r12_clock_trials`
+     - Repair buffers by net, shared ties, leaf structure and tree sizing
+       judged at the clock tree stage on one placement
