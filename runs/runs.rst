@@ -167,7 +167,7 @@ are listed after the table.
      - not routed
      - not routed
      - 1,459,674 to 1,494,024 (CTS)
-     - 68,700 to 71,793
+     - 69,041 to 71,793
 
 .. list-table:: Run records
    :header-rows: 1
