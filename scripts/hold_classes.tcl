@@ -9,27 +9,10 @@
 # between two clock groups sits on a crossing, which the constraints exempt
 # from hold, and is listed by name.
 
+source [file dirname [file normalize [info script]]]/../flow/clock_tree.tcl
 read_db $::env(BRX_CHECK_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
-proc output_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getNet]
-    }
-  }
-  return "NULL"
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
 
 proc is_register {inst} {
   return [expr {[[$inst getMaster] findMTerm CLK] ne "NULL" && [[$inst getMaster] findMTerm GCLK] eq "NULL"}]

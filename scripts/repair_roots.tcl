@@ -7,6 +7,7 @@
 # root net: buffers, buffer area, the net's sinks below the buffers, and its
 # class. BRX_CHECK_DB names the database, BRX_REPORT the report.
 
+source [file dirname [file normalize [info script]]]/../flow/clock_tree.tcl
 read_db $::env(BRX_CHECK_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -26,22 +27,9 @@ proc input_net {inst} {
   return "NULL"
 }
 
-proc output_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getNet]
-    }
-  }
-  return "NULL"
-}
-
 proc driver_inst {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
+  set driver [driver_of $net]
+  return [expr {$driver eq "" ? "" : [$driver getInst]}]
 }
 
 # Root net of a repair buffer and the sinks below the root's buffers.
