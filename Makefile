@@ -221,6 +221,14 @@ measure:
 	  $(OPENROAD) scripts/hold_classes.tcl > $(BRX_BUILD)/logs/hold_classes.log
 	@cat $(BRX_BUILD)/repair_roots_place.txt $(BRX_BUILD)/repair_roots_final.txt $(BRX_BUILD)/hold_classes.txt
 
+# Sign-off's power per instance by the cell kinds of scripts/count_placed.tcl
+.PHONY: power-groups
+power-groups:
+	env BRX_CHECK_DB=$(BRX_BUILD)/6_final.odb BRX_KINDS=$(BRX_BUILD)/instance_kinds.tsv \
+	  $(OPENROAD) scripts/count_placed.tcl > $(BRX_BUILD)/logs/cell_count_final.log
+	python3 scripts/power_groups.py $(SIGNOFF_OUT)/power/instances.tsv $(BRX_BUILD)/instance_kinds.tsv \
+	  | tee $(BRX_BUILD)/power_groups.txt
+
 .PHONY: cell-count
 cell-count:
 	env BRX_CHECK_DB=$(CHECK_DB) $(OPENROAD) scripts/count_placed.tcl | tee $(BRX_BUILD)/logs/cell_count.log

@@ -219,14 +219,28 @@ proc kind_of {inst} {
   return unknown
 }
 
+# With BRX_KINDS set, each instance's kind goes to that file, one
+# tab-separated line each, for scripts/power_groups.py.
+set kinds_file ""
+if {[info exists ::env(BRX_KINDS)] && $::env(BRX_KINDS) ne ""} {
+  set kinds_file [open $::env(BRX_KINDS) w]
+  puts $kinds_file "instance\tkind"
+}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set kind [kind_of $inst]
+  if {$kinds_file ne ""} {
+    puts $kinds_file "[string map {\\ {}} [$inst getName]]\t[dict get $kinds $kind]"
+  }
   incr count($kind)
   set area($kind) [expr {$area($kind) + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {$kind eq "unknown"} {
     lappend unknown_names "[$inst getName] ([$master getName])"
   }
+}
+
+if {$kinds_file ne ""} {
+  close $kinds_file
 }
 
 # ===========================================================================

@@ -6,43 +6,45 @@ import collections
 import re
 import sys
 
-REPAIR_PREFIXES = ("place", "fanout", "wire", "load_slew", "max_cap", "rebuffer",
-                   "split", "hold", "limits", "port")
+REPAIR_KINDS = ("repair buffers", "hold buffers", "port buffers")
+UNIT_KINDS = ("logic", "scan flops", "plain flops", "clock gates", "clock gate clones", "ties")
 
 
-def group_of(name, cell):
-    base = name.rsplit(".", 1)[-1]
-    if cell.startswith("RM_IHPSG13"):
-        return "SRAM macros"
-    if cell.startswith("sg13g2_slgcp"):
-        return "clock gates and clones"
-    if re.match(r"sg13g2_s?dfr", cell) or cell.startswith(("sg13g2_sdfbbp", "sg13g2_dllrq")):
-        return "registers"
-    if name.startswith(("clkbuf", "core_clk_trunk", "core_clk_upper")):
-        return "clock tree buffers"
-    if "_clk_leaf_" in name:
-        return "leaf buffers"
-    if "_clk_branch_" in name:
-        return "branch buffers"
-    if re.search(r"_leaf_\d+$", name) or "_balance_" in name or name.endswith("_test"):
-        return "clock delay cells"
-    if cell.startswith("sg13g2_tie"):
-        return "ties"
-    prefix = re.sub(r"\d+$", "", base)
-    if name == base and prefix in REPAIR_PREFIXES:
-        return "repair buffers (%s)" % prefix
-    return "other logic"
+def read_kinds(path):
+    """Instance kinds as scripts/count_placed.tcl writes them (BRX_KINDS)."""
+    kinds = {}
+    with open(path) as handle:
+        if handle.readline().rstrip("\n").split("\t") != ["instance", "kind"]:
+            sys.exit("unexpected header in %s" % path)
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 2:
+                sys.exit("unparsed line in %s: %r" % (path, line))
+            kinds[fields[0]] = fields[1]
+    return kinds
+
+
+def group_of(name, kinds):
+    key = name.replace("\\", "")
+    if key not in kinds:
+        sys.exit("instance %s of the power file is not in the database" % name)
+    kind = kinds[key]
+    if kind in REPAIR_KINDS:
+        base = key.rsplit(".", 1)[-1]
+        return "%s (%s)" % (kind, re.sub(r"[0-9]+$", "", base.split("_")[0]) or base)
+    return kind
 
 
 def unit_of(name, group):
-    if not group.endswith(("registers", "gates and clones", "other logic", "ties")):
+    if group not in UNIT_KINDS:
         return "(%s)" % group
     if "." not in name and "/" not in name:
         return "(top level and flat)"
     return re.split(r"[./]", name, 1)[0]
 
 
-def main(path):
+def main(path, kinds_path):
+    kinds = read_kinds(kinds_path)
     groups = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0])
     units = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0])
     with open(path) as handle:
@@ -55,7 +57,7 @@ def main(path):
                 sys.exit("unparsed line: %r" % line)
             name, cell = fields[0], fields[1]
             internal, switching, leakage = (float(value) * 1e3 for value in fields[2:5])
-            group = group_of(name, cell)
+            group = group_of(name, kinds)
             for table, key in ((groups, group), (units, unit_of(name, group))):
                 row = table[key]
                 row[0] += 1
@@ -72,6 +74,6 @@ def main(path):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 2:
-        sys.exit("usage: power_groups.py build/signoff/brx_top/power/instances.tsv")
-    main(sys.argv[1])
+    if len(sys.argv) != 3:
+        sys.exit("usage: power_groups.py POWER_INSTANCES.tsv KINDS.tsv")
+    main(sys.argv[1], sys.argv[2])
