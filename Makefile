@@ -72,12 +72,12 @@ cts: gates
 	  -- $(OPENROAD) flow/cts.tcl
 
 groute: cts
-	@$(STAGE) groute -i $(BRX_BUILD)/cts.stamp flow/route.tcl $(BACKEND_TCL) $(BRX_FUNC_SDC) \
-	  -o $(BRX_BUILD)/5_1_groute.odb $(BRX_BUILD)/groute_timing.txt \
+	@$(STAGE) groute -i $(BRX_BUILD)/cts.stamp flow/route.tcl $(CLOCK_TCL) $(BRX_FUNC_SDC) \
+	  -o $(BRX_BUILD)/5_1_groute.odb $(BRX_BUILD)/groute_timing.txt $(BRX_BUILD)/groute_balance.txt \
 	  -- env BRX_ROUTE_STEP=global $(OPENROAD) flow/route.tcl
 
 route: groute
-	@$(STAGE) route -i $(BRX_BUILD)/groute.stamp flow/route.tcl $(BACKEND_TCL) $(BRX_FUNC_SDC) \
+	@$(STAGE) route -i $(BRX_BUILD)/groute.stamp flow/route.tcl $(CLOCK_TCL) $(BRX_FUNC_SDC) \
 	  -o $(BRX_BUILD)/5_route.odb $(BRX_BUILD)/route_drc.rpt \
 	  -- env BRX_ROUTE_STEP=detailed $(OPENROAD) flow/route.tcl
 

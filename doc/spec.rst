@@ -898,7 +898,11 @@ Sign-off's 5% derates, early and late, apply on top of these arrivals in
 every setup and hold check, and are not part of the skew figure.
 
 Leaf buffers that arrive more than 0.45 ns before the latest register get
-delay cells in front of them. The measured figures of each layout are given
+delay cells in front of them, once at the clock tree stage and again after
+global routing. The second balance reads the arrivals on global-route
+parasitics, which see the lower layers that the gate, branch and leaf nets
+take: run R13, balanced only at the tree, read 0.52 ns of skew there and
+0.72 ns on its routed layout. The measured figures of each layout are given
 in runs/.
 
 5. Memories

@@ -8,6 +8,12 @@
 # and sets this to nothing.
 set ::clock_tree_refresh {estimate_parasitics -placement}
 
+# Parasitics before the balance edits the tree, once it has read the
+# arrivals. The resizer stopped with a floating-point fault where cells went
+# in with global-route parasitics loaded, so the balance after global
+# routing reads its arrivals on those and edits on placement estimates.
+set ::clock_tree_before_edit {}
+
 proc refresh_parasitics {} {
   eval $::clock_tree_refresh
 }
@@ -228,7 +234,7 @@ proc leaf_drivers {root_nets} {
 # Delay cells in front of every leaf buffer whose registers arrive more than
 # window before the latest register below the root nets. A cell is taken
 # only where its nominal delay fits, so no leaf passes the latest one.
-proc balance_leaves {root_nets window name} {
+proc balance_leaves {root_nets window name {passes 4}} {
   global balance_cells balance_delays balance_tolerance
   set count 0
   # The latest arrival is read once. Read again in each pass, it crept up
@@ -236,7 +242,7 @@ proc balance_leaves {root_nets window name} {
   # chased it: one run put 6,373 cells into the core tree and moved its
   # latest register by 0.4 ns.
   set latest ""
-  for {set pass 0} {$pass < 4} {incr pass} {
+  for {set pass 0} {$pass < $passes} {incr pass} {
     set leaves [leaf_drivers $root_nets]
     set ranges {}
     set highest -1e9
@@ -249,6 +255,7 @@ proc balance_leaves {root_nets window name} {
       set latest $highest
     }
     set floor [expr {$latest - $window}]
+    eval $::clock_tree_before_edit
     set inserted 0
     foreach {loads range} $ranges {
       lassign $range low mean high

@@ -23,6 +23,10 @@ proc share_ties {block master_name size span report} {
   set loads {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $master_name} {
+      # A tie that drives a port keeps its own pins.
+      if {[llength [[output_net $inst] getBTerms]]} {
+        continue
+      }
       lappend ties $inst
       foreach iterm [[output_net $inst] getITerms] {
         if {![$iterm isOutputSignal]} {
@@ -84,6 +88,21 @@ puts [exec cat $build_dir/ties.txt]
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 insert_buffer -net test_mode -buffer_cell sg13g2_buf_4 \
   -buffer_name test_mode_port_buffer -net_name test_mode_buffered
+
+# The repair sees test_mode as a constant and leaves its 16 loads on one
+# buffer, so the loads are split by location among copies of it.
+set port_net [[$block findBTerm test_mode] getNet]
+set port_buffer [[lindex [$port_net getITerms] 0] getInst]
+set buffered [output_net $port_buffer]
+set loads [lsearch -all -inline -not [$buffered getITerms] [driver_of $buffered]]
+set index 0
+foreach group [lrange [bisect_sinks [sink_locations $loads] $repair_max_fanout] 1 end] {
+  incr index
+  set copy [odb::dbInst_create $block [$port_buffer getMaster] test_mode_port_buffer_$index]
+  [$copy findITerm A] connect $port_net
+  drive_cluster $block $copy X $buffered test_mode_buffered_$index $group
+  place_at_centroid $copy $group
+}
 
 # ===========================================================================
 # Repair and legalization
