@@ -169,6 +169,18 @@ are listed after the table.
      - 1,459,674 to 1,494,024 (CTS)
      - 69,041 to 71,793
 
+   * - R13
+     - a781ab4, clean clone
+     - ``make signoff --record``; sign-off S9 failed the hold goal, own
+       clock report failed core skew (0.721 ns)
+     - +0.090 (S9, slow)
+     - 0.000
+     - +0.022 (S9, fast)
+     - 0
+     - 0 (router); DRC clean in S9
+     - 1,471,600 (S9)
+     - 69,509
+
 .. list-table:: Run records
    :header-rows: 1
    :widths: 30 70
@@ -210,6 +222,10 @@ are listed after the table.
    * - :doc:`r11_measure_1_0`
      - Release 1.0 rebuilt and its power split by group, unit and repair,
        ahead of release 1.1's recovery
+   * - :doc:`r13_first_1_1`
+     - First full run of the 1.1 flow: power 32.83 mW, cell area 1,471,600
+       um2, routed core skew 0.721 ns and hold +0.022 ns; balance after
+       global routing, fanout count traced
    * - :doc:`r12_clock_trials`
      - Repair buffers by net, shared ties, leaf structure and tree sizing
        judged at the clock tree stage on one placement

@@ -10,18 +10,19 @@ burst to the MAC over AXI4-Stream. Registers sit on AXI4-Lite. The block,
 `brx_top`, is hardened flat on IHP SG13G2 with eight ring SRAMs and one queue
 SRAM, and 84% of its flops sit behind clock gates.
 
-**Release 1.0 is signed off.** `signoff run signoff/brx_top.toml --release`
-on layout R8 at commit aca6f86 gave SIGNOFF PASS (30 checks passed; frozen,
-rebuilt, levels and faults not applicable), and the project's own scripts
-gave OWN SIGNOFF PASS on the same layout (runs/r10_release_r8.txt,
-runs/r10_own_signoff_r8.txt). R8 was built by one `make signoff` from a
-clean clone with an empty build folder, which gave SIGNOFF PASS and OWN
-SIGNOFF PASS (S8, runs/r10_signoff_s8.txt). Nothing is open in
-signoff/pending.
+**Release 1.0 is signed off; release 1.1 is not.** `signoff run
+signoff/brx_top.toml --release` on layout R8 at commit aca6f86 gave SIGNOFF
+PASS (30 checks passed; frozen, rebuilt, levels and faults not applicable),
+and the project's own scripts gave OWN SIGNOFF PASS on the same layout
+(runs/r10_release_r8.txt, runs/r10_own_signoff_r8.txt). R8 was built by one
+`make signoff` from a clean clone with an empty build folder, which gave
+SIGNOFF PASS and OWN SIGNOFF PASS (S8, runs/r10_signoff_s8.txt). Release
+1.1, power and area recovery at 1.0's targets, is built but not signed off:
+see section Release 1.1.
 
 ![Routed brx_top, layout R8](runs/layout_route.png)
 
-## Targets and results
+## Targets and results of release 1.0
 
 Each figure names the run that made it (runs/runs.rst and its records,
 runs/r10_closure.rst for R7 and R8). R8 is the final layout: `make signoff
@@ -59,43 +60,84 @@ own-signoff` in the same `make signoff`.
 | Record of the main figures | within 2% of runs/signoff.csv | pass: 14 figures, each equal to the record | REL on R8 |
 | Cells | at most 122,000 synthesized | 51,941 synthesized (`synth_cells`); 73,887 placed | REL, `make cell-count` on R8 |
 
+## Release 1.1
+
+Release 1.1 lowers the workload power and the cell area of release 1.0, and
+with them the outline at 53% utilization, with every target of 1.0 kept.
+Its targets are goals in signoff/brx_top.toml and section 9 of the
+specification. The following table gives them with 1.0's figure and the
+best 1.1 layout's. R13 is the first full run of the 1.1 flow (a781ab4,
+runs/r13_first_1_1.rst); R14_FIGURES
+
+RELEASE_11_TABLE
+
+What changed, each at its cause (runs/r11_measure_1_0.rst measured 1.0,
+runs/r12_clock_trials.rst judged the changes at the clock tree stage):
+
+- Leaf structure. 1.0's size-1 gates drove their registers within 25 fF,
+  about three registers each, so 257 gates became 4,200. Each register now
+  hangs on a `sg13g2_buf_2` leaf buffer (up to eight registers, 40 fF), and
+  each leaf buffer on a gate or, for plain registers, a `sg13g2_buf_1`
+  branch buffer (up to eight leaf buffers, 45 fF): 766 clones, 3,077 leaf
+  and 144 branch buffers, the same two stages for gated and plain
+  registers (specification 4.1, review rows L1 to L10 in
+  doc/design_review.rst).
+- Upper tree. The tree builder now drives about 1,170 sinks instead of
+  4,871, with `sg13g2_buf_16` tree levels over `sg13g2_buf_8` sink
+  clusters, sized per level (specification 4.2): 752 tree buffers against
+  1,410. Lane mux test inputs that no tree net in reach can serve in time
+  get chains of trunk buffers.
+- Leaf balance after global routing. The gate, branch and leaf nets route
+  on the lower layers, which the tree stage's estimate did not see, and
+  R13's routed core skew came to 0.721 ns; the leaves are balanced again
+  on global-route parasitics (flow notes 9.5).
+- Ties. One tie now serves up to eight pins within 40 um: 784 instead of
+  3,728. Every tied pin serves its cell (SRAM BIST and second-port inputs,
+  reset pins of flops without reset), so none was removed.
+- Repair buffers. They were traced to the nets they repair: more than half
+  are the fanout trees of `scan_en` and the core reset, and nearly all the
+  rest the fanout limit on select nets; global placement with its repair
+  kept virtual gave as many buffers and worse timing, so the repair stands.
+- Outline. The growth share fell from 26% to 15.5%, so the core is
+  2,703.8 x 1,931.6 um and the die 2,764.3 x 1,992.1 um (5,506,691 um2
+  against 5,763,128), at 53% utilization (specification 7).
+- Code: one routing procedure for both repair stages (`route_edited`), the
+  limits stage extracts each layout once and warns at its round bound,
+  one placement helper for clock cells (`mean_location`,
+  `place_centred`), the unread settings removed, and the flow's fanout
+  count traced against sign-off's (section Status).
+
 ## Status
 
+Open: release 1.1 is not signed off (section Release 1.1). STATUS_11
+
 Closed for release 1.0 (runs/r10_closure.rst): the core and control clock
-tree within its insertion and skew limits with 61 delay cells in the trees
-(R4: 4,589), register clock pins within 150 ps at the typical corner
-(leaf clusters cut at 25 fF), shift-mode hold at every corner, the
-electrical rules (a last repair stage with the extraction read 5% high and
-only the changed nets routed again), antennas, the Gray pointer report
-(hold repair kept clear of the synchronizers), utilization and outline,
-the synthesized netlist without ABC's buffers, and the record of sign-off
-figures. RTL changes after the freeze are recorded in
+tree within its insertion and skew limits, register clock pins within
+150 ps at the typical corner, shift-mode hold at every corner, the
+electrical rules, antennas, the Gray pointer report, utilization and
+outline, the synthesized netlist without ABC's buffers, and the record of
+sign-off figures. RTL changes after the freeze are recorded in
 runs/r08_clock_gating.rst.
 
-How the release was made: `make signoff SIGNOFF_ARGS=--record` ran in a
+How release 1.0 was made: `make signoff SIGNOFF_ARGS=--record` ran in a
 clean clone of ccc6848 with an empty build folder (R8, S8). Before its
 `limits` stage the clone was brought to 5e65e70, which changed that stage
 alone, and to 0772bbe, which emptied signoff/pending. runs/signoff.csv was
-then recorded from R8 by the checks that give the recorded figures (aca6f86),
-and `signoff run --release` ran on R8 at aca6f86 beside the rest of S8.
-Commits after aca6f86 change documents, records and the cell-count script
-only. S8 itself gave SIGNOFF PASS (29 passed; frozen, rebuilt, levels and
-faults not applicable, and the record written, not compared), its own
-scripts OWN SIGNOFF PASS and its views check PASS, and `make signoff` ended
-with exit status 0 (runs/r10_signoff_s8.txt).
+then recorded from R8 by the checks that give the recorded figures
+(aca6f86), and `signoff run --release` ran on R8 at aca6f86 beside the rest
+of S8. S8 itself gave SIGNOFF PASS, its own scripts OWN SIGNOFF PASS and its
+views check PASS (runs/r10_signoff_s8.txt).
 
 Not done or not checked: capture cycles of scan test were not simulated and
 no test patterns are delivered; the SRAMs are the kit's black boxes for DRC
 and LVS; density was not checked; the views' limits are listed in
-doc/integration.rst, section 1. Weaknesses seen and left: every tie cell
-serves one pin (3,728 ties); the flow's own fanout count in its repair
-reports reads one net over eight where sign-off reads at most seven, and
-that difference was not traced; `place_at_centroid` and `sink_centre` in
-flow/clock_tree.tcl could share one helper; the settings `sync_modules`,
-`view_corners` and `view_library_prefix` are read by nothing;
-`route_changed` (flow/limits.tcl) and `route_again` (flow/eco_procs.tcl)
-end with the same six lines, left as they are so that the flow stays the
-one that built R8.
+doc/integration.rst, section 1. The flow's fanout count was traced against
+sign-off's on R13: the flow counted three nets over eight that sign-off
+passed, the `test_mode` buffer (16 loads) and two ties shared with an
+output port (9 loads each), all nets that the timer holds constant; both
+causes were removed in the flow for R14. Weaknesses left: the tie groups
+and leaf clusters are cut by location only, so a gate's registers spread
+among other banks give clusters of about 4.6 registers rather than eight.
 
 ## Releases
 
