@@ -113,3 +113,26 @@ the clock tree stage sized at the slow corner. The cause of the 0.05 ns
 between the two readings on this path was not found this session; the
 next step is a hold margin for the paths between the two clocks that
 covers it, checked against sign-off.
+
+5. Hold trial on R13's layout
+=============================
+
+On a copy of R13's routed layout (commit a781ab4, its ``limits`` database
+and extraction), a script read the constraints with 0.10 ns of hold
+uncertainty between ``ctrl_clk`` and ``core_clk`` both ways (0.05 ns above
+the constraints'), repaired hold with the flow's margin of 0.065 ns clear
+of the synchronizers (13 hold buffers), routed the changed nets again and
+saved the layout. ``signoff run --only slack`` on it read::
+
+  hold_slack_func_fast_1p32V_m40C_ns   0.053102   (S9: 0.021635)
+  hold_slack_shift_fast_1p32V_m40C_ns  0.040138   (S9: 0.040138)
+  setup_slack_ns                       0.090401   (S9: 0.090401)
+
+The functional fast-corner hold rose to +0.053 ns and is still 1.5 ps
+short of the goal, and the shift-mode figure is unchanged: its worst path
+runs from lane 0's Gray write pointer into its synchronizer's first stage,
+where the flow keeps hold buffers out by design, and the next from
+``u_sync_corr.g_history[1]`` line 228 to line 239 at +0.053 ns, a scan
+path inside the core that the flow's shift session had read above its
+0.08 ns margin. Both readings lie 0.03 to 0.05 ns below the flow's at the
+fast corner; that offset is the open cause.
