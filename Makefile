@@ -219,7 +219,10 @@ measure:
 	  $(OPENROAD) scripts/repair_roots.tcl > $(BRX_BUILD)/logs/repair_roots_final.log
 	env BRX_CHECK_DB=$(BRX_BUILD)/6_final.odb BRX_REPORT=$(BRX_BUILD)/hold_classes.txt \
 	  $(OPENROAD) scripts/hold_classes.tcl > $(BRX_BUILD)/logs/hold_classes.log
-	@cat $(BRX_BUILD)/repair_roots_place.txt $(BRX_BUILD)/repair_roots_final.txt $(BRX_BUILD)/hold_classes.txt
+	openroad -python scripts/wire_classes.py $(BRX_BUILD)/6_final.odb $(BRX_BUILD)/wire_classes.txt \
+	  > $(BRX_BUILD)/logs/wire_classes.log
+	@cat $(BRX_BUILD)/repair_roots_place.txt $(BRX_BUILD)/repair_roots_final.txt $(BRX_BUILD)/hold_classes.txt \
+	  $(BRX_BUILD)/wire_classes.txt
 
 # Sign-off's power per instance by the cell kinds of scripts/count_placed.tcl
 .PHONY: power-groups

@@ -16,6 +16,10 @@ layout R8 or from its sign-off run S8, made by one ``make signoff`` in a
 clean clone (runs/runs.rst and runs/r10_closure.rst), and from the
 release run REL on R8, which gave SIGNOFF PASS (release 1.0).
 
+The block delivered is release 1.0. Release 1.1 lowers its power and area
+and shrinks its outline, but is not yet signed off; what changes for
+integration with it is given in section 11.
+
 1. Hand-off views
 =================
 
@@ -432,3 +436,44 @@ following table.
        project's own sign-off scripts
    * - ``make cell-count CHECK_DB=...``
      - Placed cells of a database by kind, with their area
+
+11. Release 1.1, not yet released
+=================================
+
+Release 1.1 changes the block's size, clock tree and power, and keeps its
+pins, their order along each edge, its clocks, resets, port budgets and
+scan chains. Its layouts R13 and R14 are built but fail the project's
+clock report on core skew (README, section Status), so none of their views
+is delivered. The figures below are those of R14 and its sign-off run S10
+unless named otherwise, and are to be read as provisional.
+
+.. list-table:: Release 1.1 against release 1.0
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Release 1.0 (R8)
+     - Release 1.1 (R14)
+   * - Die
+     - 2,828.64 x 2,037.42 um
+     - 2,764.32 x 1,992.06 um
+   * - Core
+     - 2,768.2 x 1,976.9 um
+     - 2,703.84 x 1,931.58 um
+   * - Workload power
+     - 57.44 mW, of which the clock network 38.80 mW
+     - 33.10 mW, of which the clock network about 14.5 mW
+   * - Latest core register, clock report, slow corner
+     - 2.397 ns, skew 0.557 ns
+     - 2.745 ns, skew 0.759 ns (over the 2.7 and 0.6 ns limits)
+   * - Lane trees, latest register, clock report
+     - 1.310 to 1.443 ns
+     - 1.294 to 1.439 ns
+
+The pins keep their edges, layers and order, and move with the smaller
+edges: the SoC's floorplan must take the new outline and pin positions
+from release 1.1's LEF when it is released. The block's grid keeps its
+straps and pitch. Sign-off run S9 on R13 read a static drop of at most
+0.123% (1.48 mV) against the block's 0.25% share, fed from the same 468
+points on each net as release 1.0.
+

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# hold_classes.tcl : hold buffers by path class and routed wire by net class
+# hold_classes.tcl : hold buffers by path class and clock group
 # ---------------------------------------------------------------------------
 # BRX_CHECK_DB names a routed database, BRX_REPORT the report. A hold buffer
 # chain is classed by the register and SRAM pins that it reaches through up
@@ -196,94 +196,8 @@ foreach inst [$block getInsts] {
   dict incr classes $path
 }
 
-# ===========================================================================
-# Routed wire by net class
-# ===========================================================================
-# Clock nets: below the clock ports through buffers, delay cells, gates and
-# clock muxes.
-set clock_nets [dict create]
-set walk {}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] eq "INPUT" && [string match *clk* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
-    lappend walk [$bterm getNet]
-  }
-}
-while {[llength $walk]} {
-  set net [lindex $walk 0]
-  set walk [lrange $walk 1 end]
-  if {[dict exists $clock_nets [$net getName]]} {
-    continue
-  }
-  dict set clock_nets [$net getName] 1
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    set pin [[$iterm getMTerm] getName]
-    if {[regexp {^sg13g2_(buf|dlygate)} $master] || ($pin eq "CLK" && [[$inst getMaster] findMTerm GCLK] ne "NULL")
-        || ([string match *clk_mux* [$inst getName]] && $pin in {A0 A1})} {
-      set out [output_net $inst]
-      if {$out ne "NULL"} {
-        lappend walk $out
-      }
-    }
-  }
-}
-
-proc net_class {net} {
-  global clock_nets
-  set name [$net getName]
-  set driver [driver_of $net]
-  if {[dict exists $clock_nets $name]} {
-    set cell [expr {$driver eq "" ? "" : [$driver getInst]}]
-    if {$cell ne "" && [[$cell getMaster] findMTerm GCLK] ne "NULL"} {
-      return "clock: gate outputs"
-    }
-    if {$cell ne "" && [regexp {_clk_branch_[0-9]+$} [$cell getName]]} {
-      return "clock: branch outputs"
-    }
-    if {$cell ne "" && [regexp {_clk_leaf_[0-9]+$} [$cell getName]]} {
-      return "clock: leaf outputs"
-    }
-    return "clock: trunk, tree and delay cells"
-  }
-  if {$driver ne "" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
-    return "ties"
-  }
-  if {[regexp {scan_en|test_mode} $name]} {
-    return "scan enable and test mode"
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "RESET_B"} {
-      return "resets"
-    }
-    if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "SCE"} {
-      return "scan enable and test mode"
-    }
-  }
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      return "SRAM pins"
-    }
-  }
-  return "other signals"
-}
-
-set lengths [dict create]
-set total 0.0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-    continue
-  }
-  set length [expr {[[$net getWire] getLength] / double($dbu)}]
-  dict incr counts [net_class $net]
-  dict set lengths [net_class $net] [expr {[dict exists $lengths [net_class $net]] ? [dict get $lengths [net_class $net]] + $length : $length}]
-  set total [expr {$total + $length}]
-}
-if {$total == 0.0} {
-  error "hold_classes: $::env(BRX_CHECK_DB) has no routed wire"
+if {$buffers == 0} {
+  error "hold_classes: no hold buffer in $::env(BRX_CHECK_DB)"
 }
 
 set report [open $::env(BRX_REPORT) w]
@@ -296,11 +210,6 @@ puts $report ""
 puts $report "Chains between clock groups (exempt from hold by the crossing constraints): [llength $crossing_chains]"
 foreach line $crossing_chains {
   puts $report "  $line"
-}
-puts $report ""
-puts $report [format "Routed wire by net class: %.0f um" $total]
-foreach class [lsort [dict keys $lengths]] {
-  puts $report [format "  %-32s %8d nets %12.0f um" $class [dict get $counts $class] [dict get $lengths $class]]
 }
 close $report
 puts [exec cat $::env(BRX_REPORT)]

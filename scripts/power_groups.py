@@ -31,7 +31,7 @@ def group_of(name, kinds):
     kind = kinds[key]
     if kind in REPAIR_KINDS:
         base = key.rsplit(".", 1)[-1]
-        return "%s (%s)" % (kind, re.sub(r"[0-9]+$", "", base.split("_")[0]) or base)
+        return "%s (%s)" % (kind, re.match(r"(load_slew|max_cap|[a-z]+)", base).group(1) if re.match(r"[a-z]", base) else base)
     return kind
 
 

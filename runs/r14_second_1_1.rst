@@ -1,0 +1,138 @@
+=====================================================
+R14: second full run of the release 1.1 flow
+=====================================================
+
+1. Run
+======
+
+``make signoff SIGNOFF_ARGS=--record`` ran in a clean clone of b329a7d with
+an empty build folder, at the Makefile's 12 threads, from 20:53. Beside
+R13's flow it balances the leaves again after global routing, splits the
+``test_mode`` loads among copies of its buffer, and keeps a tie that drives
+a port to itself. Its stages took about 88 minutes (``groute`` 457 s with
+the balance, ``eco`` 937 s, ``eco2`` 893 s), and sign-off run S10 followed.
+
+2. Stages
+=========
+
+::
+
+  Stage     WNS (ns)  hold (ns)  notes
+  cts        +0.056    +0.091    core 1.919-2.440 ns, skew 0.521 (as R13)
+  groute     -0.006    +0.100    balance: 240 core and 21 lane delay cells;
+                                 core 1.933-2.609 before, 2.089-2.609 after
+  eco        -0.667    +0.072    the first pass's new fanout buffers on the
+                                 enable nets of u_sync_corr.g_history[6]'s
+                                 clones, loads up to 865 um apart
+  eco2       +0.112    +0.076    routed again: fixed
+  limits     +0.112    +0.076    no pin over a limit; flow fanout count 0
+
+The flow's fanout count now reads no net over eight, as sign-off's does:
+the three nets of R13 are gone.
+
+3. Own scripts
+==============
+
+``make own-signoff`` failed the clock report again::
+
+  CLOCK core.insertion FAIL: 2.745 ns over 13137 registers against 2.7 ns
+  CLOCK core.skew FAIL: 0.759 ns (1.987 to 2.745 ns) against 0.6 ns
+  CLOCK lane_clk1.skew PASS: 0.427 ns (0.916 to 1.343 ns) against 0.5 ns
+  CLOCK utilization PASS: 53.03% of the core against 53% within 1 point
+
+Scan shift (16 of 16 chains), the reset X check (0 unknown samples), the
+Gray report (0.889 ns delay, 0.162 ns skew at the slow corner) and the lane
+latency (145.173 ns against 214.491 ns) passed.
+
+The clock report takes the late arrival with sign-off's 5% derate, so its
+figures are about 1.05 times the flow's estimates. Taken back by that
+factor, R14's routed core lies at 1.892 to 2.614 ns, where the balance on
+global-route parasitics had read 2.089 to 2.609 ns: the latest register
+came out as predicted, and the earliest 0.2 ns earlier. The routed delays
+of the gate, branch and leaf stages differ from any estimate before
+routing by up to about 0.2 ns per leaf, and both ECO passes route every net
+again, so a balance before routing cannot hold the core within 0.6 ns.
+Release 1.0, whose leaves were single gates, went from 0.521 ns at the
+tree to 0.557 ns routed. The causes to work on are the two weak stages
+(``sg13g2_slgcp_1`` and the ``sg13g2_buf_2`` leaf at up to 45 and 40 fF on
+lower-layer wire) and the balance's reading before the final routes; a
+balance on the extracted routed layout, or smaller gate and leaf loads,
+are the next attempts.
+
+4. Cells and measurements
+=========================
+
+``make cell-count`` on R14's final layout::
+
+  clock gates                           257         7927.1
+  clock gate clones                     766        23627.1
+  clock tree buffers                    753        28720.1
+  clock leaf and branch buffers        3221        28959.6
+  clock tree delay cells                395         3636.1
+  repair buffers                       9904        85120.8
+  hold buffers                         1082        17260.4
+  ties                                  767         5566.6
+  antenna diodes                        563         3064.5
+  cells without diodes, fill, macros    69055      1469464.4
+
+``make measure`` on R14 (``scripts/repair_roots.tcl``,
+``scripts/hold_classes.tcl``, ``scripts/wire_classes.py``)::
+
+  Repair buffers of 6_final.odb by root net: 9855 buffers, 84073.9 um2, 1691 nets
+  SRAM output                     276      571     8271.8              0
+  logic output                    872     5093    41727.6            518
+  register output                 491     1193    10135.2            420
+  reset                            51      215     1560.4             51
+  test port                         1     2783    22378.8              1
+
+  Routed wire of 6_final.odb by net class: 4934650 um
+  SRAM pins                                 975 nets       223766 um    4.5%
+  clock: branch outputs                     144 nets        17104 um    0.3%
+  clock: gate outputs                      1023 nets       120822 um    2.4%
+  clock: leaf outputs                      3077 nets       265184 um    5.4%
+  clock: trunk, tree and delay cells       1159 nets       162926 um    3.3%
+  other signals                           57776 nets      3620285 um   73.4%
+  resets                                   2009 nets       182774 um    3.7%
+  scan enable and test mode                2685 nets       298550 um    6.1%
+  ties                                      767 nets        43240 um    0.9%
+
+The hold buffers by the pins each chain reaches through up to six cells
+and the clock groups of those pins and of its fan-in (``hold_classes.txt``,
+first lines)::
+
+  Hold buffers of /var/cache/brx/r14_build/flow/6_final.odb: 1082, chains by the pins they reach and their clock groups
+    SRAM input and register data and scan data, within core_clk and ctrl_clk      2
+    SRAM input and register data, within core_clk and ctrl_clk              8
+    SRAM input and scan data, within core_clk and ctrl_clk                  1
+    SRAM input, within core_clk and ctrl_clk                               60
+    register data and scan data, within core_clk and ctrl_clk              90
+    register data and scan data, within lane_clk0                           6
+    register data and scan data, within lane_clk1                           8
+    register data and scan data, within lane_clk2                           2
+    register data and scan data, within lane_clk3                           3
+    register data, across core_clk and ctrl_clk and lane_clk0               6
+    register data, across core_clk and ctrl_clk and lane_clk1               6
+    register data, across core_clk and ctrl_clk and lane_clk3               1
+    register data, within core_clk and ctrl_clk                           178
+    register data, within lane_clk0                                        43
+    register data, within lane_clk1                                        43
+    register data, within lane_clk2                                        45
+    register data, within lane_clk3                                        40
+    scan data, within core_clk and ctrl_clk                               502
+    scan data, within lane_clk0                                             1
+    scan data, within lane_clk1                                             3
+    scan data, within lane_clk2                                             1
+    scan data, within lane_clk3                                             2
+  Chains between clock groups (exempt from hold by the crossing constraints): 13
+
+Most chains sit on scan paths (``SCD``) and on data paths within one clock
+group, and none in front of a synchronizer's first stage, which the flow
+keeps clear by design. Thirteen chains reach registers of both the core
+group and a lane clock within twelve cells back and six on; whether each lies
+on a path that the crossing constraints exempt from hold, or on a lane path
+that only passes near a crossing, was not traced this session.
+
+5. Sign-off
+===========
+
+S10_RESULT

@@ -66,10 +66,30 @@ Release 1.1 lowers the workload power and the cell area of release 1.0, and
 with them the outline at 53% utilization, with every target of 1.0 kept.
 Its targets are goals in signoff/brx_top.toml and section 9 of the
 specification. The following table gives them with 1.0's figure and the
-best 1.1 layout's. R13 is the first full run of the 1.1 flow (a781ab4,
-runs/r13_first_1_1.rst); R14_FIGURES
+1.1 layouts'. R13 is the first full run of the 1.1 flow (a781ab4,
+runs/r13_first_1_1.rst) with its sign-off run S9, and R14 the second
+(b329a7d, runs/r14_second_1_1.rst) with S10. Both were built by one `make
+signoff SIGNOFF_ARGS=--record` in a clean clone with an empty build folder.
 
-RELEASE_11_TABLE
+| Target | 1.1 goal | 1.0 (R8) | R13 (S9) | R14 (S10) |
+|---|---|---|---|---|
+| Workload power `power_mw` | at most 46.0 mW | 57.44 mW | 32.83 mW | 33.10 mW |
+| Clock network `clock_power_mw` | recorded | 38.80 mW | 14.24 mW | 14.50 mW (tree, gates, leaf and delay cells by `make power-groups`) |
+| Cell area `cell_area_um2` | at most 1,475,000 um2 | 1,603,210 | 1,471,600 | 1,472,529 (count with diodes) |
+| Die area `die_area_um2` | below 5,763,128 um2 | 5,763,128 | 5,506,691 | 5,506,691 |
+| Utilization (clock report) | 53% within a point | 53.00% | 53.01% | 53.03% |
+| Setup slack, every mode and corner | at least +0.088 ns | +0.088 ns | +0.090 ns | +0.077 ns (miss) |
+| Hold slack, every mode and corner | at least +0.0546 ns | +0.0547 ns | +0.022 ns (miss) | +0.041 ns (miss) |
+| Core and control skew, clock report | at most 0.557 ns (limit 0.6) | 0.557 ns | 0.721 ns (miss) | 0.759 ns (miss) |
+| Core and control insertion, clock report | limit 2.7 ns | 2.397 ns | 2.693 ns | 2.745 ns (miss) |
+| Lane skew, clock report | at most 0.450 ns (limit 0.5) | 0.450 ns | 0.461 ns (miss) | 0.427 ns |
+| Register clock-pin slew, typical | 150 ps | 138.51 ps | 108.47 ps | pass (S10 `clocks`) |
+| Routed wire | recorded | 5.07 m | 4.90 m | 4.93 m (`make measure`) |
+| Placed cells (`make cell-count`) | recorded | 73,887 | 69,509 | 69,055 without diodes and fill |
+| Clock gate clones, tree buffers, ties | recorded | 3,943, 1,410, 3,728 | 766, 752, 765 | 766, 753, 767 |
+
+![Placement of R14 by unit, with its key](runs/layout_place_r14.png)
+![Routed R14](runs/layout_route_r14.png)
 
 What changed, each at its cause (runs/r11_measure_1_0.rst measured 1.0,
 runs/r12_clock_trials.rst judged the changes at the clock tree stage):
@@ -109,7 +129,29 @@ runs/r12_clock_trials.rst judged the changes at the clock tree stage):
 
 ## Status
 
-Open: release 1.1 is not signed off (section Release 1.1). STATUS_11
+Open: release 1.1 is not signed off (section Release 1.1). Power, area and
+die are far inside their goals on both 1.1 layouts, but each failed the
+project's clock report on core skew, and S9 failed the hold goal:
+
+- Core and control skew. At the clock tree stage both layouts read 0.521
+  ns, as 1.0 did, but the routed gate, branch and leaf stages differ from
+  the estimates by up to about 0.2 ns per leaf: R13 read 0.721 ns routed
+  (runs/r13_first_1_1.rst). R14 balanced the leaves again on global-route
+  parasitics, which predicted the latest register but not the earliest,
+  and read 0.759 ns (runs/r14_second_1_1.rst). Two attempts; the next are
+  a balance on the extracted routed layout and smaller gate and leaf
+  loads. The best figure, 0.721 ns (R13), is over the specification's
+  0.6 ns limit, so neither layout can be released.
+- Hold. S9 read +0.022 ns at the fast corner on paths from the control
+  register file into its copy in the core domain, where the flow's own
+  extraction reads +0.07 ns; with 0.05 ns more hold uncertainty between
+  the two clocks, a repair on R13's layout reached +0.053 ns in function,
+  and shift mode stayed at +0.040 ns on a lane pointer into its
+  synchronizer (runs/r13_first_1_1.rst, section 5). The offset between
+  the flow's and sign-off's fast-corner hold readings is not explained.
+  R14's sign-off S10 reads +0.041 ns on the same paths and +0.041 ns in
+  shift mode, and its setup +0.077 ns, below 1.0's +0.088 ns, where the
+  flow's own extraction read +0.112 ns.
 
 Closed for release 1.0 (runs/r10_closure.rst): the core and control clock
 tree within its insertion and skew limits, register clock pins within
@@ -147,20 +189,12 @@ sign-off run.
 | Release | Commit | Layout and sign-off |
 |---|---|---|
 | 1.0 | 0994529 | R8; `signoff run --release` SIGNOFF PASS on R8 at aca6f86, whose flow 0994529 keeps (commits after aca6f86 change documents, records and the cell-count script only) |
-| 1.1 | not yet released | power and area recovery at the 1.0 targets, in progress (section Status) |
+| 1.1 | not released | power and area recovery at 1.0's targets; layouts R13 (a781ab4) and R14 (b329a7d) built, not signed off (section Status) |
 
 To rebuild a release, check its commit out into a clean clone with an empty
 build folder and run `make signoff`. The flow pins its thread count
-(`NUM_CORES` in the Makefile), so the layout repeats exactly.
-
-Release 1.1 (power and area recovery at 1.0's targets) is in progress.
-Its first step measured release 1.0 again: the clock network takes 38.78 of
-57.44 mW, and its 1,410 sg13g2_buf_16 tree buffers 27.73 mW
-(runs/r11_measure_1_0.rst). The new leaf structure, the sized upper tree,
-shared ties and the outline that follow from them are not built yet, and
-1.1's targets (`power_mw` at most 46.0, `cell_area_um2` at most 1,475,000,
-a smaller die at 53% utilization, no margin of 1.0 given away) are not yet
-in signoff/brx_top.toml.
+(`NUM_CORES` in the Makefile), so the layout repeats exactly. Main's flow
+is release 1.1's and builds R14; release 1.0 stays buildable from 0994529.
 
 ## Building and testing
 
