@@ -135,4 +135,52 @@ that only passes near a crossing, was not traced this session.
 5. Sign-off
 ===========
 
-S10_RESULT
+S10, the ``signoff run`` inside that ``make signoff``, passed every check
+that had reported by 22:45 (lock, design, size, placement, structure,
+antenna, bench, grid, equivalence, crossings, parasitics, electrical,
+corners, slack, macros, coverage, exceptions, clocks, constrained, sdc,
+power, routing, LVS). Its timing reports give these worst slacks::
+
+  func  slow  setup +0.0765  hold +0.2031
+  func  typ   setup +2.5621  hold +0.1277
+  func  fast  setup +3.1619  hold +0.0405   u_regs.g_gain[2].gain[7] -> u_regs.u_ctrl_xing.cfg_gain[23]
+  shift slow  setup +19.559  hold +0.2031
+  shift fast  setup +21.522  hold +0.0409
+
+so the setup and hold goals (+0.088 and +0.0546 ns) are missed, where the
+flow's own extraction read +0.112 and +0.076 ns. Its per-instance power
+sums to 33.10 mW. ``make power-groups`` splits it by the cell kinds of
+``make cell-count``, against release 1.0's groups of runs/r11_measure_1_0.rst
+(clock tree buffers 27.73 mW, gates and clones 8.52, leaf buffers 2.42,
+registers 13.25, delay cells 0.11, all 57.44)::
+
+  Group                                   cells   internal  switching    leakage      total
+  scan flops                              14325     12.780      0.470     0.0101     13.260
+  clock tree buffers                        753      4.355      3.684     0.0009      8.040
+  clock leaf and branch buffers            3221      1.338      2.612     0.0006      3.951
+  logic                                   37357      0.994      1.814     0.0046      2.812
+  clock gate clones                         766      1.512      0.091     0.0003      1.603
+  repair buffers (place)                   8579      0.158      0.894     0.0011      1.053
+  macros                                      9      1.033      0.012     0.0033      1.049
+  clock tree delay cells                    395      0.368      0.105     0.0001      0.473
+  clock gates                               257      0.397      0.036     0.0001      0.433
+  repair buffers (wire)                     765      0.053      0.109     0.0003      0.162
+  repair buffers (fanout)                   415      0.011      0.100     0.0000      0.112
+  hold buffers (hold)                      1082      0.051      0.020     0.0004      0.072
+  repair buffers (eco)                       38      0.007      0.013     0.0000      0.020
+  repair buffers (load_slew)                 59      0.006      0.011     0.0000      0.017
+  repair buffers (rebuffer)                  32      0.009      0.007     0.0000      0.016
+  port buffers (input)                      136      0.010      0.005     0.0000      0.015
+  repair buffers (max_cap)                    5      0.002      0.006     0.0000      0.008
+  repair buffers (limits)                    11      0.001      0.003     0.0000      0.003
+  port buffers (output)                      90      0.000      0.000     0.0000      0.000
+  ties                                      767      0.000      0.000     0.0000      0.000
+  antenna diodes                            563     -0.000      0.000     0.0000      0.000
+  port buffers (test)                         2      0.000      0.000     0.0000      0.000
+  fill                                   205783      0.000      0.000     0.0000      0.000
+  all                                    275410     23.084      9.992     0.0221     33.099
+
+The clock network (tree, gates, clones, leaf, branch and delay cells)
+takes 14.50 mW against 38.78 mW; the registers' own clock pins are
+unchanged at 13.26 mW.
+

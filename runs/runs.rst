@@ -181,6 +181,18 @@ are listed after the table.
      - 1,471,600 (S9)
      - 69,509
 
+   * - R14
+     - b329a7d, clean clone
+     - ``make signoff --record``; own clock report failed core skew
+       (0.759 ns); S10 setup +0.077 and hold +0.041 ns, under the goals
+     - +0.077 (S10 report, slow)
+     - 0.000
+     - +0.041 (S10 report, fast)
+     - 0
+     - 0 (router)
+     - 1,472,529 (count with diodes)
+     - 69,618
+
 .. list-table:: Run records
    :header-rows: 1
    :widths: 30 70
@@ -222,6 +234,9 @@ are listed after the table.
    * - :doc:`r11_measure_1_0`
      - Release 1.0 rebuilt and its power split by group, unit and repair,
        ahead of release 1.1's recovery
+   * - :doc:`r14_second_1_1`
+     - Leaf balance on global-route parasitics: routed core skew 0.759 ns;
+       power 33.10 mW by cell kind; fanout counts agree
    * - :doc:`r13_first_1_1`
      - First full run of the 1.1 flow: power 32.83 mW, cell area 1,471,600
        um2, routed core skew 0.721 ns and hold +0.022 ns; balance after
