@@ -902,7 +902,11 @@ delay cells in front of them, once at the clock tree stage and again after
 global routing. The second balance reads the arrivals on global-route
 parasitics, which see the lower layers that the gate, branch and leaf nets
 take: run R13, balanced only at the tree, read 0.52 ns of skew there and
-0.72 ns on its routed layout. The measured figures of each layout are given
+0.72 ns on its routed layout (the clock report's figures, with the 5% late
+derate). Run R14, with the second balance, read 0.76 ns routed, since the
+routed gate, branch and leaf stages still differ from the global-route
+estimate by up to about 0.2 ns per leaf. Release 1.1's routed skew is
+therefore not yet within the 0.6 ns limit. The measured figures of each layout are given
 in runs/.
 
 5. Memories
