@@ -129,7 +129,9 @@ runs/r12_clock_trials.rst judged the changes at the clock tree stage):
 
 ## Status
 
-Open: release 1.1 is not signed off (section Release 1.1). Power, area and
+Open: release 1.1 is not signed off (section Release 1.1). Its three
+misses stand in tb/pending with their figures: the hold and setup goals,
+and the project's clock report (core skew). Power, area and
 die are far inside their goals on both 1.1 layouts, but each failed the
 project's clock report on core skew, and S9 failed the hold goal:
 
