@@ -132,7 +132,27 @@ group and a lane clock within twelve cells back and six on; whether each lies
 on a path that the crossing constraints exempt from hold, or on a lane path
 that only passes near a crossing, was not traced this session.
 
-5. Sign-off
+5. Balance on the routed layout
+===============================
+
+A third attempt at the core skew ran on a copy of R14's routed layout
+(commit 32f8d3b's flow procedures): with the final extraction read, the
+leaf balance took a window of 0.40 ns below the latest register (2.745 ns
+with the constraints' derates), put 1,582 delay cells in front of the
+early leaves in one round, made them legal, routed the changed nets and
+saved the layout. The project's clock report, extracting that layout
+afresh, read::
+
+  CLOCK core.insertion FAIL: 2.745 ns over 13137 registers against 2.7 ns
+  CLOCK core.skew FAIL: 0.759 ns (1.986 to 2.745 ns) against 0.6 ns
+
+The earliest register did not move, although the cells are in the
+database; why the balance missed the earliest leaves was not found. The
+attempt would also have added about 15,000 um2 of cells, over the area
+goal, so it is not a fix as it stands. With R13 and R14 this is the third
+attempt that missed the skew, and the clock report stays in tb/pending.
+
+6. Sign-off
 ===========
 
 S10, the ``signoff run`` inside that ``make signoff``, passed every check
