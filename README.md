@@ -140,10 +140,13 @@ project's clock report on core skew, and S9 failed the hold goal:
   the estimates by up to about 0.2 ns per leaf: R13 read 0.721 ns routed
   (runs/r13_first_1_1.rst). R14 balanced the leaves again on global-route
   parasitics, which predicted the latest register but not the earliest,
-  and read 0.759 ns (runs/r14_second_1_1.rst). Two attempts; the next are
-  a balance on the extracted routed layout and smaller gate and leaf
-  loads. The best figure, 0.721 ns (R13), is over the specification's
-  0.6 ns limit, so neither layout can be released.
+  and read 0.759 ns (runs/r14_second_1_1.rst). A third attempt balanced
+  the leaves on a copy of R14's extracted routed layout: 1,582 delay cells
+  went in and the clock report still read 0.759 ns, for a cause not
+  found. Three attempts have missed, so the item stays in tb/pending with
+  its best figure, 0.721 ns (R13), over the specification's 0.6 ns limit;
+  neither layout can be released. Smaller gate and leaf loads, which cut
+  the weak stages' spread at its source, are the next change to try.
 - Hold. S9 read +0.022 ns at the fast corner on paths from the control
   register file into its copy in the core domain, where the flow's own
   extraction reads +0.07 ns; with 0.05 ns more hold uncertainty between
