@@ -462,7 +462,7 @@ unless named otherwise, and are to be read as provisional.
      - 2,703.84 x 1,931.58 um
    * - Workload power
      - 57.44 mW, of which the clock network 38.80 mW
-     - 33.10 mW, of which the clock network about 14.5 mW
+     - 33.10 mW, of which the clock network 14.51 mW
    * - Latest core register, clock report, slow corner
      - 2.397 ns, skew 0.557 ns
      - 2.745 ns, skew 0.759 ns (over the 2.7 and 0.6 ns limits)
@@ -473,7 +473,7 @@ unless named otherwise, and are to be read as provisional.
 The pins keep their edges, layers and order, and move with the smaller
 edges: the SoC's floorplan must take the new outline and pin positions
 from release 1.1's LEF when it is released. The block's grid keeps its
-straps and pitch. Sign-off run S9 on R13 read a static drop of at most
-0.123% (1.48 mV) against the block's 0.25% share, fed from the same 468
+straps and pitch. Sign-off run S10 on R14 read a static drop of at most
+0.118% (1.42 mV) against the block's 0.25% share, fed from the same 468
 points on each net as release 1.0.
 

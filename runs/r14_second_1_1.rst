@@ -155,11 +155,21 @@ attempt that missed the skew, and the clock report stays in tb/pending.
 6. Sign-off
 ===========
 
-S10, the ``signoff run`` inside that ``make signoff``, passed every check
-that had reported by 22:45 (lock, design, size, placement, structure,
-antenna, bench, grid, equivalence, crossings, parasitics, electrical,
-corners, slack, macros, coverage, exceptions, clocks, constrained, sdc,
-power, routing, LVS). Its timing reports give these worst slacks::
+S10, the ``signoff run --record`` inside that ``make signoff`` (version
+1.6d), passed 28 checks, among them electrical, slack, clocks, routing,
+LVS, power, IR (0.118%, 1.42 mV) and DRC with the kit's extra rules
+(4,085 s), and failed two goals::
+
+  FAIL  goals        5 of 7 items passed, 0 s
+          fail setup_slack_ns: 0.076509 (at least 0.088)
+          fail hold_slack_ns: 0.040493 (at least 0.0546)
+  figures: die_area_um2=5.5067e+06 core_area_um2=5.2227e+06 cell_area_um2=1.4725e+06
+    wire_length_um=4.8922e+06 power_mw=33.099 setup_slack_ns=0.076509 hold_slack_ns=0.040493
+  SIGNOFF FAIL brx_top (not signed off): 28 passed; failed: goals
+
+``clock_power_mw`` is 14.51 and the worst register clock-pin slew at the
+typical corner 106.18 ps. runs/signoff.csv holds the figures that S10
+recorded. Its timing reports give these worst slacks::
 
   func  slow  setup +0.0765  hold +0.2031
   func  typ   setup +2.5621  hold +0.1277

@@ -74,8 +74,8 @@ signoff SIGNOFF_ARGS=--record` in a clean clone with an empty build folder.
 | Target | 1.1 goal | 1.0 (R8) | R13 (S9) | R14 (S10) |
 |---|---|---|---|---|
 | Workload power `power_mw` | at most 46.0 mW | 57.44 mW | 32.83 mW | 33.10 mW |
-| Clock network `clock_power_mw` | recorded | 38.80 mW | 14.24 mW | 14.50 mW (tree, gates, leaf and delay cells by `make power-groups`) |
-| Cell area `cell_area_um2` | at most 1,475,000 um2 | 1,603,210 | 1,471,600 | 1,472,529 (count with diodes) |
+| Clock network `clock_power_mw` | recorded | 38.80 mW | 14.24 mW | 14.51 mW |
+| Cell area `cell_area_um2` | at most 1,475,000 um2 | 1,603,210 | 1,471,600 | 1,472,529 |
 | Die area `die_area_um2` | below 5,763,128 um2 | 5,763,128 | 5,506,691 | 5,506,691 |
 | Utilization (clock report) | 53% within a point | 53.00% | 53.01% | 53.03% |
 | Setup slack, every mode and corner | at least +0.088 ns | +0.088 ns | +0.090 ns | +0.077 ns (miss) |
@@ -83,8 +83,8 @@ signoff SIGNOFF_ARGS=--record` in a clean clone with an empty build folder.
 | Core and control skew, clock report | at most 0.557 ns (limit 0.6) | 0.557 ns | 0.721 ns (miss) | 0.759 ns (miss) |
 | Core and control insertion, clock report | limit 2.7 ns | 2.397 ns | 2.693 ns | 2.745 ns (miss) |
 | Lane skew, clock report | at most 0.450 ns (limit 0.5) | 0.450 ns | 0.461 ns (miss) | 0.427 ns |
-| Register clock-pin slew, typical | 150 ps | 138.51 ps | 108.47 ps | pass (S10 `clocks`) |
-| Routed wire | recorded | 5.07 m | 4.90 m | 4.93 m (`make measure`) |
+| Register clock-pin slew, typical | 150 ps | 138.51 ps | 108.47 ps | 106.18 ps |
+| Routed wire | recorded | 5.07 m | 4.90 m | 4.89 m |
 | Placed cells (`make cell-count`) | recorded | 73,887 | 69,509 | 69,055 without diodes and fill |
 | Clock gate clones, tree buffers, ties | recorded | 3,943, 1,410, 3,728 | 766, 752, 765 | 766, 753, 767 |
 
@@ -154,9 +154,11 @@ project's clock report on core skew, and S9 failed the hold goal:
   and shift mode stayed at +0.040 ns on a lane pointer into its
   synchronizer (runs/r13_first_1_1.rst, section 5). The offset between
   the flow's and sign-off's fast-corner hold readings is not explained.
-  R14's sign-off S10 reads +0.041 ns on the same paths and +0.041 ns in
-  shift mode, and its setup +0.077 ns, below 1.0's +0.088 ns, where the
-  flow's own extraction read +0.112 ns.
+  R14's sign-off S10 reads +0.0405 ns on the same paths and +0.041 ns in
+  shift mode, and its setup +0.0765 ns, below 1.0's +0.088 ns, where the
+  flow's own extraction read +0.112 ns. S10 passed 28 checks, DRC with
+  the kit's extra rules among them, and failed the setup and hold goals
+  alone. runs/signoff.csv now holds S10's recorded figures (R14).
 
 Closed for release 1.0 (runs/r10_closure.rst): the core and control clock
 tree within its insertion and skew limits, register clock pins within
