@@ -214,3 +214,15 @@ The clock network (tree, gates, clones, leaf, branch and delay cells)
 takes 14.50 mW against 38.78 mW; the registers' own clock pins are
 unchanged at 13.26 mW.
 
+
+The views were rebuilt inside the same ``make signoff`` and read against
+R14 and S10 by ``scripts/check_views.tcl``: 23 readings passed and none
+failed, among them::
+
+  VIEWS lef.size PASS: 2764.32 by 1992.06 um against the die's 2764.32 by 1992.06 um
+  VIEWS lef.pins PASS: 240 signal pins against 240 in the layout; missing: ; extra:
+  VIEWS file.brx_top.v PASS: 69627 instances against 69627 in the layout without fill
+  PASS check_views
+
+``make signoff`` ended with exit status 1 (157 minutes), from the own
+clock report and S10's goals.
