@@ -31,7 +31,8 @@ def group_of(name, kinds):
     kind = kinds[key]
     if kind in REPAIR_KINDS:
         base = key.rsplit(".", 1)[-1]
-        return "%s (%s)" % (kind, re.match(r"(load_slew|max_cap|[a-z]+)", base).group(1) if re.match(r"[a-z]", base) else base)
+        prefix = re.match(r"load_slew|max_cap|[a-z]+", base)
+        return "%s (%s)" % (kind, prefix.group(0) if prefix else base)
     return kind
 
 
