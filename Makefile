@@ -219,8 +219,11 @@ measure:
 	  $(OPENROAD) scripts/repair_roots.tcl > $(BRX_BUILD)/logs/repair_roots_final.log
 	env BRX_CHECK_DB=$(BRX_BUILD)/6_final.odb BRX_REPORT=$(BRX_BUILD)/hold_classes.txt \
 	  $(OPENROAD) scripts/hold_classes.tcl > $(BRX_BUILD)/logs/hold_classes.log
-	openroad -python scripts/wire_classes.py $(BRX_BUILD)/6_final.odb $(BRX_BUILD)/wire_classes.txt \
-	  > $(BRX_BUILD)/logs/wire_classes.log
+	env BRX_CHECK_DB=$(BRX_BUILD)/6_final.odb BRX_KINDS=$(BRX_BUILD)/instance_kinds.tsv \
+	  BRX_CLOCK_NETS=$(BRX_BUILD)/clock_nets.txt \
+	  $(OPENROAD) scripts/count_placed.tcl > $(BRX_BUILD)/logs/cell_count_final.log
+	openroad -python scripts/wire_classes.py $(BRX_BUILD)/6_final.odb $(BRX_BUILD)/instance_kinds.tsv \
+	  $(BRX_BUILD)/clock_nets.txt $(BRX_BUILD)/wire_classes.txt > $(BRX_BUILD)/logs/wire_classes.log
 	@cat $(BRX_BUILD)/repair_roots_place.txt $(BRX_BUILD)/repair_roots_final.txt $(BRX_BUILD)/hold_classes.txt \
 	  $(BRX_BUILD)/wire_classes.txt
 

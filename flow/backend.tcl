@@ -39,10 +39,11 @@ set clock_wire_resistance  6.57738E-04
 set clock_wire_capacitance 1.26099E-04
 
 proc set_clock_wire_rc {} {
-  global clock_wire_resistance clock_wire_capacitance
-  foreach {corner scale} {slow 1.11 fast 0.89} {
-    set_wire_rc -clock -corner $corner -resistance [expr {$clock_wire_resistance * $scale}] \
-      -capacitance [expr {$clock_wire_capacitance * $scale}]
+  global clock_wire_resistance clock_wire_capacitance corner_rc
+  foreach corner {slow fast} {
+    lassign [dict get $corner_rc $corner] res_scale cap_scale
+    set_wire_rc -clock -corner $corner -resistance [expr {$clock_wire_resistance * $res_scale}] \
+      -capacitance [expr {$clock_wire_capacitance * $cap_scale}]
   }
 }
 

@@ -25,8 +25,8 @@ read_liberty -corner fast $sram_dir/lib/${queue_master}_fast_1p32V_m55C.lib
 # ===========================================================================
 # Parasitics
 # ===========================================================================
-# The platform's layer values are nominal. The slow corner takes them 11%
-# high and the fast corner 11% low, the spread of the kit's extraction rules.
+# The platform's layer values are nominal, and each corner scales them as
+# sign-off scales its extraction (corner_rc in settings.tcl).
 proc set_corner_parasitics {} {
   set layer_rc {
     Metal1 8.54576E-03 1e-10
@@ -35,16 +35,18 @@ proc set_corner_parasitics {} {
     Metal4 6.31424E-04 1.66454E-04
     Metal5 6.84051E-04 8.57431E-05
   }
-  foreach {corner scale} {slow 1.11 fast 0.89} {
+  global corner_rc
+  foreach corner {slow fast} {
+    lassign [dict get $corner_rc $corner] res_scale cap_scale
     foreach {layer resistance capacitance} $layer_rc {
       set_layer_rc -corner $corner -layer $layer \
-        -resistance [expr {$resistance * $scale}] \
-        -capacitance [expr {$capacitance * $scale}]
+        -resistance [expr {$resistance * $res_scale}] \
+        -capacitance [expr {$capacitance * $cap_scale}]
     }
     set_wire_rc -corner $corner -signal \
-      -resistance [expr {2.07259E-03 * $scale}] -capacitance [expr {1.73072E-04 * $scale}]
+      -resistance [expr {2.07259E-03 * $res_scale}] -capacitance [expr {1.73072E-04 * $cap_scale}]
     set_wire_rc -corner $corner -clock \
-      -resistance [expr {2.48603E-03 * $scale}] -capacitance [expr {1.44812E-04 * $scale}]
+      -resistance [expr {2.48603E-03 * $res_scale}] -capacitance [expr {1.44812E-04 * $cap_scale}]
   }
   foreach via {Via1 Via2 Via3 Via4} {
     set_layer_rc -via $via -resistance 2.0E-3

@@ -4,21 +4,28 @@
 # Runs in a session of its own, because extraction rewrites the routed wires
 # in memory and drops the router's patches: a database routed on after it
 # is full of shorts and area misses. The kit's rules give one extraction,
-# taken 11% high for the slow corner and 11% low for the fast one, as the
-# flow's estimates, the views and the project's clock report take it.
+# scaled to each corner as sign-off scales it (corner_rc in settings.tcl),
+# as the flow's estimates, the views and the project's reports take it.
 #
 # BRX_EXTRACT_DB    routed database
 # BRX_EXTRACT_SPEF  prefix of the SPEF files, PREFIX.slow.spef and
 #                   PREFIX.fast.spef
 
+source [file dirname [info script]]/settings.tcl
+
 read_db $::env(BRX_EXTRACT_DB)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-set applied 1.0
-foreach {corner scale} {slow 1.11 fast 0.89} {
-  set factor [expr {$scale / $applied}]
-  adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
-  set applied $scale
+# adjust_rc scales the values in memory, so each corner's factors are taken
+# relative to the last corner's.
+set applied_res 1.0
+set applied_cap 1.0
+foreach corner {slow fast} {
+  lassign [dict get $corner_rc $corner] res_scale cap_scale
+  adjust_rc -res_factor [expr {$res_scale / $applied_res}] \
+    -cc_factor [expr {$cap_scale / $applied_cap}] -gndc_factor [expr {$cap_scale / $applied_cap}]
+  set applied_res $res_scale
+  set applied_cap $cap_scale
   write_spef $::env(BRX_EXTRACT_SPEF).$corner.spef.partial
   file rename -force $::env(BRX_EXTRACT_SPEF).$corner.spef.partial $::env(BRX_EXTRACT_SPEF).$corner.spef
 }

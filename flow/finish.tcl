@@ -35,14 +35,15 @@ if {$step eq "views"} {
   set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
   set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
-  # Corner name, library suffixes of cells and SRAMs, and RC scale
+  # Corner name, library suffixes of cells and SRAMs
   set corners {
-    slow  slow_1p08V_125C  slow_1p08V_125C  1.11
-    typ   typ_1p20V_25C    typ_1p20V_25C    1.00
-    fast  fast_1p32V_m40C  fast_1p32V_m55C  0.89
+    slow  slow_1p08V_125C  slow_1p08V_125C
+    typ   typ_1p20V_25C    typ_1p20V_25C
+    fast  fast_1p32V_m40C  fast_1p32V_m55C
   }
   set index [lsearch -exact $corners $corner]
-  lassign [lrange $corners $index [expr {$index + 3}]] name cell_suffix sram_suffix rc_scale
+  lassign [lrange $corners $index [expr {$index + 2}]] name cell_suffix sram_suffix
+  lassign [dict get $corner_rc $corner] res_scale cap_scale
 
   read_liberty $platform_dir/lib/sg13g2_stdcell_${cell_suffix}.lib
   read_liberty $sram_dir/lib/${ring_master}_${sram_suffix}.lib
@@ -50,11 +51,11 @@ if {$step eq "views"} {
   read_db $build_dir/6_final.odb
 
   # Parasitics
-  # The kit's rules are nominal. The slow and fast corners take them 11%
-  # high and low, as the flow's estimates do.
+  # The kit's rules are nominal, and each corner scales them as sign-off
+  # does (corner_rc in settings.tcl).
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  adjust_rc -res_factor $rc_scale -cc_factor $rc_scale -gndc_factor $rc_scale
+  adjust_rc -res_factor $res_scale -cc_factor $cap_scale -gndc_factor $cap_scale
   write_spef $views_dir/brx_top.$corner.spef
   read_spef $views_dir/brx_top.$corner.spef
 

@@ -7,8 +7,9 @@
 # extraction also reads a little below sign-off's: R7's second repair left no
 # pin over a limit by its own reading, and sign-off run S7 found one SRAM
 # output, g_ring[5]'s A_DOUT[12], at 65.35 fF (limit 64), where the flow read
-# it at the limit. The flow takes the kit's nominal rules 11% high for the
-# slow corner, sign-off 12%.
+# it at the limit. The flow then took the kit's nominal rules 11% high for
+# the slow corner, sign-off 12% (capacitance only); from R15 on the flow
+# scales as sign-off does (corner_rc in settings.tcl).
 #
 # This stage extracts the layout of the second repair, reads it with every
 # resistance and capacitance a further 5% high, buffers every pin then over

@@ -31,7 +31,16 @@ if {$step eq "global"} {
   # gave 1.933 to 2.627 ns. The leaves are balanced again here on those, in
   # two rounds, each read on global-route parasitics and edited on placement
   # estimates, with the new cells routed before the next reading.
+  # An edit opens an incremental route, and a reading closes it and routes
+  # the new cells, so that each reading sees every cell routed.
   set ::route_open 0
+  proc close_incremental_route {} {
+    if {$::route_open} {
+      global_route -end_incremental -allow_congestion
+      set ::route_open 0
+    }
+    estimate_parasitics -global_routing
+  }
   set ::clock_tree_before_edit {
     estimate_parasitics -placement
     if {!$::route_open} {
@@ -39,31 +48,21 @@ if {$step eq "global"} {
       set ::route_open 1
     }
   }
-  set ::clock_tree_refresh {
-    global_route -end_incremental -allow_congestion
-    set ::route_open 0
-    estimate_parasitics -global_routing
-  }
+  set ::clock_tree_refresh close_incremental_route
   set_propagated_clock [all_clocks]
   set report [open $build_dir/groute_balance.txt w]
   foreach {port window} [list core_clk $leaf_window lane_clk0 $lane_leaf_window lane_clk1 $lane_leaf_window \
                            lane_clk2 $lane_leaf_window lane_clk3 $lane_leaf_window] {
     set root [tree_root_net $block $port]
-    estimate_parasitics -global_routing
     set before [arrival_range [tree_sinks $root]]
     set cells [balance_leaves [list $root] $window ${port}_route_leaf 2]
-    if {$::route_open} {
-      global_route -end_incremental -allow_congestion
-      set ::route_open 0
-    }
-    estimate_parasitics -global_routing
+    close_incremental_route
     set after [arrival_range [tree_sinks $root]]
     puts $report [format "%-10s %3d delay cells, %.3f to %.3f ns before, %.3f to %.3f ns after" \
       $port $cells [lindex $before 0] [lindex $before 2] [lindex $after 0] [lindex $after 2]]
   }
   close $report
   puts [exec cat $build_dir/groute_balance.txt]
-  estimate_parasitics -global_routing
   repair_electrical
   set_case_analysis 0 [get_ports $scan_enable]
   repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -max_passes $repair_passes

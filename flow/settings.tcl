@@ -24,6 +24,26 @@ set repair_growth       0.155
 set tie_group_span      40.0
 
 # ===========================================================================
+# Corner parasitics
+# ===========================================================================
+# The kit's extraction rules and the platform's layer values are nominal.
+# Sign-off extracts once and scales the capacitance only, by 1.12 at the
+# slow corner and 0.88 at the fast one, with the resistance as extracted
+# (the units of its SPEF files, *C_UNIT 1.12 PF and 0.88 PF, *R_UNIT 1 OHM).
+# The flow, its extraction, the views and the project's reports scale alike.
+# Run R14 scaled both by 1.11 and 0.89: on its layout and constraints, that
+# extraction read the worst hold slack at the fast corner as +0.059 ns and
+# the worst setup slack at the slow corner as +0.112 ns, where sign-off's
+# own parasitics read +0.041 and +0.077 ns, so that the repair on the
+# routed layout stopped short of sign-off's figures.
+# Corner: resistance factor, capacitance factor.
+set corner_rc {
+  slow {1.00 1.12}
+  typ  {1.00 1.00}
+  fast {1.00 0.88}
+}
+
+# ===========================================================================
 # Regions (um)
 # ===========================================================================
 set west_band           250.0

@@ -109,6 +109,16 @@ while {[llength $pending]} {
   }
 }
 
+# With BRX_CLOCK_NETS set, the clock nets go to that file, one name a line,
+# for scripts/wire_classes.py.
+if {[info exists ::env(BRX_CLOCK_NETS)] && $::env(BRX_CLOCK_NETS) ne ""} {
+  set clock_file [open $::env(BRX_CLOCK_NETS) w]
+  foreach name [lsort [dict keys $clock_net]] {
+    puts $clock_file [string map {\\ {}} $name]
+  }
+  close $clock_file
+}
+
 proc drives_clock {inst} {
   foreach net [output_nets $inst] {
     if {[dict exists $::clock_net [$net getName]]} {

@@ -2,6 +2,8 @@
 # sta_session.tcl : one-corner timing session for the project's reports
 # ---------------------------------------------------------------------------
 
+set ::sta_session_dir [file dirname [file normalize [info script]]]
+
 # ===========================================================================
 # Libraries and database
 # ===========================================================================
@@ -39,8 +41,8 @@ proc load_corner_session {corner database} {
 # Parasitics
 # ===========================================================================
 # A routed database is extracted with the platform's rules, scaled to the
-# corner as the flow scales its layer values (11% either way), and the SPEF
-# is kept next to the report. An unrouted one gets placement estimates, and
+# corner as sign-off and the flow scale it (corner_rc in flow/settings.tcl),
+# and the SPEF is kept next to the report. An unrouted one gets placement estimates, and
 # the caller marks its figures as estimates. Returns "extracted", "spef" or
 # "estimated".
 proc load_parasitics {corner database spef_dir} {
@@ -61,11 +63,12 @@ proc load_parasitics {corner database spef_dir} {
   if {$routed_nets > $signal_nets / 2} {
     set spef $spef_dir/[file rootname [file tail $database]].$corner.spef
     if {![file exists $spef] || [file mtime $spef] < [file mtime $database]} {
-      set scale [dict get {slow 1.11 fast 0.89} $corner]
+      source $::sta_session_dir/../flow/settings.tcl
+      lassign [dict get $corner_rc $corner] res_scale cap_scale
       file mkdir $spef_dir
       define_process_corner -ext_model_index 0 X
       extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-      adjust_rc -res_factor $scale -cc_factor $scale -gndc_factor $scale
+      adjust_rc -res_factor $res_scale -cc_factor $cap_scale -gndc_factor $cap_scale
       write_spef $spef.partial
       file rename -force $spef.partial $spef
       set source extracted

@@ -1,21 +1,42 @@
 # ---------------------------------------------------------------------------
 # wire_classes.py : routed wire length of a database by net class
 # ---------------------------------------------------------------------------
-# openroad -python scripts/wire_classes.py DATABASE REPORT
+# openroad -python scripts/wire_classes.py DATABASE KINDS CLOCK_NETS REPORT
+#
+# KINDS and CLOCK_NETS are the files that scripts/count_placed.tcl writes for
+# the same database (BRX_KINDS, BRX_CLOCK_NETS): the kind of each instance,
+# and the nets that its walk from the clock pins reached. The clock nets are
+# split by the kind of the cell that drives them.
 
 import sys
-from collections import deque
 
 import odb
 
-CLOCK_PORTS = ("core_clk", "ctrl_clk", "lane_clk0", "lane_clk1", "lane_clk2", "lane_clk3")
+
+def plain(name):
+    return name.replace("\\", "")
 
 
-def output_net(inst):
-    for iterm in inst.getITerms():
-        if iterm.isOutputSignal():
-            return iterm.getNet()
-    return None
+def read_kinds(path):
+    kinds = {}
+    with open(path) as table:
+        header = table.readline().rstrip("\n").split("\t")
+        if header != ["instance", "kind"]:
+            sys.exit("%s: the header is not that of count_placed.tcl's kinds" % path)
+        for number, line in enumerate(table, 2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 2:
+                sys.exit("%s:%d: not an instance and a kind" % (path, number))
+            kinds[fields[0]] = fields[1]
+    return kinds
+
+
+def read_clock_nets(path):
+    with open(path) as names:
+        nets = {line.strip() for line in names if line.strip()}
+    if not nets:
+        sys.exit("%s lists no clock net" % path)
+    return nets
 
 
 def driver(net):
@@ -25,49 +46,28 @@ def driver(net):
     return None
 
 
-def clock_nets(block):
-    """Nets below the clock pins through buffers, delay cells, gates and muxes."""
-    found = set()
-    walk = deque()
-    for port in CLOCK_PORTS:
-        bterm = block.findBTerm(port)
-        if bterm is None or bterm.getNet() is None:
-            sys.exit("clock pin %s is not in the database" % port)
-        walk.append(bterm.getNet())
-    while walk:
-        net = walk.popleft()
-        if net.getName() in found:
-            continue
-        found.add(net.getName())
-        for iterm in net.getITerms():
-            if iterm.isOutputSignal():
-                continue
-            inst = iterm.getInst()
-            master = inst.getMaster()
-            pin = iterm.getMTerm().getName()
-            passes = (master.getName().startswith(("sg13g2_buf", "sg13g2_dlygate"))
-                      or (pin == "CLK" and master.findMTerm("GCLK") is not None)
-                      or ("clk_mux" in inst.getName() and pin in ("A0", "A1")))
-            if passes and output_net(inst) is not None:
-                walk.append(output_net(inst))
-    return found
+def kind_of(inst, kinds):
+    name = plain(inst.getName())
+    if name not in kinds:
+        sys.exit("instance %s has no kind in the kinds file" % name)
+    return kinds[name]
 
 
-def net_class(net, clocks):
-    name = net.getName()
+def net_class(net, kinds, clocks):
     cell = driver(net)
-    if name in clocks:
-        if cell is not None and cell.getMaster().findMTerm("GCLK") is not None:
+    kind = kind_of(cell, kinds) if cell is not None else None
+    if plain(net.getName()) in clocks:
+        if kind in ("clock gates", "clock gate clones"):
             return "clock: gate outputs"
-        if cell is not None and "_clk_branch_" in cell.getName():
-            return "clock: branch outputs"
-        if cell is not None and "_clk_leaf_" in cell.getName() and "route_leaf" not in cell.getName():
+        if kind == "clock leaf and branch buffers":
+            if "_clk_branch_" in cell.getName():
+                return "clock: branch outputs"
             return "clock: leaf outputs"
         return "clock: trunk, tree and delay cells"
-    if cell is not None and cell.getMaster().getName().startswith("sg13g2_tie"):
+    if kind == "ties":
         return "ties"
     pins = [iterm.getMTerm().getName() for iterm in net.getITerms() if not iterm.isOutputSignal()]
-    if "scan_en" in name or "test_mode" in name or "SCE" in pins:
+    if "scan_en" in net.getName() or "test_mode" in net.getName() or "SCE" in pins:
         return "scan enable and test mode"
     if "RESET_B" in pins:
         return "resets"
@@ -76,19 +76,20 @@ def net_class(net, clocks):
     return "other signals"
 
 
-def main(database_path, report_path):
+def main(database_path, kinds_path, clock_nets_path, report_path):
+    kinds = read_kinds(kinds_path)
+    clocks = read_clock_nets(clock_nets_path)
     database = odb.dbDatabase.create()
     odb.read_db(database, database_path)
     block = database.getChip().getBlock()
     dbu = block.getDbUnitsPerMicron()
-    clocks = clock_nets(block)
     lengths = {}
     counts = {}
     for net in block.getNets():
         wire = net.getWire()
         if net.isSpecial() or wire is None:
             continue
-        kind = net_class(net, clocks)
+        kind = net_class(net, kinds, clocks)
         lengths[kind] = lengths.get(kind, 0.0) + wire.getLength() / dbu
         counts[kind] = counts.get(kind, 0) + 1
     total = sum(lengths.values())
@@ -102,4 +103,6 @@ def main(database_path, report_path):
     print(open(report_path).read())
 
 
-main(sys.argv[1], sys.argv[2])
+if len(sys.argv) != 5:
+    sys.exit("usage: wire_classes.py DATABASE KINDS CLOCK_NETS REPORT")
+main(*sys.argv[1:])
