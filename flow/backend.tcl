@@ -74,13 +74,18 @@ set leaf_pin_capacitance 0.00294
 set leaf_wire_capacitance 0.000145
 
 # A gate or branch buffer drives at most eight leaf buffers (2.45 fF input
-# at the slow corner) within 45 fF: 0.34 ns of delay and 0.30 ns of slew at
-# the slow corner. The kit's only gate, sg13g2_slgcp_1, has the output stage
-# of a sg13g2_buf_1 (slow corner, 0.1 ns input slew: 0.266 and 0.226 ns of
-# delay, 0.173 and 0.170 ns of slew at 25 fF), so the branch buffer is a
-# sg13g2_buf_1 and gated and plain registers see matching stages.
+# at the slow corner) within 20 fF. The kit's only gate, sg13g2_slgcp_1, has
+# the output stage of a sg13g2_buf_1 (slow corner, 0.1 ns input slew: 0.266
+# and 0.226 ns of delay, 0.173 and 0.170 ns of slew at 25 fF), so the branch
+# buffer is a sg13g2_buf_1 and gated and plain registers see matching
+# stages. Its delay grows by 4.6 ps a femtofarad (slow corner), and the
+# routed gate nets of R14, estimated within 45 fF, came out up to about
+# 70 fF: the gate stage took 0.15 to 0.50 ns and the leaf stage below it
+# 0.13 to 0.37 ns, and those two stages spread the core registers' routed
+# arrivals over 1.99 to 2.74 ns (skew 0.75 ns against 0.6). Within 20 fF a
+# gate drives two or three leaf buffers a short way apart.
 set branch_buffer        sg13g2_buf_1
-set gate_max_load        0.045
+set gate_max_load        0.020
 set gate_max_fanout      8
 set leaf_input_capacitance 0.00245
 

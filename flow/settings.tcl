@@ -14,10 +14,11 @@ set manufacturing_grid  0.005
 # Logic area with scan twins grows by this share through port buffers,
 # repair, the clock tree and hold repair. Release 1.0 grew by 26% (R5: 24.8%
 # from scan to global route). With the leaf structure, the sized tree and
-# shared ties, run R12 grew by 15.2% from scan to the clock tree stage
-# (1,272,983 to 1,467,064 um2), and the repair on the routed layout adds
-# about a third of a point more.
-set repair_growth       0.155
+# shared ties, run R14 grew by 15.7% from scan to the final layout
+# (1,272,983 to 1,472,529 um2). Gate loads of 20 fF instead of 45 fF added
+# 27,340 um2 at the tree stage of run R15 (1,485 gate clones for 766, and 112
+# more tree buffers), 2.1 points more.
+set repair_growth       0.178
 
 # Tied pins share a tie within this distance (um) on either side of their
 # group, up to the fanout limit.
