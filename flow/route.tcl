@@ -31,6 +31,11 @@ if {$step eq "global"} {
   # gave 1.933 to 2.627 ns. The leaves are balanced again here on those, in
   # two rounds, each read on global-route parasitics and edited on placement
   # estimates, with the new cells routed before the next reading.
+  # The control registers are balanced with the core ones. The clock tree
+  # stage moves the control tree as a whole to the middle of the core range,
+  # and this balance then raised the core's early leaves alone: R14 routed
+  # its control registers at 1.986 to 2.273 ns and its core registers at
+  # 2.045 to 2.739 ns, so that a control register was the earliest of all.
   # An edit opens an incremental route, and a reading closes it and routes
   # the new cells, so that each reading sees every cell routed.
   set ::route_open 0
@@ -51,15 +56,24 @@ if {$step eq "global"} {
   set ::clock_tree_refresh close_incremental_route
   set_propagated_clock [all_clocks]
   set report [open $build_dir/groute_balance.txt w]
-  foreach {port window} [list core_clk $leaf_window lane_clk0 $lane_leaf_window lane_clk1 $lane_leaf_window \
-                           lane_clk2 $lane_leaf_window lane_clk3 $lane_leaf_window] {
-    set root [tree_root_net $block $port]
-    set before [arrival_range [tree_sinks $root]]
-    set cells [balance_leaves [list $root] $window ${port}_route_leaf 2]
+  foreach {ports window} [list {core_clk ctrl_clk} $leaf_window lane_clk0 $lane_leaf_window \
+                            lane_clk1 $lane_leaf_window lane_clk2 $lane_leaf_window \
+                            lane_clk3 $lane_leaf_window] {
+    set roots [lmap port $ports {tree_root_net $block $port}]
+    set sinks {}
+    foreach root $roots {
+      lappend sinks {*}[tree_sinks $root]
+    }
+    set before [arrival_range $sinks]
+    set cells [balance_leaves $roots $window [lindex $ports 0]_route_leaf 2]
     close_incremental_route
-    set after [arrival_range [tree_sinks $root]]
-    puts $report [format "%-10s %3d delay cells, %.3f to %.3f ns before, %.3f to %.3f ns after" \
-      $port $cells [lindex $before 0] [lindex $before 2] [lindex $after 0] [lindex $after 2]]
+    set sinks {}
+    foreach root $roots {
+      lappend sinks {*}[tree_sinks $root]
+    }
+    set after [arrival_range $sinks]
+    puts $report [format "%-18s %3d delay cells, %.3f to %.3f ns before, %.3f to %.3f ns after" \
+      [join $ports +] $cells [lindex $before 0] [lindex $before 2] [lindex $after 0] [lindex $after 2]]
   }
   close $report
   puts [exec cat $build_dir/groute_balance.txt]
