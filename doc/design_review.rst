@@ -361,3 +361,106 @@ each.
        stage; gate enable setup is reported at the clock tree stage.
      - ``cts_gate_enables.txt``; signoff ``slack`` and ``electrical``;
        own ``reset-xcheck``
+
+5. Release 1.1 second clock round
+=================================
+
+Sections 4.1 and 4.2 were revised for the gate load of 20 fF (runs R15 and
+R16) and read again against the statement of work by a reviewer who had no
+part in them and who received only the requirements and those two
+sections, and who recomputed the figures that they quote. The following
+table lists the findings, what changed and the run or check that covers
+each.
+
+.. list-table:: Release 1.1 second clock findings
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - L11
+     - The planned insertion of at most 2.60 ns is 2.73 ns with the 5%
+       late derate, over the 2.7 ns limit; R14 reached 2.745 ns routed.
+     - fault
+     - The budget plans at most 2.47 ns (2.59 ns with the derate) and
+       says that the limit is read with the derate (spec 4.2).
+     - own ``clock-report`` (insertion with the late derate)
+   * - L12
+     - The skew has no stated basis: the plan leaves the derates out, the
+       measured figures include the late one.
+     - fault
+     - The basis is stated: the spread of the late arrivals with the 5%
+       late derate, as in release 1.0; the early derate enters every hold
+       check (spec 4.2).
+     - own ``clock-report``; signoff ``slack`` (hold, both corners)
+   * - L13
+     - The budget's gate row still gave 0.20 to 0.34 ns at 45 fF and the
+       leaf row 0.30 ns, against 0.24 and 0.28 ns in the level table.
+     - fault
+     - Rows redone for 20 fF; the text gives the 0.11 ns left for routed
+       growth (spec 4.2).
+     - ``cts_budget_final.txt`` of the release run
+   * - L14
+     - Branches of four and five upper-tree levels differ by one buffer
+       delay, which scales apart from the rest at the fast corner.
+     - risk
+     - Not changed: the tree builder chooses the levels, and hold is
+       repaired at the fast corner on the routed layout. R15 showed the
+       tree's spread at the sink clusters as the next cause of skew
+       (runs/r15_gate_load_trial.rst).
+     - signoff ``slack`` (hold, fast corner); own ``clock-report``
+   * - L15
+     - In shift mode the control registers would arrive early by the delay
+       cells in front of the control mux's functional input.
+     - risk
+     - Already covered: the control mux's test input is given the
+       arrival of its functional input (flow notes 9.4), so the control
+       registers keep their offset to the core in both modes.
+     - signoff ``slack`` in shift mode, both corners
+   * - L16
+     - The leaf's slew is checked at the typical corner, and routed loads
+       grow; at the slow corner the leaf gives 0.15 ns at its estimate.
+     - risk
+     - Not changed: sign-off holds register clock pins to 150 ps at the
+       typical corner, and the leaf's 40 fF leaves 0.092 ns there.
+     - signoff ``clocks`` (clock-pin slew, typical corner, routed)
+   * - L17
+     - The 0.45 ns balance window leaves 0.15 ns of the skew limit, and
+       R14's routed stages differed by up to 0.2 ns from the global-route
+       estimate.
+     - risk
+     - The gate load of 20 fF narrows the gate and leaf stages (R15: at
+       most 0.29 ns each, against 0.50 and 0.37 ns in R14); the control
+       registers join the second balance (spec 4.2).
+     - own ``clock-report`` on R16
+   * - L18
+     - A gate's clock arrives up to 1.1 ns before the registers that
+       launch its enable, which costs the enable paths that much of the
+       period.
+     - risk
+     - Covered as before (L10): enable setup is reported at the clock
+       tree stage and timed by sign-off.
+     - ``cts_gate_enables.txt``; signoff ``slack``
+   * - L19
+     - The sink count of 1,742 gates and clones includes the lane gates.
+     - minor
+     - The count gives 64 of them on the lane clocks and about 1,950 core
+       and control sinks (spec 4.2).
+     - ``gates.txt`` of the release run
+   * - L20
+     - The R14 range of 1.99 to 2.74 ns was called the core registers',
+       but its earliest register is a control register.
+     - minor
+     - The text gives the core and control range and the core's alone
+       (spec 4.1).
+     - runs/r15_gate_load_trial.rst
+   * - L21
+     - Eight leaf buffers take 19.6 fF, so the gate's fanout limit of
+       eight cannot be reached within 20 fF.
+     - minor
+     - The text says that a gate drives two or three leaf buffers in
+       practice and that the fanout limit no longer binds (spec 4.1).
+     - ``gates.txt`` of the release run

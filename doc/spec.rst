@@ -770,14 +770,28 @@ upper tree:
   than their estimate (at 30 fF on a size-1 driver, layout R6 had 40
   register clock pins up to 163 ps).
 - Above the leaf buffers, a clock gate drives at most eight of its own leaf
-  buffers (2.45 fF each) within 45 fF: 0.34 ns of delay and 0.30 ns of slew
-  at the slow corner. A gate whose leaf buffers need more such groups is
-  cloned, one clone per group, placed at the group's centre; the clones
-  share the original's enable, test input and clock.
+  buffers (2.45 fF each) within 20 fF by the placement estimate: 0.24 ns of
+  delay and 0.14 ns of slew at the slow corner (0.1 ns input slew). A gate
+  whose leaf buffers need more such groups is cloned, one clone per group,
+  placed at the group's centre; the clones share the original's enable,
+  test input and clock.
 - Ungated registers get leaf buffers of the same load, and above them
   branch buffers, ``sg13g2_buf_1``, the gate's output stage, with the same
   group limits. A gated and an ungated register thus see the same number
   and kind of stages below the tree.
+
+The gate load was 45 fF in runs R12 to R14. The gate's delay grows by
+4.6 ps a femtofarad at the slow corner, twice a ``sg13g2_buf_2``'s, and the
+routed gate nets of R14 came out up to about 70 fF: its gate stage took
+0.15 to 0.50 ns and the leaf stage below it 0.13 to 0.37 ns (the leaf
+buffer's delay grows with the gate's output slew), which spread the
+routed core and control registers over 1.99 to 2.74 ns (the core alone
+over 2.05 to 2.74 ns), a skew of 0.75 ns against 0.6 ns (section 4.2).
+Eight leaf buffers alone take 19.6 fF, so within 20 fF a gate drives in
+practice two or three leaf buffers a short way apart; the fanout limit of
+eight no longer binds. This takes 1,485 gate clones instead of 766 (run R15,
+at the clock tree stage), about 22,000 um2 more, and about 110 more tree
+buffers for the added sinks.
 
 The leaf clusters are cut by recursive bisection of each gate's registers
 along the longer side of their spread, and the groups by the same cut of
@@ -797,9 +811,10 @@ the tree builder spreads to the gates, their clones and the branch buffers
 of section 4.1, so that every core register sees the same number of stages.
 A gate's registers lie interleaved with other banks, so a leaf cluster
 holds about 4.6 registers before its bounding box reaches 40 fF, and a gate
-drives about 2.6 leaf buffers before its group reaches 45 fF: run R12
-counted 1,023 gates and clones and 144 branch buffers, about 1,170 sinks
-(release 1.0: 4,871 gates and leaf buffers). The SRAM clock pins hang on
+drives about 1.8 leaf buffers before its group reaches 20 fF: run R15
+counted 1,742 gates and clones, 64 of them on the lane clocks, and 268
+branch buffers, about 1,950 core and control sinks (release 1.0: 4,871
+gates and leaf buffers; R12 to R14, with 45 fF, about 1,170). The SRAM clock pins hang on
 upper-tree nets, within the kit's fanout limit of eight, so that they are
 clocked before the registers that capture their read data; the ring read
 leaves about 1.2 ns of margin, and sign-off times every SRAM pin at both
@@ -838,13 +853,13 @@ kit's Liberty (0.1 ns input slew) and clock wire at about 0.14 fF/um:
      - ``sg13g2_buf_8``
      - 0.16 to 0.18 ns, at most 0.08 ns
    * - Gate or branch
-     - up to eight leaf buffers (2.45 fF) and wire, at most 45 fF
+     - up to eight leaf buffers (2.45 fF) and wire, at most 20 fF
      - ``sg13g2_slgcp_1``, ``sg13g2_buf_1``
-     - at most 0.34 ns, 0.30 ns
+     - at most 0.24 ns, 0.14 ns
    * - Leaf
      - up to eight register clock pins and wire, at most 40 fF
      - ``sg13g2_buf_2``
-     - at most 0.30 ns, 0.15 ns with the gate's 0.30 ns of input slew
+     - at most 0.28 ns, 0.15 ns with the gate's 0.14 ns of input slew
        (typical corner 0.10 ns)
 
 The trunk stays at the largest size, since its cells drive the whole tree
@@ -877,17 +892,19 @@ sink-cluster level included.
      - four to five levels of 0.18 to 0.22 ns and the sink cluster, with
        the wire of up to 1,800 um
    * - Gate or branch
-     - 0.20 to 0.34 ns
+     - 0.15 to 0.24 ns
      - 0.21 to 0.30 ns
-     - ``sg13g2_slgcp_1`` or ``sg13g2_buf_1`` with up to 45 fF
+     - ``sg13g2_slgcp_1`` or ``sg13g2_buf_1`` with up to 20 fF (R12:
+       45 fF)
    * - Leaf
-     - 0.20 to 0.30 ns
+     - 0.20 to 0.28 ns
      - 0.22 to 0.30 ns
      - ``sg13g2_buf_2`` with up to 40 fF
    * - Insertion
-     - at most 2.60 ns
+     - at most 2.47 ns
      - 1.99 to 2.51 ns
-     - limit 2.7 ns
+     - limit 2.7 ns with sign-off's 5% late derate, so at most 2.57 ns
+       before it
    * - Skew
      - 0.50 ns
      - 0.53 ns
@@ -895,7 +912,12 @@ sink-cluster level included.
        limit 0.6 ns
 
 Sign-off's 5% derates, early and late, apply on top of these arrivals in
-every setup and hold check, and are not part of the skew figure.
+every setup and hold check. The project's clock report gives insertion
+and skew on the late arrivals with the 5% late derate, as in release 1.0:
+the insertion is the latest register's arrival, the skew the spread of all
+core and control registers' arrivals. The planned 2.47 ns is 2.59 ns with
+the derate, which leaves 0.11 ns for routed stages that come out slower
+than planned.
 
 Leaf buffers that arrive more than 0.45 ns before the latest register get
 delay cells in front of them, once at the clock tree stage and again after
@@ -905,9 +927,15 @@ take: run R13, balanced only at the tree, read 0.52 ns of skew there and
 0.72 ns on its routed layout (the clock report's figures, with the 5% late
 derate). Run R14, with the second balance, read 0.76 ns routed, since the
 routed gate, branch and leaf stages still differ from the global-route
-estimate by up to about 0.2 ns per leaf. Release 1.1's routed skew is
-therefore not yet within the 0.6 ns limit. The measured figures of each layout are given
-in runs/.
+estimate by up to about 0.2 ns per leaf. Its routed registers showed two
+causes. The gate stage took 0.15 to 0.50 ns at loads of up to about 70 fF,
+which the 20 fF gate load of section 4.1 addresses. And its earliest
+registers were the control registers (1.986 to 2.273 ns, against 2.045 to
+2.739 ns for the core): the tree stage moves the control tree as a whole to
+the middle of the core range, and the second balance then raised only the
+core's early leaves. From run R16 the second balance takes the control
+registers' leaves with the core's. The measured figures of each layout are
+given in runs/.
 
 5. Memories
 ===========
