@@ -53,9 +53,13 @@ unset_case_analysis [get_ports $scan_enable]
 # changed, and on R6 the second pass's electrical repair therefore put a
 # sg13g2_buf_1 on a net that its route made 454 fF long. This repair reads
 # every net by the placement estimate instead, which also covers the nets
-# that it makes itself.
+# that it makes itself. The antenna diodes stay out of its fanout count
+# (take_off_diodes in common.tcl).
+set diode_pins [take_off_diodes $block]
 estimate_parasitics -placement
 repair_electrical
+put_back_diodes $diode_pins
+estimate_parasitics -placement
 
 legalize_changed_cells $block $cells_before
 

@@ -118,7 +118,30 @@ With the gate load of 20 fF the gate stage no longer sets the skew; the
 tree builder's topology over the added sinks does. This is the fourth
 attempt at the core skew that missed it.
 
-4. What followed
+4. Group buffers, trial on R16's placement
+==========================================
+
+The gate load of 20 fF costs about 27,000 um2 of gate clones and tree
+buffers, which takes the cell area past release 1.1's goal of
+1,475,000 um2. A second structure was tried on a copy of R16's placement
+(``make -o place route``, six threads): each gate, and each branch buffer,
+drives one ``sg13g2_buf_8`` beside it, which drives up to eight leaf
+buffers within 80 fF, so that the gate sees a single short load and far
+fewer gate clones are needed. Its ``gates`` stage made 706 gates and
+clones (R16: 1,743) and 95 branch buffers (268), and ``make cell-count`` on
+its tree stage read 1,449,265 um2 (R16: 1,472,083), 22,818 um2 less. The
+tree stage's estimate put the core and control registers at 2.009 to
+2.529 ns (R16: 1.978 to 2.509 ns), but global-route parasitics read them
+at 2.040 to 2.783 ns, and the balance put 1,272 delay cells in front of
+the early leaves (R16: 2.462 ns latest, no cell). A latest register of
+2.78 ns before derate misses the insertion limit of 2.7 ns, and the delay
+cells would take back half of the area saved, so the trial was stopped at
+global routing; why its late registers came out 0.25 ns later on
+global-route parasitics than on the placement estimate was not traced. A
+copy with 120 fF a group (611 gates and clones) was stopped at the tree
+stage with it.
+
+5. What followed
 ================
 
 Commit 76afb79 keeps the gate load of 20 fF, since it takes the gate and
