@@ -193,6 +193,31 @@ are listed after the table.
      - 1,472,529 (count with diodes)
      - 69,618
 
+   * - R15
+     - 7183755 and 76afb79 on R14's placement
+     - ``gates`` to ``route`` trial: gate load 20 fF; clock report on the
+       routed layout 0.737 ns skew, 2.735 ns insertion
+     - -0.149 (route, global-route parasitics)
+     - -0.522
+     - -0.054 (route)
+     - 0
+     - not checked
+     - 1,471,330 (tree stage)
+     - 68,525 (tree stage)
+
+   * - R16
+     - 446d317, clean clone
+     - ``make signoff --record``, stopped as sign-off began: setup -1.411
+       ns after the repairs on the routed layout (diode-loaded nets);
+       clock report on the final layout passes, skew 0.552 ns
+     - -1.411 (limits, extracted)
+     - -44.447
+     - +0.076 (limits, extracted)
+     - 0
+     - not checked
+     - 1,497,363 (count without diodes)
+     - 70,455
+
 .. list-table:: Run records
    :header-rows: 1
    :widths: 30 70
@@ -234,6 +259,12 @@ are listed after the table.
    * - :doc:`r11_measure_1_0`
      - Release 1.0 rebuilt and its power split by group, unit and repair,
        ahead of release 1.1's recovery
+   * - :doc:`r16_third_1_1`
+     - Gate load 20 fF and the control balance: routed core skew 0.552 ns;
+       setup lost to fanout buffers on diode-loaded nets, fixed in the flow
+   * - :doc:`r15_gate_load_trial`
+     - Sign-off's corner parasitics traced (capacitance only); routed clock
+       stages broken down; gate load of 20 fF and group buffers tried
    * - :doc:`r14_second_1_1`
      - Leaf balance on global-route parasitics: routed core skew 0.759 ns;
        power 33.10 mW by cell kind; fanout counts agree

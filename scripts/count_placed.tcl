@@ -40,7 +40,7 @@ set hold_names   {^hold[0-9]+$}
 set leaf_names   {^(core|ctrl)_clk_leaf_[0-9]+$ ^(core|ctrl)_clk_branch_[0-9]+$}
 set delay_names  {^delaybuf_ _balance_ _leaf_ _eco_test_}
 set clock_names  {^clkbuf_ ^delaybuf_ _balance_ _leaf_ _eco_test_}
-set repair_names {^place[0-9]+$ ^wire[0-9]+$ ^fanout[0-9]+$ ^load_slew[0-9]+$ ^max_cap[0-9]+$ ^rebuffer[0-9]+$
+set repair_names {^place[0-9]+$ ^wire[0-9]+$ ^fanout[0-9]+$ ^load_slew[0-9]+$ ^max_cap[0-9]+$ ^max_length[0-9]+$ ^rebuffer[0-9]+$
                   ^split[0-9]+$ ^(eco|limits)[0-9]*_drive_ ^(eco|limits)[0-9]*_input_}
 
 proc matches {name patterns} {

@@ -2,7 +2,7 @@
 # repair_roots.tcl : repair buffers of a database by the net they repair
 # ---------------------------------------------------------------------------
 # Walks from each repair buffer (named by the resizer: placeN, fanoutN,
-# wireN, load_slewN, max_capN, rebufferN, splitN) up through other repair
+# wireN, load_slewN, max_capN, max_lengthN, rebufferN, splitN) up through other repair
 # buffers to the net of the original driver, and writes one row per such
 # root net: buffers, buffer area, the net's sinks below the buffers, and its
 # class. BRX_CHECK_DB names the database, BRX_REPORT the report.
@@ -11,7 +11,7 @@ source [file dirname [file normalize [info script]]]/../flow/clock_tree.tcl
 read_db $::env(BRX_CHECK_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set repair_pattern {^(place|fanout|wire|load_slew|max_cap|rebuffer|split)[0-9]+$}
+set repair_pattern {^(place|fanout|wire|load_slew|max_cap|max_length|rebuffer|split)[0-9]+$}
 
 proc is_repair {inst} {
   global repair_pattern
