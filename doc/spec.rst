@@ -1024,10 +1024,11 @@ cells are taken from the synthesized netlist with every flop as its scan
 twin, and grow through port buffers, the clock trees, repair and hold
 buffers. Release 1.0 grew by 26% (run R5 measured 24.8% through global
 route). Release 1.1's leaf structure (section 4.1), sized tree (section
-4.2) and shared ties cut that growth: on the 1.1 flow, run R12 measured
-15.2% at the clock tree stage (1,467,064 um2), and the routed repair adds
-about a third of a point more. The following table derives the outline from
-the gated RTL's synthesis (``make synth``) and that growth.
+4.2) and shared ties cut that growth: run R14 grew by 15.7% to its final
+layout (1,472,529 um2). The gate load of 20 fF (section 4.1) adds gate
+clones and tree buffers, 27,340 um2 at the clock tree stage of run R15,
+2.1 points more. The following table derives the outline from the gated
+RTL's synthesis (``make synth``) and that growth.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -1043,17 +1044,17 @@ the gated RTL's synthesis (``make synth``) and that growth.
      - 207,930 um2
      - 14,325 flops
    * - Growth to the routed layout
-     - 15.5%
-     - 15.2% through the clock tree stage in R12, plus the routed repair
+     - 17.8%
+     - 15.7% in R14, plus 2.1 points for the gate load of 20 fF (R15)
    * - Cells, routed
-     - 1,470,295 um2
-     - target at most 1,475,000 um2 (section 9)
+     - 1,499,574 um2
+     - goal at most 1,475,000 um2 (section 9), which this growth misses
    * - Core at 53%
-     - 5,222,660 um2
-     - 2,703.8 x 1,931.6 um, 1.40:1
+     - 5,280,414 um2
+     - 2,717.8 x 1,942.9 um, 1.40:1
    * - Die
-     - 5,506,762 um2
-     - 2,764.3 x 1,992.1 um with a 30.24 um margin; limit 6,000,000 um2,
+     - 5,565,846 um2
+     - 2,778.2 x 2,003.4 um with a 30.24 um margin; limit 6,000,000 um2,
        release 1.0 5,763,128 um2
 
 The margin between core and die edge is 30.24 um on each side, as in

@@ -34,7 +34,7 @@ groute 383, route 818, eco 1,078, eco2 843, limits 1,111.
 
 ``gates.txt``: 1,743 gates and clones, 2,632 gate leaf buffers, 445 plain
 leaf buffers, 268 branch buffers. The outline is 2,778.2 x 2,003.4 um
-(5,565,906 um2) with a core of 2,717.8 x 1,942.9 um.
+(5,565,846 um2) with a core of 2,717.8 x 1,942.9 um.
 
 3. Setup after the repair on the routed layout
 ==============================================
