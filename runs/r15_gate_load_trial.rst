@@ -137,9 +137,28 @@ the early leaves (R16: 2.462 ns latest, no cell). A latest register of
 2.78 ns before derate misses the insertion limit of 2.7 ns, and the delay
 cells would take back half of the area saved, so the trial was stopped at
 global routing; why its late registers came out 0.25 ns later on
-global-route parasitics than on the placement estimate was not traced. A
-copy with 120 fF a group (611 gates and clones) was stopped at the tree
-stage with it.
+global-route parasitics than on the placement estimate was then traced on
+its tree-stage database: one session routed it globally and wrote each
+register's arrival and the arrivals above it on global-route parasitics.
+Over the 10,031 registers below a leaf, a group buffer, a gate and a sink
+cluster (ns):
+
+::
+
+  part                                  earliest   mean   latest
+  tree, at the last sg13g2_buf_16         1.549    1.649   1.980
+  sink cluster (sg13g2_buf_8)             0.113    0.139   0.246
+  gate stage (sg13g2_slgcp_1)             0.169    0.188   0.214
+  group buffer (sg13g2_buf_8)             0.126    0.158   0.189
+  leaf stage (sg13g2_buf_2)               0.104    0.196   0.256
+
+The stages below the tree came out as planned, the gate's within 45 ps,
+but they add a stage (about 0.16 ns at the mean), and the tree builder's
+upper tree over the 750 or so sinks spread by 0.43 ns at its last level
+(R16, with about 1,950 sinks: 0.35 ns at the sink clusters' outputs). The
+group buffers thus move the spread from the gates to the upper tree, which
+the flow does not control. A copy with 120 fF a group (611 gates and
+clones) was stopped at the tree stage with it.
 
 5. What followed
 ================
