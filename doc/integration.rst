@@ -442,10 +442,12 @@ following table.
 
 Release 1.1 changes the block's size, clock tree and power, and keeps its
 pins, their order along each edge, its clocks, resets, port budgets and
-scan chains. Its layouts R13 and R14 are built but fail the project's
-clock report on core skew (README, section Status), so none of their views
-is delivered. The figures below are those of R14 and its sign-off run S10
-unless named otherwise, and are to be read as provisional.
+scan chains. Its candidate layout R17 (commit f64b5de) meets every target
+of release 1.0 in sign-off run S11 and the project's own scripts, and
+misses one of release 1.1's own goals, the cell area (README, section
+Status), so it is not released and its views are not delivered. The
+figures below are those of R17, S11 and R17's views check, and are to be
+read as provisional until the release.
 
 .. list-table:: Release 1.1 against release 1.0
    :header-rows: 1
@@ -453,27 +455,36 @@ unless named otherwise, and are to be read as provisional.
 
    * - Figure
      - Release 1.0 (R8)
-     - Release 1.1 (R14)
+     - Release 1.1 (R17)
    * - Die
      - 2,828.64 x 2,037.42 um
-     - 2,764.32 x 1,992.06 um
+     - 2,778.2 x 2,003.4 um (5,565,930 um2)
    * - Core
      - 2,768.2 x 1,976.9 um
-     - 2,703.84 x 1,931.58 um
+     - 2,717.8 x 1,942.9 um
    * - Workload power
      - 57.44 mW, of which the clock network 38.80 mW
-     - 33.10 mW, of which the clock network 14.51 mW
+     - 36.88 mW, of which the clock network 18.22 mW
    * - Latest core register, clock report, slow corner
      - 2.397 ns, skew 0.557 ns
-     - 2.745 ns, skew 0.759 ns (over the 2.7 and 0.6 ns limits)
+     - 2.511 ns, skew 0.552 ns
    * - Lane trees, latest register, clock report
      - 1.310 to 1.443 ns
-     - 1.294 to 1.439 ns
+     - 1.334 to 1.483 ns
+   * - Clock insertion in the timing views, slow / typical / fast
+     - as section 3
+     - ``core_clk`` 0.943 to 2.336 / 0.614 to 1.527 / 0.433 to 1.069 ns;
+       ``ctrl_clk`` 1.936 to 2.184 / 1.226 to 1.374 / 0.836 to 0.920 ns;
+       lanes 0.853 to 1.308 / 0.543 to 0.834 / 0.367 to 0.556 ns
+   * - Static IR drop
+     - 0.110% (VDD), 0.115% (VSS)
+     - 0.104% (VDD, 1.25 mV), 0.147% (VSS, 1.77 mV)
 
-The pins keep their edges, layers and order, and move with the smaller
-edges: the SoC's floorplan must take the new outline and pin positions
-from release 1.1's LEF when it is released. The block's grid keeps its
-straps and pitch. Sign-off run S10 on R14 read a static drop of at most
-0.118% (1.42 mV) against the block's 0.25% share, fed from the same 468
-points on each net as release 1.0.
-
+The insertion ranges of the views are those that R17's views check read
+from each corner's Liberty model (each written in a session of its own),
+from the clock pin to the register clock pins that the ports see. The pins
+keep their edges, layers and order, and move with the smaller edges: the
+SoC's floorplan must take the new outline and pin positions from release
+1.1's LEF when it is released. The block's grid keeps its straps and
+pitch, fed from the same 468 points on each net as release 1.0; the drop
+stays within the block's 0.25% share.

@@ -108,3 +108,40 @@ cell kinds of the count above (mW)::
 
 Against R14 (33.10 mW) the gate clones take 1.41 mW more and the tree
 buffers 2.38 mW more, for the 20 fF gate load.
+
+6. Sign-off
+===========
+
+S11, the ``signoff run --record`` inside that ``make signoff`` (version
+1.6d), passed 28 checks, among them slack, clocks, electrical, routing,
+LVS, power, IR and DRC with the kit's extra rules (3,972 s), and failed
+the goals check::
+
+  FAIL  goals        6 of 9 items passed, 0 s
+          fail cell_area_um2: 1.4996e+06 (at most 1.475e+06)
+          fail pending/hold_slack_ns: nothing fails under the pending row brx_top:goals:hold_slack_ns: remove the row
+          fail pending/setup_slack_ns: nothing fails under the pending row brx_top:goals:setup_slack_ns: remove the row
+  figures: die_area_um2=5.5659e+06 core_area_um2=5.2804e+06 cell_area_um2=1.4996e+06
+    wire_length_um=4.9771e+06 power_mw=36.877 setup_slack_ns=0.21303 hold_slack_ns=0.074185
+  SIGNOFF FAIL brx_top (not signed off): 28 passed; failed: goals; not applicable: frozen, rebuilt, levels, faults, record
+
+The two pending rows for the setup and hold goals (R14's misses) found
+nothing to fail and were removed after the run; the cell area now stands
+in tb/pending alone, and runs/signoff.csv holds S11's figures. Worst
+slacks of S11's timing reports (ns)::
+
+  func  slow  setup +0.2130  hold +0.2499
+  func  typ   setup +2.1607  hold +0.1429
+  func  fast  setup +2.9572  hold +0.0742
+  shift slow  setup +18.930  hold +0.2454
+  shift typ   setup +20.442  hold +0.1428
+  shift fast  setup +21.240  hold +0.0742
+
+The flow's own extraction read +0.213 ns setup and +0.079 ns hold on the
+same layout, so its readings now follow sign-off's. ``clock_power_mw`` is
+18.221, the worst register clock-pin slew at the typical corner 110.32 ps,
+the static drop 0.104% on VDD and 0.147% on VSS.
+
+The views check after S11 passed its 23 readings; the insertion ranges
+that it read from the timing models are in doc/integration.rst,
+section 11.

@@ -218,6 +218,19 @@ are listed after the table.
      - 1,497,363 (count without diodes)
      - 70,455
 
+   * - R17
+     - f64b5de, clean clone
+     - ``make signoff --record``; S11 passed 28 checks and failed the cell
+       area goal alone; OWN SIGNOFF PASS (core skew 0.552 ns); views check
+       PASS
+     - +0.213 (S11, slow)
+     - 0.000
+     - +0.0742 (S11, fast)
+     - 0
+     - 0 (router); DRC clean in S11
+     - 1,499,580 (S11)
+     - 70,364
+
 .. list-table:: Run records
    :header-rows: 1
    :widths: 30 70
@@ -259,6 +272,9 @@ are listed after the table.
    * - :doc:`r11_measure_1_0`
      - Release 1.0 rebuilt and its power split by group, unit and repair,
        ahead of release 1.1's recovery
+   * - :doc:`r17_fourth_1_1`
+     - Release 1.1 candidate: every 1.0 target and 1.1 goal met but the
+       cell area (1,499,580 um2 against 1,475,000)
    * - :doc:`r16_third_1_1`
      - Gate load 20 fF and the control balance: routed core skew 0.552 ns;
        setup lost to fanout buffers on diode-loaded nets, fixed in the flow
