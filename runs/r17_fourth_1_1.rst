@@ -145,3 +145,18 @@ the static drop 0.104% on VDD and 0.147% on VSS.
 The views check after S11 passed its 23 readings; the insertion ranges
 that it read from the timing models are in doc/integration.rst,
 section 11.
+
+7. Release run
+==============
+
+``signoff run signoff/brx_top.toml --release`` ran on R17 in its clone,
+brought from f64b5de to 1f8d5b9 (records, documents, measurement scripts,
+tb/pending and runs/signoff.csv; no flow stage, constraint or RTL change),
+in 3,241 s (runs/r17_release.txt). It passed 29 checks, the record of the
+14 figures against runs/signoff.csv among them, and failed the goals check
+on the open cell-area item alone, since a release allows no open item::
+
+  FAIL  goals        6 of 7 items passed, 0 s
+  SIGNOFF FAIL brx_top (not signed off): 29 passed; failed: goals; not applicable: frozen, rebuilt, levels, faults
+
+Release 1.1 is therefore not signed off.

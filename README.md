@@ -166,8 +166,9 @@ tree builder's spread over the fewer sinks put the latest register at
 section 4); the same with 120 fF groups was stopped at the tree stage; and
 downsizing by `repair_timing -recover_power` on R16's routed layout saved
 7,838 um2 (1,645 cells), not enough alone, and was not taken into the flow
-this session. The `signoff run --release` on R17 and its result are in
-runs/r17_fourth_1_1.rst.
+this session. `signoff run --release` on R17 passed 29 checks and failed
+the goals check on the open cell-area item alone (runs/r17_release.txt,
+runs/r17_fourth_1_1.rst, section 7).
 
 Closed for release 1.0 (runs/r10_closure.rst): the core and control clock
 tree within its insertion and skew limits, register clock pins within
