@@ -54,7 +54,7 @@ unset_case_analysis [get_ports $scan_enable]
 # sg13g2_buf_1 on a net that its route made 454 fF long. This repair reads
 # every net by the placement estimate instead, which also covers the nets
 # that it makes itself. The antenna diodes stay out of its fanout count
-# (take_off_diodes in common.tcl).
+# (take_off_diodes in eco_procs.tcl).
 set diode_pins [take_off_diodes $block]
 estimate_parasitics -placement
 repair_electrical

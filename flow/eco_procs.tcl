@@ -15,6 +15,40 @@ proc extract_layout {database name} {
   }
 }
 
+# Sign-off counts an antenna diode as capacitance and not as fanout, but the
+# repair counts it as a load: on R16's routed layout 49 nets were over eight
+# loads only with their diodes, and the first repair on the routed layout
+# buffered them, one of them (net24403, eight loads and three diodes) with a
+# chain of four sg13g2_buf_1 on a select net in the correlator, which left
+# setup at -2.10 ns after routing. On a routed layout the diodes' signal
+# pins are therefore taken off their nets before the parasitics that the
+# repair reads, and put back on the same nets after it; the routes that
+# follow check antennas again. Returns {iterm net ...} for put_back_diodes.
+proc take_off_diodes {block} {
+  global antenna_cell
+  set diode_pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $antenna_cell} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ([$net getSigType] eq "SIGNAL" || [$net getSigType] eq "CLOCK")} {
+        lappend diode_pins $iterm $net
+        $iterm disconnect
+      }
+    }
+  }
+  puts "antenna diode pins off their nets: [expr {[llength $diode_pins] / 2}]"
+  return $diode_pins
+}
+
+proc put_back_diodes {diode_pins} {
+  foreach {iterm net} $diode_pins {
+    $iterm connect $net
+  }
+}
+
 # Scan shift hold in a session of its own (flow/shift_hold.tcl), on a
 # database and its SPEF files. It reports to PREFIX.txt, or with a file for
 # the edits it repairs, reports to PREFIX_before.txt and PREFIX_after.txt,
