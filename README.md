@@ -58,7 +58,7 @@ own-signoff` in the same `make signoff`.
 | Gate simulation, RTL against netlist | pass | pass: every run on the synthesized and final netlists from three random starts and all ones; RTL against netlist proved or sampled | REL on R8 |
 | DRC | none | clean: the main deck in REL (a release of over 10,000 cells leaves the kit's extra rules out); main deck and the kit's extra rules in S8 (the SRAMs are the kit's black boxes; density not checked) | REL and S8 on R8 |
 | Bench, coverage, mutants | pass | pass: 11 runs, lines 99.4%, branches 97.5%, mutants 26 of 30 and 17 of 20 (survivors 14, 16, 17, 18, 92, 97, 105, read in tb/README.rst) | REL on R8 |
-| Record of the main figures | within 2% of runs/signoff.csv | pass: 14 figures, each equal to the record (1.0's record, kept at 0994529; main's runs/signoff.csv now holds R14's) | REL on R8 |
+| Record of the main figures | within 2% of runs/signoff.csv | pass: 14 figures, each equal to the record (1.0's record, kept at 0994529; main's runs/signoff.csv now holds R17's, from S11) | REL on R8 |
 | Cells | at most 122,000 synthesized | 51,941 synthesized (`synth_cells`); 73,887 placed | REL, `make cell-count` on R8 |
 
 ## Release 1.1
