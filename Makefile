@@ -26,7 +26,7 @@ FLOW_TCL       := flow/common.tcl flow/settings.tcl
 
 synth:
 	@mkdir -p $(BRX_BUILD)
-	@$(STAGE) synth -i $(BRX_RTL_FILES) flow/config.mk scripts/synth.sh \
+	@$(STAGE) synth -i $(BRX_RTL_FILES) flow/config.mk flow/synth.tcl flow/abc_area.script scripts/synth.sh \
 	    scripts/sync_cells.py scripts/synth_netlist.tcl \
 	  -o $(BRX_BUILD)/1_synth.odb $(BRX_BUILD)/1_synth.v $(BRX_BUILD)/synth_cells.txt $(BRX_BUILD)/synchronizers.txt \
 	  -- scripts/synth.sh
@@ -55,7 +55,7 @@ global_place: pdn
 place: global_place
 	@$(STAGE) place -i $(BRX_BUILD)/global_place.stamp flow/place.tcl flow/clock_tree.tcl $(FLOW_TCL) \
 	    $(BRX_FUNC_SDC) \
-	  -o $(BRX_BUILD)/3_place.odb $(BRX_BUILD)/place_timing.txt $(BRX_BUILD)/ties.txt \
+	  -o $(BRX_BUILD)/3_place.odb $(BRX_BUILD)/place_timing.txt $(BRX_BUILD)/ties.txt $(BRX_BUILD)/fanout_trees.txt \
 	  -- $(OPENROAD) flow/place.tcl
 
 BACKEND_TCL    := flow/backend.tcl $(FLOW_TCL)
@@ -67,7 +67,7 @@ gates: place
 	  -- $(OPENROAD) flow/clock_gates.tcl
 
 cts: gates
-	@$(STAGE) cts -i $(BRX_BUILD)/gates.stamp flow/cts.tcl $(CLOCK_TCL) $(BRX_FUNC_SDC) \
+	@$(STAGE) cts -i $(BRX_BUILD)/gates.stamp flow/cts.tcl flow/chains.tcl $(CLOCK_TCL) $(BRX_FUNC_SDC) \
 	  -o $(BRX_BUILD)/4_cts.odb $(BRX_BUILD)/cts_clocks.txt $(BRX_BUILD)/cts_timing.txt \
 	  -- $(OPENROAD) flow/cts.tcl
 

@@ -284,3 +284,155 @@ proc stitch_chains {block sync_list report_file} {
   close $report
   return $chains
 }
+
+# ===========================================================================
+# Order by clock leaf
+# ===========================================================================
+# The registers on one leaf net see the same clock arrival, and registers on
+# different leaves up to the tree's skew apart, so that a shift path from a
+# register clocked early into one clocked late needs a hold delay cell. The
+# chains are stitched by location before the clock tree exists, and on R17
+# 494 of the 1,044 hold cells sat on shift paths within the core clock. Once
+# the trees are built, each chain keeps its registers and both its ends, and
+# the registers of each leaf are brought together, the leaves in the order
+# in which the chain first reaches them, so that the chain changes leaf only
+# between groups.
+
+# The scan register that feeds a pin through buffers and delay cells, or ""
+# for a scan-in port. The buffers passed are added to the list named by
+# passed.
+proc scan_source {iterm passed} {
+  upvar $passed seen
+  set net [$iterm getNet]
+  while {1} {
+    if {$net eq "NULL"} {
+      error "scan data pin of [[$iterm getInst] getName] is unconnected"
+    }
+    if {[llength [$net getBTerms]]} {
+      return ""
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      error "net [$net getName] at the scan data of [[$iterm getInst] getName] has no driver"
+    }
+    if {[is_scan_flop $driver]} {
+      return $driver
+    }
+    if {![regexp {^sg13g2_(buf_[0-9]+|dlygate4sd[0-9]_1)$} [[$driver getMaster] getName]]} {
+      error "scan data of [[$iterm getInst] getName] comes from [$driver getName]"
+    }
+    lappend seen $driver
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# Each chain as its registers from scan-in to scan-out.
+proc trace_chains {block passed} {
+  upvar $passed seen
+  set heads {}
+  set next [dict create]
+  foreach inst [$block getInsts] {
+    if {![is_scan_flop $inst]} {
+      continue
+    }
+    set source [scan_source [$inst findITerm SCD] seen]
+    if {$source eq ""} {
+      lappend heads $inst
+    } elseif {[dict exists $next $source]} {
+      error "[$source getName] feeds two scan data pins"
+    } else {
+      dict set next $source $inst
+    }
+  }
+  set chains {}
+  foreach head $heads {
+    set chain [list $head]
+    while {[dict exists $next [lindex $chain end]]} {
+      lappend chain [dict get $next [lindex $chain end]]
+    }
+    lappend chains $chain
+  }
+  return $chains
+}
+
+proc leaf_changes {chain} {
+  set changes 0
+  set previous ""
+  foreach inst $chain {
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    if {$previous ne "" && $leaf ne $previous} {
+      incr changes
+    }
+    set previous $leaf
+  }
+  return $changes
+}
+
+proc order_chains_by_leaf {block report_file} {
+  global scan_chains
+  set passed {}
+  set chains [trace_chains $block passed]
+  if {[llength $chains] != [llength $scan_chains] / 2} {
+    error "order_chains_by_leaf: [llength $chains] chains traced, [expr {[llength $scan_chains] / 2}] planned"
+  }
+  set report [open $report_file w]
+  puts $report [format "%-6s %9s %7s %16s %15s  %s" "" registers leaves "changes before" "changes after" "last register"]
+  set total_before 0
+  set total_after 0
+  foreach chain $chains {
+    set head_net [[[lindex $chain 0] findITerm SCD] getNet]
+    set last [lindex $chain end]
+    set rank [dict create]
+    set keyed {}
+    foreach inst [lrange $chain 0 end-1] {
+      set leaf [[[$inst findITerm CLK] getNet] getName]
+      if {![dict exists $rank $leaf]} {
+        dict set rank $leaf [dict size $rank]
+      }
+      lappend keyed [list $inst [dict get $rank $leaf]]
+    }
+    set order [lmap entry [lsort -integer -index 1 $keyed] {lindex $entry 0}]
+    lappend order $last
+    set previous $head_net
+    foreach inst $order {
+      set scd [$inst findITerm SCD]
+      $scd disconnect
+      $scd connect $previous
+      set previous [[$inst findITerm Q] getNet]
+    }
+    set before [leaf_changes $chain]
+    set after [leaf_changes $order]
+    incr total_before $before
+    incr total_after $after
+    puts $report [format "%-6s %9d %7d %16d %15d  %s" chain [llength $order] \
+      [expr {[dict size $rank] + 1}] $before $after [plain_name [$last getName]]]
+  }
+  puts $report [format "%-6s %9s %7s %16d %15d" all "" "" $total_before $total_after]
+  # Buffers that fed only scan data pins now drive nothing, and go.
+  set removed 0
+  set buffers [lsort -unique $passed]
+  set changed 1
+  while {$changed} {
+    set changed 0
+    set kept {}
+    foreach inst $buffers {
+      set output [[$inst findITerm X] getNet]
+      if {[llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr removed
+        set changed 1
+      } else {
+        lappend kept $inst
+      }
+    }
+    set buffers $kept
+  }
+  puts $report "buffers left without loads and removed: $removed"
+  close $report
+}

@@ -88,6 +88,13 @@ set repair_slew_margin 20
 set repair_cap_margin  20
 set repair_max_fanout  8
 
+# Nets with more loads than this get a tree by location in the placement
+# stage (place.tcl), with these cells from the leaves up: a leaf buffer
+# drives up to eight pins a few tens of microns apart, the next level eight
+# leaf buffers over about 150 um, the levels above spans of 500 um and more.
+set fanout_tree_min    512
+set fanout_tree_cells  {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+
 proc repair_electrical {} {
   global repair_slew_margin repair_cap_margin repair_max_fanout
   set_max_fanout $repair_max_fanout [current_design]

@@ -40,6 +40,11 @@ export LIB_FILES          = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.l
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 0
 export ABC_AREA           = 1
+# ABC maps with the project's script (flow/synth.tcl): ORFS's area script
+# without its buffering and upsizing, whose buffers the flow removes again
+# and whose sizes the repair sets itself.
+export SYNTH_SCRIPT       = $(CURDIR)/flow/synth.tcl
+export BRX_ABC_SCRIPT     = $(CURDIR)/flow/abc_area.script
 export ABC_CLOCK_PERIOD_IN_PS = 8695
 export SYNTH_MEMORY_MAX_BITS = 8192
 

@@ -5,6 +5,7 @@
 source [file dirname [info script]]/common.tcl
 source $flow_dir/backend.tcl
 source $flow_dir/clock_tree.tcl
+source $flow_dir/chains.tcl
 
 # ===========================================================================
 # Database
@@ -229,6 +230,14 @@ foreach {iterm net_name} $mux_test_pins {
 estimate_parasitics -placement
 report_clock_groups $build_dir/cts_clocks_built.txt "tree as built, before repair"
 report_tree_cells $build_dir/cts_tree_cells_built.txt "tree as built, before repair"
+
+# ===========================================================================
+# Chains by clock leaf
+# ===========================================================================
+# The chains keep their registers and ends, so chains.txt stands
+# (order_chains_by_leaf in chains.tcl).
+order_chains_by_leaf $block $build_dir/cts_chain_order.txt
+puts [exec cat $build_dir/cts_chain_order.txt]
 
 # ===========================================================================
 # Timing repair with the tree

@@ -105,6 +105,152 @@ foreach group [lrange [bisect_sinks [sink_locations $loads] $repair_max_fanout] 
 }
 
 # ===========================================================================
+# Trees of the widest nets
+# ===========================================================================
+# Left to the repair of timing-driven global placement and to the electrical
+# repair, the scan enable's 16,127 loads took 2,974
+# buffers up to 20 deep, many of them driving one or two loads, and 351 mm
+# of routed wire (R17); the core reset's 11,958 loads took 2,040. Each net
+# with more than fanout_tree_min loads gets a tree here instead: its loads
+# are cut by location into groups of at most the fanout limit, each group
+# gets a buffer at its centre, and the buffers are grouped again level by
+# level until the root's driver has at most the fanout limit of them. A
+# level's buffers are sized for the span of what they drive
+# (fanout_tree_cells in common.tcl). The repair below then mends what the
+# widest spans leave over a limit.
+proc build_fanout_tree {block net cells size name} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set sinks [sink_locations $loads]
+  set level 0
+  set buffers 0
+  while {[llength $sinks] > $size} {
+    set cell [lindex $cells [expr {min($level, [llength $cells] - 1)}]]
+    set master [[ord::get_db] findMaster $cell]
+    set next {}
+    set index 0
+    foreach group [bisect_sinks $sinks $size] {
+      set inst [odb::dbInst_create $block $master ${name}_l${level}_$index]
+      foreach sink $group {
+        [lindex $sink 0] disconnect
+      }
+      drive_cluster $block $inst X $net ${name}_l${level}_$index $group
+      place_at_centroid $inst $group
+      set input [$inst findITerm A]
+      $input connect $net
+      lappend next [list $input {*}[mean_location $group]]
+      incr index
+      incr buffers
+    }
+    set sinks $next
+    incr level
+  }
+  return [list $buffers $level]
+}
+
+# Timing-driven global placement has already buffered these nets by the
+# repair's rules. Its buffers on them are taken out first, and their loads
+# go back onto the root net.
+proc is_repair_buffer {inst} {
+  return [expr {[string match sg13g2_buf_* [[$inst getMaster] getName]]
+                && [regexp {^(place|fanout|wire|load_slew|max_cap|max_length|rebuffer|split)[0-9]+$} [$inst getName]]}]
+}
+
+# The loads below a net through repair buffers, and those buffers.
+proc loads_through_buffers {net} {
+  set loads {}
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_repair_buffer $inst]} {
+      lappend buffers $inst
+      lassign [loads_through_buffers [output_net $inst]] below inside
+      lappend loads {*}$below
+      lappend buffers {*}$inside
+    } else {
+      lappend loads $iterm
+    }
+  }
+  return [list $loads $buffers]
+}
+
+proc flatten_repair_tree {block net loads buffers} {
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  # Deepest first, so that each output net is empty when it goes.
+  foreach inst [lreverse $buffers] {
+    set output [output_net $inst]
+    odb::dbInst_destroy $inst
+    if {[llength [$output getITerms]] || [llength [$output getBTerms]]} {
+      error "flatten_repair_tree: [$output getName] still has pins"
+    }
+    odb::dbNet_destroy $output
+  }
+}
+
+# Roots: signal nets not driven by a repair buffer that drive one. Clock nets
+# are left to the clock tree stages.
+set wide {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL RESET}} {
+    continue
+  }
+  set driver [driver_of $net]
+  if {$driver ne "" && [is_repair_buffer [$driver getInst]]} {
+    continue
+  }
+  set count 0
+  set clock 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK"} {
+      set clock 1
+    }
+    if {![$iterm isOutputSignal]} {
+      incr count
+    }
+  }
+  if {$clock} {
+    continue
+  }
+  if {$count > $fanout_tree_min} {
+    lappend wide $net
+    continue
+  }
+  set drives_buffer 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [is_repair_buffer [$iterm getInst]]} {
+      set drives_buffer 1
+      break
+    }
+  }
+  if {$drives_buffer && [llength [lindex [loads_through_buffers $net] 0]] > $fanout_tree_min} {
+    lappend wide $net
+  }
+}
+
+set report [open $build_dir/fanout_trees.txt w]
+puts $report [format "%-40s %8s %16s %8s %7s" net loads "buffers before" after levels]
+set index 0
+foreach net $wide {
+  lassign [loads_through_buffers $net] loads buffers
+  flatten_repair_tree $block $net $loads $buffers
+  lassign [build_fanout_tree $block $net $fanout_tree_cells $repair_max_fanout fanout_tree$index] count levels
+  puts $report [format "%-40s %8d %16d %8d %7d" [$net getName] [llength $loads] [llength $buffers] $count $levels]
+  incr index
+}
+close $report
+puts [exec cat $build_dir/fanout_trees.txt]
+
+# ===========================================================================
 # Repair and legalization
 # ===========================================================================
 estimate_parasitics -placement

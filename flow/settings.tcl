@@ -17,8 +17,13 @@ set manufacturing_grid  0.005
 # shared ties, run R14 grew by 15.7% from scan to the final layout
 # (1,272,983 to 1,472,529 um2). Gate loads of 20 fF instead of 45 fF added
 # 27,340 um2 at the tree stage of run R15 (1,485 gate clones for 766, and 112
-# more tree buffers), 2.1 points more.
-set repair_growth       0.178
+# more tree buffers), 2.1 points more. Run R17 grew by 17.8% (1,273,001 to
+# 1,499,580 um2). Trees by location for the scan enable and the core reset
+# took 6,588 um2 off at placement, and on one trial placement the chains
+# ordered by clock leaf changed leaf 3,957 times instead of 11,598 along
+# the chains; with power recovery on the routed layout (about 7,000 um2)
+# the growth is taken as 16.5%.
+set repair_growth       0.165
 
 # Tied pins share a tie within this distance (um) on either side of their
 # group, up to the fanout limit.

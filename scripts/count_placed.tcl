@@ -41,7 +41,8 @@ set leaf_names   {^(core|ctrl)_clk_leaf_[0-9]+$ ^(core|ctrl)_clk_branch_[0-9]+$}
 set delay_names  {^delaybuf_ _balance_ _leaf_ _eco_test_}
 set clock_names  {^clkbuf_ ^delaybuf_ _balance_ _leaf_ _eco_test_}
 set repair_names {^place[0-9]+$ ^wire[0-9]+$ ^fanout[0-9]+$ ^load_slew[0-9]+$ ^max_cap[0-9]+$ ^max_length[0-9]+$ ^rebuffer[0-9]+$
-                  ^split[0-9]+$ ^(eco|limits)[0-9]*_drive_ ^(eco|limits)[0-9]*_input_}
+                  ^split[0-9]+$ ^(eco|limits)[0-9]*_drive_ ^(eco|limits)[0-9]*_input_
+                  ^fanout_tree[0-9]+_l[0-9]+_[0-9]+$}
 
 proc matches {name patterns} {
   foreach pattern $patterns {

@@ -31,7 +31,7 @@ def group_of(name, kinds):
     kind = kinds[key]
     if kind in REPAIR_KINDS:
         base = key.rsplit(".", 1)[-1]
-        prefix = re.match(r"load_slew|max_cap|max_length|[a-z]+", base)
+        prefix = re.match(r"load_slew|max_cap|max_length|fanout_tree|[a-z]+", base)
         return "%s (%s)" % (kind, prefix.group(0) if prefix else base)
     return kind
 

@@ -11,7 +11,7 @@ source [file dirname [file normalize [info script]]]/../flow/clock_tree.tcl
 read_db $::env(BRX_CHECK_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set repair_pattern {^(place|fanout|wire|load_slew|max_cap|max_length|rebuffer|split)[0-9]+$}
+set repair_pattern {^(place|fanout|wire|load_slew|max_cap|max_length|rebuffer|split)[0-9]+$|^fanout_tree[0-9]+_l[0-9]+_[0-9]+$}
 
 proc is_repair {inst} {
   global repair_pattern
