@@ -689,7 +689,14 @@ through in that mode. Every register is a scan flop. There are 16 chains: one
 for each lane, one for control and eleven for the core, so no chain crosses a
 clock domain and no lockup latch is needed. No chain ends on a synchronizer's
 first stage. Clock gates are ``sg13g2_slgcp_1`` behind ``brx_clock_gate``, with
-the scan enable opening them.
+the scan enable opening them. The chains are stitched by location after
+global placement; once the clock trees exist, the registers of each clock
+leaf follow each other along their chain, so that a shift path crosses the
+tree's skew only where the chain changes leaf, and the shift paths need
+fewer hold delay cells. The scan enable and the core reset, the two nets of
+over 512 loads, are distributed by buffer trees built by location: groups
+of at most eight loads, each with a buffer at its centre, grouped again
+level by level.
 
 Each domain's reset affects only that domain, and no port accepts a transfer
 while the logic behind it is in reset. The elastic buffers are the exception

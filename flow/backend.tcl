@@ -100,6 +100,14 @@ set balance_cells        {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlyga
 set balance_delays       {0.65 0.38 0.28 0.12}
 set balance_tolerance    0.05
 
+# Sink clusters that arrive late on global-route parasitics are tried on a
+# nearer upper net (retap_late_clusters in clock_tree.tcl), estimated at
+# this delay a micron from the net's driver (ns/um; R18's upper-tree stages
+# of about 650 um took 0.2 ns of wire on global-route parasitics), and kept
+# where their latest register comes at least retap_gain earlier.
+set retap_wire_delay     0.0004
+set retap_gain           0.05
+
 # Spread left to the registers of one tree, below the skew targets of 0.6 ns
 # (core and control) and 0.5 ns (each lane) by what legalization adds.
 set leaf_window          0.45

@@ -660,6 +660,136 @@ proc nearest_upper_net {root iterm} {
   return $best
 }
 
+# Sink clusters hung again after global routing. The tree builder hangs each
+# sink cluster's buffer (clkbuf_leaf_*) on an upper net by its own
+# clustering, which knows no macros, and the clock tree stage estimates the
+# wires straight. On R18 a cluster at (709, 1361) um hung on a buffer at
+# (660, 760) um, 600 um south across a ring column, and its registers
+# arrived at 2.69 ns on global-route parasitics against 2.44 ns estimated at
+# the clock tree stage; the balance then delayed 1,003 leaves to within its
+# window of them. Each cluster whose latest register arrives more than the
+# window after the earliest register of the roots is tried on another net
+# of the same level in reach, one that drives only cluster buffers, fewer
+# than the cluster size: the one whose estimated arrival at the cluster
+# buffer's input, its driver's output arrival plus retap_wire_delay a
+# micron, lies nearest the median input arrival of all cluster buffers and
+# at least retap_gain before the present one. Nets of the trunk and of the
+# lane mux test chains arrive far earlier and are never taken: a first try
+# that allowed them hung 16 clusters there and put their registers 0.8 to
+# 1.5 ns early. A move stands only where the cluster's latest register
+# comes earlier by at least retap_gain once the new wires are routed.
+proc retap_late_clusters {root_nets window} {
+  global cts_cluster_size cts_buffer_distance retap_wire_delay retap_gain
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set reach [expr {$cts_buffer_distance * $dbu}]
+  set nets {}
+  foreach root $root_nets {
+    lappend nets {*}[core_tree_nets $root]
+  }
+  set sinks {}
+  foreach root $root_nets {
+    lappend sinks {*}[tree_sinks $root]
+  }
+  set earliest [lindex [arrival_range $sinks] 0]
+
+  # Upper nets and the arrival at their drivers' outputs
+  set upper {}
+  foreach net $nets {
+    set driver [driver_of $net]
+    set loads [lsearch -all -inline -not [$net getITerms] $driver]
+    if {$driver eq "" || [llength $loads] == 0 || [llength $loads] >= $cts_cluster_size} {
+      continue
+    }
+    set cluster_level 1
+    foreach load $loads {
+      if {![string match clkbuf_leaf_* [[$load getInst] getName]]} {
+        set cluster_level 0
+      }
+    }
+    if {$cluster_level} {
+      lassign [[$driver getInst] getLocation] x y
+      lappend upper [list $net $x $y [arrival $driver]]
+    }
+  }
+
+  # The arrival that a cluster buffer's input typically has
+  set inputs {}
+  foreach net $nets {
+    set driver [driver_of $net]
+    if {$driver ne "" && [string match clkbuf_leaf_* [[$driver getInst] getName]]} {
+      lappend inputs [arrival [[$driver getInst] findITerm A]]
+    }
+  }
+  set inputs [lsort -real $inputs]
+  set typical [lindex $inputs [expr {[llength $inputs] / 2}]]
+
+  set moves {}
+  foreach net $nets {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match clkbuf_leaf_* [[$driver getInst] getName]]} {
+      continue
+    }
+    set cluster [$driver getInst]
+    set high [lindex [arrival_range [tree_sinks $net]] 2]
+    if {$high <= $earliest + $window} {
+      continue
+    }
+    set input [$cluster findITerm A]
+    set now [arrival $input]
+    set parent [$input getNet]
+    lassign [$cluster getLocation] cx cy
+    set best ""
+    set best_error 1e9
+    foreach entry $upper {
+      lassign $entry candidate x y time
+      set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+      if {$candidate eq $parent || $distance > $reach} {
+        continue
+      }
+      set estimate [expr {$time + $retap_wire_delay * $distance / $dbu}]
+      if {$estimate <= $now - $retap_gain && abs($estimate - $typical) < $best_error} {
+        set best $candidate
+        set best_error [expr {abs($estimate - $typical)}]
+      }
+    }
+    if {$best ne ""} {
+      lappend moves [list $cluster $parent $best $high]
+    }
+  }
+  if {![llength $moves]} {
+    return [list 0 0]
+  }
+  eval $::clock_tree_before_edit
+  foreach move $moves {
+    lassign $move cluster parent best high
+    set input [$cluster findITerm A]
+    $input disconnect
+    $input connect $best
+  }
+  refresh_parasitics
+  set undo {}
+  foreach move $moves {
+    lassign $move cluster parent best high
+    set after [lindex [arrival_range [tree_sinks [output_net $cluster]]] 2]
+    puts [format "retap %s: %s to %s, latest register %.3f to %.3f ns" [$cluster getName] \
+      [$parent getName] [$best getName] $high $after]
+    if {$after > $high - $retap_gain} {
+      lappend undo [list $cluster $parent]
+    }
+  }
+  if {[llength $undo]} {
+    eval $::clock_tree_before_edit
+    foreach entry $undo {
+      lassign $entry cluster parent
+      set input [$cluster findITerm A]
+      $input disconnect
+      $input connect $parent
+    }
+    refresh_parasitics
+  }
+  return [list [expr {[llength $moves] - [llength $undo]}] [llength $undo]]
+}
+
 # Clock nets below the clock pins that drive more loads than the fanout
 # limit. The tree builder left a few of its buffers with 16. Each gets
 # copies of its driver beside it, on the same input net, and its loads are

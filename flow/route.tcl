@@ -65,6 +65,10 @@ if {$step eq "global"} {
       lappend sinks {*}[tree_sinks $root]
     }
     set before [arrival_range $sinks]
+    set moved {0 0}
+    if {[llength $ports] > 1} {
+      set moved [retap_late_clusters $roots $window]
+    }
     set cells [balance_leaves $roots $window [lindex $ports 0]_route_leaf 2]
     close_incremental_route
     set sinks {}
@@ -72,8 +76,9 @@ if {$step eq "global"} {
       lappend sinks {*}[tree_sinks $root]
     }
     set after [arrival_range $sinks]
-    puts $report [format "%-18s %3d delay cells, %.3f to %.3f ns before, %.3f to %.3f ns after" \
-      [join $ports +] $cells [lindex $before 0] [lindex $before 2] [lindex $after 0] [lindex $after 2]]
+    puts $report [format "%-18s %3d delay cells, %.3f to %.3f ns before, %.3f to %.3f ns after, %d clusters hung again (%d tried)" \
+      [join $ports +] $cells [lindex $before 0] [lindex $before 2] [lindex $after 0] [lindex $after 2] \
+      [lindex $moved 0] [expr {[lindex $moved 0] + [lindex $moved 1]}]]
   }
   close $report
   puts [exec cat $build_dir/groute_balance.txt]
