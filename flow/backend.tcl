@@ -118,9 +118,13 @@ set lane_leaf_window     0.35
 # ===========================================================================
 # Setup is repaired with scan_en held low, as sign-off times the function.
 # The enable only ever changes in shift at 25 MHz. Hold is repaired with it
-# free, so that the shift paths into SCD are held too.
+# free, so that the shift paths into SCD are held too. The hold margin of
+# the stages before routing was 0.10 ns up to R18, which then ended at
+# +0.079 ns after the repair on the routed layout (margin 0.065 ns, every
+# net extracted) and had 527 hold cells from the clock tree stage; 0.08 ns
+# leaves that last repair to set the final hold slack.
 set setup_margin         0.10
-set hold_margin          0.10
+set hold_margin          0.08
 set repair_tns_percent   100
 set repair_passes        10
 

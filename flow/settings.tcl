@@ -26,8 +26,11 @@ set manufacturing_grid  0.005
 set repair_growth       0.165
 
 # Tied pins share a tie within this distance (um) on either side of their
-# group, up to the fanout limit.
-set tie_group_span      40.0
+# group, up to the fanout limit. Within 40 um, R18's 2,114 pins tied high
+# (reset pins of flops without reset, spread through their banks) took 518
+# ties where the fanout limit allows 265, and its 1,612 pins tied low 270
+# ties for 202.
+set tie_group_span      80.0
 
 # ===========================================================================
 # Corner parasitics
