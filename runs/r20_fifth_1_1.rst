@@ -1,0 +1,116 @@
+=====================================================
+R18 to R20: cell area recovered for release 1.1
+=====================================================
+
+R17 (runs/r17_fourth_1_1.rst) met every target of release 1.0 and every
+goal of release 1.1 but the cell area, 1,499,580 um2 against the goal of
+1,475,000 um2. This record gives what the area was traced to, the trials
+that judged each change before a full run, and the full runs R18 to R20.
+
+1. Where the area was
+=====================
+
+R17's final layout by master (an OpenROAD session on ``6_final.odb``,
+diodes counted as sign-off counts them, fill left out)::
+
+  sg13g2_sdfrbpq_1     14,301 cells   908,171 um2   (61% of the cell area)
+  sg13g2_buf_1          8,754          63,533
+  sg13g2_xnor2_1        4,240          61,544
+  sg13g2_slgcp_1        1,743          53,763      (gates and their clones)
+  sg13g2_nand2_1        5,748          41,717
+  sg13g2_buf_2          4,172          37,848
+  sg13g2_buf_16           512          23,224
+  sg13g2_dlygate4sd3_1    976          15,938      (hold cells)
+  all cells                         1,499,582
+
+The registers are fixed by the RTL (4,928 of them are the correlator's tap
+history, ``u_sync_corr.g_history``), so the area had to come from the rest.
+``scripts/repair_roots.tcl`` on the same layout put 2,974 buffers on
+``scan_en`` (16,127 loads) and 2,040 on the core reset (11,958 loads); a
+walk of the two trees found the scan enable's up to 20 buffers deep, with
+many buffers driving one or two loads, where groups of eight need about
+2,300. ``scripts/hold_classes.tcl`` put 494 of the 1,044 hold cells on
+shift paths into ``SCD`` within the core clock.
+
+2. Changes and the trials that judged them
+==========================================
+
+Synthesis (``flow/synth.tcl``, ``flow/abc_area.script``). ORFS's area
+script maps for delay, then inserts buffers and sizes cells up; the flow
+removes the buffers again. Three scripts were run through ``make synth``
+on main's RTL, and two of them through global routing (6 threads, in clones
+of c6ed770 with only the script changed)::
+
+  script                                  logic um2   cells   tree stage          global route
+  ORFS area script (R17)                  1,065,038  51,939   R17: -0.070 ns      R17: +0.011 ns
+  the same without buffer -c, upsize -c   1,058,472  51,939   +0.031 ns, 1,473,560 +0.031 ns, 1,480,376
+  map -a (area only), no buffer, upsize   1,053,637  50,854   -0.388 ns, 1,474,470 not judged
+
+``map -a`` lost its area at the tree stage to the repair and missed setup
+there; the script without buffering and upsizing was taken.
+
+Trees of the widest nets (``flow/place.tcl``, ``fanout_trees.txt``). On
+R17's global placement, the placement stage with the new trees gave::
+
+  net               loads   buffers from global placement   tree   levels
+  core reset        11,952                          2,039   1,708        4
+  scan_en           14,582                          2,446   2,084        4
+
+and 61,565 placed cells of 1,353,644 um2 against R17's 62,460 and
+1,360,232 um2. Its clock tree stage (3 threads) ended at 1,482,924 um2
+against R17's 1,489,490, with the same hold cells (783 and 785).
+
+Chains by clock leaf (``order_chains_by_leaf`` in ``flow/chains.tcl``). On
+R17's tree database (``4_1_tree.odb``) the chains changed leaf 11,598 times
+before and 3,957 times after, every chain traced again whole (16 chains,
+the same lengths and last registers).
+
+Power recovery on the routed layout (``flow/eco.tcl``). On R17's final
+layout with its parasitics, ``repair_timing -recover_power 100
+-setup_margin 0.1`` resized 1,761 cells, took 7,548 um2 off and left setup
+at +0.113 ns from +0.213 ns.
+
+3. R18 (cdee4ac)
+================
+
+``make signoff SIGNOFF_ARGS=--record`` in a clean clone of cdee4ac with an
+empty build folder::
+
+  stage    cell area (um2)   WNS (ns)   hold (ns)   notes
+  place        1,346,777      -0.041       -       trees: 1,958 + 2,446 buffers became 1,708 + 2,084
+  cts          1,467,625      +0.112     +0.100    527 hold cells (R17: 785); leaf changes 11,731 to 3,903
+  groute       1,479,743      -0.047     +0.100    balance: 1,003 delay cells, core 2.003-2.693 ns
+  eco          1,480,113      -0.027     +0.079    recovery resized 1,466 cells; then 313 buffers
+
+At global routing the latest core registers read 2.693 ns, where the tree
+stage had estimated 2.440 ns. A trace of the latest register's clock path
+on R18's ``5_1_groute.odb`` (global route redone in a session of its own)
+found its cluster buffer ``clkbuf_leaf_44`` at (709, 1361) um hung on
+``clkbuf_6_17__f`` at (660, 760) um, 600 um south across the west ring
+column, a stage of 0.377 ns; the balance then delayed 1,003 leaves to within
+0.45 ns of those registers. The eco stage's recovery resized 1,466 cells and
+its electrical repair then put 313 buffers in 287 nets (R17's: 15), and
+setup read -0.027 ns after that stage's route. R18 was stopped in ``eco2``:
+its area could not reach the goal with the balance cells.
+
+``retap_late_clusters`` (``flow/clock_tree.tcl``, 014c33b) hangs such
+clusters on a nearer net of the same level before the balance. Its
+``groute`` stage run on R18's ``4_cts.odb`` (3 threads) moved 16 clusters,
+each one's latest register 0.13 to 0.32 ns earlier, read the core and
+control range at 2.003 to 2.440 ns, needed no balance cell, and ended at
+1,470,867 um2 with setup +0.056 ns and hold +0.101 ns. A first version that
+also took the trunk's nets and the lane mux test chains hung the clusters
+there, 0.8 to 1.5 ns early, and the balance put in 299 cells.
+
+4. R19 (014c33b)
+================
+
+Started as a clean ``make signoff`` and stopped on purpose in its clock tree
+stage: R18's figures put the final area within about 1,000 um2 of the goal,
+so the hold margin before routing (0.10 to 0.08 ns) and the tie span (40 to
+80 um) were changed first (0b6d76e).
+
+5. R20 (0b6d76e)
+================
+
+To be completed from the run.
