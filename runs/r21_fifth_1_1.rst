@@ -1,11 +1,11 @@
 =====================================================
-R18 to R20: cell area recovered for release 1.1
+R18 to R21: cell area recovered for release 1.1
 =====================================================
 
 R17 (runs/r17_fourth_1_1.rst) met every target of release 1.0 and every
 goal of release 1.1 but the cell area, 1,499,580 um2 against the goal of
 1,475,000 um2. This record gives what the area was traced to, the trials
-that judged each change before a full run, and the full runs R18 to R20.
+that judged each change before a full run, and the full runs R18 to R21.
 
 1. Where the area was
 =====================
@@ -102,15 +102,22 @@ control range at 2.003 to 2.440 ns, needed no balance cell, and ended at
 also took the trunk's nets and the lane mux test chains hung the clusters
 there, 0.8 to 1.5 ns early, and the balance put in 299 cells.
 
-4. R19 (014c33b)
-================
+4. R19 (014c33b) and R20 (0b6d76e)
+===================================
 
-Started as a clean ``make signoff`` and stopped on purpose in its clock tree
-stage: R18's figures put the final area within about 1,000 um2 of the goal,
-so the hold margin before routing (0.10 to 0.08 ns) and the tie span (40 to
-80 um) were changed first (0b6d76e).
+Both were started as clean ``make signoff`` runs and stopped on purpose in
+their clock tree stage. R18's figures put the projected final area at about
+the goal, so R19 was stopped for two more changes (0b6d76e): the hold
+margin of the stages before routing, 0.10 to 0.08 ns, since the repair on
+the routed layout (margin 0.065 ns, every net extracted) sets the final
+hold slack and R18 took 527 hold cells at the tree stage; and the tie span,
+40 to 80 um, since R18's 2,114 pins tied high took 518 ties where the
+fanout limit allows 265 (R20's placement stage: 340 high and 256 low ties
+instead of 518 and 270, 1,345,383 um2 placed). R20 was stopped so that
+tb/pending, whose cell-area row sign-off reports as a failure once nothing
+fails under it, was emptied first (82048c6); no flow stage reads it.
 
-5. R20 (0b6d76e)
+5. R21 (82048c6)
 ================
 
 To be completed from the run.
