@@ -941,7 +941,16 @@ registers were the control registers (1.986 to 2.273 ns, against 2.045 to
 2.739 ns for the core): the tree stage moves the control tree as a whole to
 the middle of the core range, and the second balance then raised only the
 core's early leaves. From run R16 the second balance takes the control
-registers' leaves with the core's. The measured figures of each layout are
+registers' leaves with the core's. The tree builder joins each sink
+cluster to a parent by its own clustering, which knows no macros: in run
+R18, 16 clusters in the spine hung on parents up to 600 um away across a
+ring column, arrived 0.25 ns later on global-route parasitics than at the
+tree stage, and the second balance put 1,003 delay cells in front of the
+early leaves. Before the second balance, a cluster that arrives more than
+the window after the earliest register is therefore hung on another net of
+the same level within 600 um, the one whose estimated arrival lies nearest
+the clusters' median, and the move stands only where its registers come at
+least 0.05 ns earlier once routed. The measured figures of each layout are
 given in runs/.
 
 5. Memories
