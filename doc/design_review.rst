@@ -464,3 +464,102 @@ each.
      - The text says that a gate drives two or three leaf buffers in
        practice and that the fanout limit no longer binds (spec 4.1).
      - ``gates.txt`` of the release run
+
+6. Release 1.1 area round
+=========================
+
+The paragraphs that release 1.1's area recovery changed, the test
+paragraph of section 4 (chains ordered by clock leaf, trees for the scan
+enable and the core reset) and section 4.2 (late sink clusters hung again
+before the second balance), were read with the rest of section 4's
+introduction and section 4.2 against the statement of work by a reviewer
+who had no part in them and who received only the requirements and those
+sections. The following table lists the findings, what changed and the run
+or check that covers each. Findings on text that the area recovery did not
+change are listed with the check that already covers them.
+
+.. list-table:: Release 1.1 area findings
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - L22
+     - Routed skew and insertion rest on a balance at global routing, with
+       up to about 0.2 ns of error per leaf left to routing; R14 exceeded
+       both limits routed.
+     - risk
+     - None in the text; the routed figures are measured on every full
+       run, and R14's misses are recorded.
+     - own ``clock-report`` on the final layout of the release run
+   * - L23
+     - A moved cluster is accepted after routing, after the balance has
+       placed cells for it; the new parent may exceed the fanout limit or
+       carry an SRAM clock pin; siblings of both parents change.
+     - fault (text)
+     - The text says that the move is judged on global-route parasitics
+       before the balance, which then reads every arrival afresh, and that
+       only nets with fewer than eight cluster buffers and no other load
+       are taken (spec 4.2).
+     - ``groute_balance.txt`` of the release run; sign-off electrical
+       (fanout) and the clock report
+   * - L24
+     - Chains ordered after the tree may come to end on a synchronizer's
+       first stage; the place of the step in the flow and the direction of
+       a leaf change are not given.
+     - fault (text)
+     - The text says that each chain keeps both its ends, that the step
+       runs at the tree stage before the repair, and that the direction is
+       not chosen by arrival and is left to the shift-mode hold repair
+       (spec 4).
+     - own ``scan-shift`` on the final netlist; sign-off crossings;
+       ``cts_chain_order.txt``
+   * - L25
+     - Nets of 9 to 512 loads get no tree by location, and a group's centre
+       may fall on a macro; gate clones add scan-enable loads after the
+       trees are built.
+     - risk
+     - None: the electrical repair with the fanout limit of eight serves
+       those nets and splits leaf nets that the clones take over eight, and
+       legalization moves cells off macros.
+     - sign-off electrical (fanout, slew, capacitance) of the release run
+   * - L26
+     - Reset recovery and removal are not discussed for the reset tree.
+     - risk
+     - None in the text.
+     - sign-off slack (recovery and removal are timing checks of every
+       mode and corner)
+   * - L27
+     - Equal stages for every register against a tree of four to five
+       levels.
+     - fault (text)
+     - The text says that every register sees a gate or branch buffer and
+       a leaf buffer below the tree builder's five or six levels (spec 4.2).
+     - R17's tree stage log
+   * - L28
+     - A one-sided reset of an elastic buffer and the Gray pointers' jump
+       to zero.
+     - risk (unchanged text)
+     - None.
+     - the bench's reset cases, own Gray report, sign-off crossings
+   * - L29
+     - Shift-mode hold has no figure and the test-input taps are loosely
+       defined.
+     - risk (unchanged text)
+     - None.
+     - sign-off slack in the shift mode at every corner
+   * - L30
+     - The Gray report's start and end points and the shift-mode exceptions
+       are not stated in the section.
+     - minor (unchanged text)
+     - None; doc/signoff_scripts.rst describes the report.
+     - own Gray report at both corners
+   * - L31
+     - Control and core are matched at the slow corner only; the SRAM clock
+       pins might count in the skew.
+     - risk (unchanged text)
+     - None; the clock report gives the SRAM pins apart from the registers.
+     - sign-off hold at the fast corner; own ``clock-report``

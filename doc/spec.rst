@@ -690,10 +690,14 @@ for each lane, one for control and eleven for the core, so no chain crosses a
 clock domain and no lockup latch is needed. No chain ends on a synchronizer's
 first stage. Clock gates are ``sg13g2_slgcp_1`` behind ``brx_clock_gate``, with
 the scan enable opening them. The chains are stitched by location after
-global placement; once the clock trees exist, the registers of each clock
-leaf follow each other along their chain, so that a shift path crosses the
-tree's skew only where the chain changes leaf, and the shift paths need
-fewer hold delay cells. The scan enable and the core reset, the two nets of
+global placement. At the clock tree stage, once the trees exist and before
+the timing repair, each chain keeps its registers and both its ends (so
+that no chain comes to end on a synchronizer's first stage), and the
+registers of each clock leaf are brought together, leaves in the order in
+which the chain first reaches them, so that a shift path crosses the tree's
+skew only where the chain changes leaf. The direction of a change between
+leaves is not chosen by arrival, and the shift-mode hold repair holds the
+changes that need it. The scan enable and the core reset, the two nets of
 over 512 loads, are distributed by buffer trees built by location: groups
 of at most eight loads, each with a buffer at its centre, grouped again
 level by level.
@@ -815,7 +819,9 @@ Core and control form one balanced tree. A trunk of ``sg13g2_buf_16``
 cells runs from the ``core_clk`` pin on the north edge down the spine to the
 centre of the core registers' spread, one cell every 500 um. Below its end
 the tree builder spreads to the gates, their clones and the branch buffers
-of section 4.1, so that every core register sees the same number of stages.
+of section 4.1, so that every core register sees a gate or branch buffer
+and a leaf buffer below the tree builder's levels (five or six buffers
+deep from the trunk's end in R17's tree stage log).
 A gate's registers lie interleaved with other banks, so a leaf cluster
 holds about 4.6 registers before its bounding box reaches 40 fF, and a gate
 drives about 1.8 leaf buffers before its group reaches 20 fF: run R15
@@ -946,11 +952,15 @@ cluster to a parent by its own clustering, which knows no macros: in run
 R18, 16 clusters in the spine hung on parents up to 600 um away across a
 ring column, arrived 0.25 ns later on global-route parasitics than at the
 tree stage, and the second balance put 1,003 delay cells in front of the
-early leaves. Before the second balance, a cluster that arrives more than
-the window after the earliest register is therefore hung on another net of
-the same level within 600 um, the one whose estimated arrival lies nearest
-the clusters' median, and the move stands only where its registers come at
-least 0.05 ns earlier once routed. The measured figures of each layout are
+early leaves. Before the second balance, a cluster whose latest register
+arrives more than the window after the earliest core or control register
+is therefore hung on another net of the same level within 600 um that
+drives only cluster buffers and fewer than eight of them (so never a net
+with an SRAM clock pin), the one whose estimated arrival at the cluster
+buffer lies nearest the median input arrival of all cluster buffers. The
+move stands only where the cluster's latest register comes at least
+0.05 ns earlier once the new wires are globally routed; the balance then
+reads every arrival afresh. The measured figures of each layout are
 given in runs/.
 
 5. Memories
