@@ -530,8 +530,8 @@ change are listed with the check that already covers them.
      - Reset recovery and removal are not discussed for the reset tree.
      - risk
      - None in the text.
-     - sign-off slack (recovery and removal are timing checks of every
-       mode and corner)
+     - sign-off slack of every mode and corner; whether its reports
+       list recovery and removal checks apart was not read
    * - L27
      - Equal stages for every register against a tree of four to five
        levels.
