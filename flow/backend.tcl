@@ -137,9 +137,10 @@ set repair_passes        10
 set eco_hold_margin      0.065
 set eco_setup_margin     0.10
 
-# Power recovery on the routed layout sizes cells down only where the setup
-# slack stays above this. On R17's final layout and parasitics, a recovery
-# to 0.10 ns resized 1,761 cells, took 7,548 um2 off and left +0.113 ns.
+# Power recovery after global routing (route.tcl) sizes cells down only
+# where the setup slack stays above this. On R17's final layout and
+# parasitics, a recovery to 0.10 ns resized 1,761 cells, took 7,548 um2 off
+# and left +0.113 ns.
 set recover_setup_margin 0.12
 
 # Hold margin of the shift session on the routed layout. Sign-off also times

@@ -41,12 +41,6 @@ buffer_limit_pins $block $name
 repair_hold_clear_of_synchronizers $block $eco_hold_margin -allow_setup_violations
 set_case_analysis 0 [get_ports $scan_enable]
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $repair_tns_percent -max_passes $repair_passes
-# Cells that the stages before sized up for paths that now have slack to
-# spare are sized down again, in the first pass only, so that the second
-# pass repairs what the route of these edits takes back.
-if {$name eq "eco"} {
-  repair_timing -setup -recover_power 100 -setup_margin $recover_setup_margin
-}
 unset_case_analysis [get_ports $scan_enable]
 
 # ===========================================================================

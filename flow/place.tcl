@@ -117,7 +117,9 @@ foreach group [lrange [bisect_sinks [sink_locations $loads] $repair_max_fanout] 
 # level until the root's driver has at most the fanout limit of them. A
 # level's buffers are sized for the span of what they drive
 # (fanout_tree_cells in common.tcl). The repair below then mends what the
-# widest spans leave over a limit.
+# widest spans leave over a limit. A buffer's output net takes the
+# buffer's name with _net after it: R21 gave both the same name, which
+# the written Verilog then declared twice, and Icarus refused the netlist.
 proc build_fanout_tree {block net cells size name} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -138,7 +140,7 @@ proc build_fanout_tree {block net cells size name} {
       foreach sink $group {
         [lindex $sink 0] disconnect
       }
-      drive_cluster $block $inst X $net ${name}_l${level}_$index $group
+      drive_cluster $block $inst X $net ${name}_l${level}_${index}_net $group
       place_at_centroid $inst $group
       set input [$inst findITerm A]
       $input connect $net

@@ -29,8 +29,8 @@ set repair_growth       0.165
 # group, up to the fanout limit. Within 40 um, R18's 2,114 pins tied high
 # (reset pins of flops without reset, spread through their banks) took 518
 # ties where the fanout limit allows 265, and its 1,612 pins tied low 270
-# ties for 202.
-set tie_group_span      80.0
+# ties for 202; within 80 um, R21 took 340 and 258.
+set tie_group_span      120.0
 
 # ===========================================================================
 # Corner parasitics

@@ -231,6 +231,44 @@ are listed after the table.
      - 1,499,580 (S11)
      - 70,364
 
+   * - R18
+     - cdee4ac, clean clone
+     - ``make signoff --record``, stopped in ``eco2``: the global-route
+       balance put 1,003 delay cells behind 16 late sink clusters
+     - -0.027 (eco, extracted)
+     - -0.027
+     - +0.079 (eco, extracted)
+     - 0
+     - not checked
+     - 1,480,113 (eco, without diodes)
+     - 70,108 (eco)
+
+   * - R19
+     - 014c33b, clean clone
+     - ``make signoff --record``, stopped in ``cts`` for the hold margin and
+       tie span (0b6d76e)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+
+   * - R20
+     - 0b6d76e, clean clone
+     - ``make signoff --record``, stopped in ``cts`` to empty tb/pending
+       (82048c6); placement 1,345,383 um2
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 1,345,383 (place)
+     - 61,393 (place)
+
+R21_ROW_PLACEHOLDER
+
 .. list-table:: Run records
    :header-rows: 1
    :widths: 30 70
@@ -272,6 +310,10 @@ are listed after the table.
    * - :doc:`r11_measure_1_0`
      - Release 1.0 rebuilt and its power split by group, unit and repair,
        ahead of release 1.1's recovery
+   * - :doc:`r21_fifth_1_1`
+     - Cell area traced and recovered: ABC script, trees for the widest
+       nets, chains by clock leaf, late clusters hung again, power
+       recovery, hold margin and tie span; layouts R18 to R21
    * - :doc:`r17_fourth_1_1`
      - Release 1.1 candidate: every 1.0 target and 1.1 goal met but the
        cell area (1,499,580 um2 against 1,475,000)

@@ -132,13 +132,42 @@ runs/r15_gate_load_trial.rst traced the routed skew):
   layout: on R16 the repair buffered 49 nets that were over eight loads
   only with their diodes, which sign-off counts as capacitance, and left
   setup at -1.41 ns (runs/r16_third_1_1.rst).
-- Ties. One tie now serves up to eight pins within 40 um: 778 instead of
-  3,728. Every tied pin serves its cell (SRAM BIST and second-port inputs,
-  reset pins of flops without reset), so none was removed.
+- Ties. One tie now serves up to eight pins within 80 um: 596 instead of
+  3,728 in R21's placement stage (788 within 40 um in R18). Every tied pin
+  serves its cell (SRAM BIST and second-port inputs, reset pins of flops
+  without reset), so none was removed.
 - Repair buffers. They were traced to the nets they repair: more than half
-  are the fanout trees of `scan_en` and the core reset, and nearly all the
-  rest the fanout limit on select nets; global placement with its repair
-  kept virtual gave as many buffers and worse timing, so the repair stands.
+  were the fanout trees of `scan_en` and the core reset that the repair in
+  timing-driven global placement built, up to 20 buffers deep. Each signal
+  net of over 512 loads now gets a tree by location in the placement stage
+  (groups of eight, a buffer at each centre, level by level): on R17's
+  placement 4,689 buffers became 3,792 and the placed area fell by
+  6,588 um2 (flow notes section 6). Nearly all the rest serve the fanout
+  limit on select nets, near their minimum count.
+- Synthesis. ORFS's area script maps for delay and then buffers and sizes
+  cells up; the flow removed the buffers and repairs timing itself. ABC now
+  runs the same script without the buffering and upsizing
+  (`flow/synth.tcl`): 6,566 um2 less synthesized logic, and setup at the
+  tree stage +0.031 ns on a trial against R17's -0.070 ns. An area-only
+  mapping saved 4,835 um2 more but missed setup by 0.388 ns at the tree
+  stage (runs/r21_fifth_1_1.rst).
+- Hold cells. 494 of R17's 1,044 hold cells sat on shift paths within the
+  core clock, since the chains are stitched by location before the clock
+  leaves exist. Once the trees are built, each chain now keeps its
+  registers and ends and brings each leaf's registers together: on R18,
+  11,731 leaf changes along the chains became 3,903, and the tree stage
+  took 527 hold cells instead of R17's 785. The hold margin before routing
+  is 0.08 ns (was 0.10), since the repair on the routed layout sets the
+  final figure.
+- Late sink clusters. The tree builder hung 16 sink clusters of R18's spine
+  on parents up to 600 um away across a ring column; they arrived at
+  2.693 ns on global-route parasitics and the balance put in 1,003 delay
+  cells. Such clusters are now hung on a nearer net of the same level
+  before the balance: on R18's tree the range became 2.003 to 2.440 ns with
+  no balance cell (specification 4.2).
+- Power recovery. The first repair on the routed layout sizes down cells
+  on paths with slack to spare (margin 0.12 ns); on R18 it resized 1,466
+  cells.
 - Outline. The growth share fell from 26% to 17.8%, so the core is
   2,717.8 x 1,942.9 um and the die 2,778.2 x 2,003.4 um (5,565,930 um2
   against 5,763,128), at 53% utilization (specification 7).
