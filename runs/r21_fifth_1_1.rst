@@ -1,11 +1,11 @@
 =====================================================
-R18 to R21: cell area recovered for release 1.1
+R18 to R22: cell area recovered for release 1.1
 =====================================================
 
 R17 (runs/r17_fourth_1_1.rst) met every target of release 1.0 and every
 goal of release 1.1 but the cell area, 1,499,580 um2 against the goal of
 1,475,000 um2. This record gives what the area was traced to, the trials
-that judged each change before a full run, and the full runs R18 to R21.
+that judged each change before a full run, and the full runs R18 to R22.
 
 1. Where the area was
 =====================
@@ -119,5 +119,47 @@ fails under it, was emptied first (82048c6); no flow stage reads it.
 
 5. R21 (82048c6)
 ================
+
+``make signoff SIGNOFF_ARGS=--record`` in a clean clone of 82048c6 with an
+empty build folder, at 12 threads. Stage times (s): synth 39,
+global_place 226, place 39, gates 25, cts 471, groute 326, route 631,
+eco 916, eco2 741, limits 893, views 365::
+
+  stage    cell area (um2)   WNS (ns)   hold (ns)   notes
+  place        1,345,383      -0.041       -       ties: 340 high, 258 low
+  cts          1,464,607      +0.112     +0.080    430 hold cells; leaf changes 11,731 to 3,903
+  groute       1,467,844      +0.056     +0.073    13 clusters hung again, 0 balance cells,
+                                                   core and control 2.003-2.469 ns
+  eco          1,469,223      -0.091     +0.069    recovery resized 1,445 cells; then 313 buffers
+                                                   in 291 nets; 55 + 128 hold cells; 184 diodes
+  eco2         1,469,767      +0.054     +0.076
+  limits       1,470,159      +0.053     +0.076
+
+(stage reports: cells without diodes, fill and macros; setup and hold at
+the slow and fast corner with the flow's extraction.) The final layout,
+counted as sign-off counts it (795 antenna diodes included), holds
+1,474,487 um2 of cells, 513 um2 under the goal; its setup slack, +0.053 ns
+on the flow's extraction, misses the goal of +0.088 ns. The recovery took
+setup from +0.103 to +0.056 ns on the extracted layout (R18: +0.173 to
++0.094 ns), the stage's route then read -0.091 ns, and the second pass repaired to its
+0.10 ns margin and its own route ended at +0.054 ns.
+
+The project's scripts then found a fault of the new trees: each buffer and
+its output net had the same name, so the written netlist declared each name
+twice (Icarus: "'fanout_tree1_l2_4' has already been declared in this
+scope") and the scan shift run failed before simulating, and the SPEF
+readers of the clock report could not place those nets' nodes (STA-1652).
+The reset X check and the Gray report passed (write pointers 0.641 to
+1.096 ns at the slow corner, skew at most 0.252 ns). The run was stopped
+in its sign-off step, since the netlist had to change.
+
+6. R22 (15a3a05)
+================
+
+Changes against R21: the trees' output nets are named apart from their
+buffers (``<buffer>_net``); the power recovery runs in the global-route
+stage, after its timing repair and before its last electrical repair, so
+that both repairs on the routed layout follow it; ties are shared within
+120 um.
 
 To be completed from the run.
