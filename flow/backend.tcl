@@ -137,7 +137,7 @@ set repair_passes        10
 set eco_hold_margin      0.065
 set eco_setup_margin     0.10
 
-# Power recovery after global routing (route.tcl) sizes cells down only
+# Power recovery at the clock tree stage (cts.tcl) sizes cells down only
 # where the setup slack stays above this. On R17's final layout and
 # parasitics, a recovery to 0.10 ns resized 1,761 cells, took 7,548 um2 off
 # and left +0.113 ns.

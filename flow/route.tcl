@@ -87,14 +87,6 @@ if {$step eq "global"} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -max_passes $repair_passes
   unset_case_analysis [get_ports $scan_enable]
   repair_hold_clear_of_synchronizers $block $hold_margin -allow_setup_violations
-  # Power recovery: cells on paths with slack to spare are sized down, here
-  # before detailed routing, so that both repairs on the routed layout
-  # follow it. In the first repair on the routed layout (R18, R21) it left
-  # setup at -0.027 and -0.091 ns after that stage's route, and R21 ended
-  # the second at +0.054 ns against the goal of +0.088 ns.
-  set_case_analysis 0 [get_ports $scan_enable]
-  repair_timing -setup -recover_power 100 -setup_margin $recover_setup_margin
-  unset_case_analysis [get_ports $scan_enable]
   # Timing repair resizes and adds buffers, so the limits are checked again.
   repair_electrical
 
