@@ -129,18 +129,22 @@ set repair_tns_percent   100
 set repair_passes        10
 
 # The repair on the routed layout reads extracted parasitics, the same as
-# sign-off's, so it keeps smaller margins than the stages before it. Release
+# sign-off's, and keeps margins of its own. Release
 # 1.1's goals keep 1.0's slack, +0.088 ns setup and +0.055 ns hold, where
 # 1.0 repaired to +0.05 ns hold and 0.0 setup and ended at +0.0547 and
 # +0.088; the margins sit above the goals, since sign-off reads its own
 # extraction 1% higher at the slow corner.
 set eco_hold_margin      0.065
-set eco_setup_margin     0.10
+set eco_setup_margin     0.16
 
-# Power recovery at the clock tree stage (cts.tcl) sizes cells down only
-# where the setup slack stays above this. On R17's final layout and
-# parasitics, a recovery to 0.10 ns resized 1,761 cells, took 7,548 um2 off
-# and left +0.113 ns.
+# With the power recovery in the first pass, R21's second pass repaired
+# setup to 0.10 ns and its route left +0.054 ns against the goal of
+# +0.088 ns, so both passes repair to 0.16 ns.
+#
+# Power recovery in the first repair on the routed layout (eco.tcl) sizes
+# cells down only where the setup slack stays above this. On R17's final
+# layout and parasitics, a recovery to 0.10 ns resized 1,761 cells, took
+# 7,548 um2 off and left +0.113 ns.
 set recover_setup_margin 0.12
 
 # Hold margin of the shift session on the routed layout. Sign-off also times

@@ -254,19 +254,6 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
 unset_case_analysis [get_ports $scan_enable]
 repair_hold_clear_of_synchronizers $block $hold_margin -allow_setup_violations
 
-# Power recovery: cells on paths with slack to spare are sized down here,
-# on placement estimates, so that the repairs of the global-route stage and
-# both repairs on the routed layout follow it. Run in the first repair on
-# the routed layout (R18, R21), it left setup at -0.027 and -0.091 ns after
-# that stage's route, and R21 ended at +0.053 ns against the goal of
-# +0.088 ns; run in the global-route stage (R22), the resizer crashed in
-# RecoverPower::recoverPower. The electrical repair then mends the nets
-# that the smaller drivers bring within its margins.
-set_case_analysis 0 [get_ports $scan_enable]
-repair_timing -setup -recover_power 100 -setup_margin $recover_setup_margin
-unset_case_analysis [get_ports $scan_enable]
-repair_electrical
-
 # ===========================================================================
 # Legal placement
 # ===========================================================================

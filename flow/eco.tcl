@@ -41,6 +41,14 @@ buffer_limit_pins $block $name
 repair_hold_clear_of_synchronizers $block $eco_hold_margin -allow_setup_violations
 set_case_analysis 0 [get_ports $scan_enable]
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $repair_tns_percent -max_passes $repair_passes
+# Power recovery, in the first pass only: cells on paths with slack to spare
+# are sized down, and the second pass repairs what the route of these edits
+# takes back. Run in the global-route stage (R22) and at the clock tree
+# stage (R23), the resizer crashed inside RecoverPower::recoverPower; here,
+# after the repairs of this session, it ran in R18 and R21.
+if {$name eq "eco"} {
+  repair_timing -setup -recover_power 100 -setup_margin $recover_setup_margin
+}
 unset_case_analysis [get_ports $scan_enable]
 
 # ===========================================================================

@@ -1,11 +1,11 @@
 =====================================================
-R18 to R22: cell area recovered for release 1.1
+R18 to R23: cell area recovered for release 1.1
 =====================================================
 
 R17 (runs/r17_fourth_1_1.rst) met every target of release 1.0 and every
 goal of release 1.1 but the cell area, 1,499,580 um2 against the goal of
 1,475,000 um2. This record gives what the area was traced to, the trials
-that judged each change before a full run, and the full runs R18 to R22.
+that judged each change before a full run, and the full runs R18 to R23.
 
 1. Where the area was
 =====================
@@ -160,6 +160,18 @@ Changes against R21: the trees' output nets are named apart from their
 buffers (``<buffer>_net``); the power recovery runs in the global-route
 stage, after its timing repair and before its last electrical repair, so
 that both repairs on the routed layout follow it; ties are shared within
-120 um.
+120 um. R22 reached its global-route stage and stopped there after 281 s:
+the resizer crashed inside ``RecoverPower::recoverPower``
+(``std::_Rb_tree_increment``), with global-route parasitics loaded after
+the leaf balance's incremental routes. The trials of the recovery that
+ran to the end had placement or extracted parasitics loaded.
+
+7. R23 (61d7923)
+================
+
+The recovery runs at the clock tree stage instead, on placement estimates,
+after that stage's setup and hold repair and before a last electrical
+repair, so that the global-route repair and both repairs on the routed
+layout follow it.
 
 To be completed from the run.
