@@ -1,11 +1,11 @@
 =====================================================
-R18 to R23: cell area recovered for release 1.1
+R18 to R24: cell area recovered for release 1.1
 =====================================================
 
 R17 (runs/r17_fourth_1_1.rst) met every target of release 1.0 and every
 goal of release 1.1 but the cell area, 1,499,580 um2 against the goal of
 1,475,000 um2. This record gives what the area was traced to, the trials
-that judged each change before a full run, and the full runs R18 to R23.
+that judged each change before a full run, and the full runs R18 to R24.
 
 1. Where the area was
 =====================
@@ -169,9 +169,23 @@ ran to the end had placement or extracted parasitics loaded.
 7. R23 (61d7923)
 ================
 
-The recovery runs at the clock tree stage instead, on placement estimates,
-after that stage's setup and hold repair and before a last electrical
-repair, so that the global-route repair and both repairs on the routed
-layout follow it.
+The recovery was moved to the clock tree stage, on placement estimates,
+after that stage's setup and hold repair. R23 stopped in that stage after
+404 s: the resizer crashed inside ``RecoverPower::recoverPower`` as in
+R22, right after the hold repair (428 and 2 hold cells). Every run in
+which the recovery completed (R18 and R21 in the first repair on the
+routed layout, and the trials on R17's final layout and on a trial
+global-route database, each in a fresh session) ran it on a database read
+from disk, with no clock tree built or balanced in the same session; the
+cause inside the resizer was not traced.
+
+8. R24 (e9c8f9a)
+================
+
+The recovery is back in the first repair on the routed layout (margin
+0.12 ns), and both repairs on the routed layout repair setup to 0.16 ns
+instead of 0.10 ns, since R21's second pass repaired to 0.10 ns and its
+route left +0.054 ns. Against R21, R24 also carries the trees' net names
+and the tie span of 120 um.
 
 To be completed from the run.
