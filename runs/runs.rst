@@ -267,7 +267,44 @@ are listed after the table.
      - 1,345,383 (place)
      - 61,393 (place)
 
-R21_ROW_PLACEHOLDER
+   * - R21
+     - 82048c6, clean clone
+     - ``make signoff --record``, stopped in sign-off: the netlist declared
+       the trees' buffer and net names twice (scan shift could not compile
+       it); setup +0.053 ns misses the goal
+     - +0.053 (limits, extracted)
+     - 0.000
+     - +0.076 (limits, extracted)
+     - 0
+     - 0 (router)
+     - 1,474,487 (final, diodes counted)
+     - 68,917 (without diodes)
+
+   * - R22
+     - 15a3a05, clean clone
+     - ``make signoff --record``, stopped in ``groute``: the resizer crashed
+       in the power recovery
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+
+   * - R23
+     - 61d7923, clean clone
+     - ``make signoff --record``, stopped in ``cts``: the resizer crashed in
+       the power recovery
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+
+R24_ROW_PLACEHOLDER
 
 .. list-table:: Run records
    :header-rows: 1
