@@ -132,8 +132,8 @@ runs/r15_gate_load_trial.rst traced the routed skew):
   layout: on R16 the repair buffered 49 nets that were over eight loads
   only with their diodes, which sign-off counts as capacitance, and left
   setup at -1.41 ns (runs/r16_third_1_1.rst).
-- Ties. One tie now serves up to eight pins within 80 um: 596 instead of
-  3,728 in R21's placement stage (788 within 40 um in R18). Every tied pin
+- Ties. One tie now serves up to eight pins within 120 um (598 ties
+  within 80 um in R21, 788 within 40 um in R18, against 1.0's 3,728). Every tied pin
   serves its cell (SRAM BIST and second-port inputs, reset pins of flops
   without reset), so none was removed.
 - Repair buffers. They were traced to the nets they repair: more than half
@@ -166,11 +166,14 @@ runs/r15_gate_load_trial.rst traced the routed skew):
   before the balance: on R18's tree the range became 2.003 to 2.440 ns with
   no balance cell (specification 4.2).
 - Power recovery. The first repair on the routed layout sizes down cells
-  on paths with slack to spare (margin 0.12 ns); on R18 it resized 1,466
-  cells.
-- Outline. The growth share fell from 26% to 17.8%, so the core is
-  2,717.8 x 1,942.9 um and the die 2,778.2 x 2,003.4 um (5,565,930 um2
-  against 5,763,128), at 53% utilization (specification 7).
+  on paths with slack to spare (margin 0.12 ns): 1,466 and 1,445 cells in
+  R18 and R21. It costs setup: R21's second repair, to 0.10 ns, ended at
+  +0.053 ns against the goal of +0.088 ns, so both routed repairs now
+  repair to 0.16 ns (R24). Run earlier in the flow (R22, R23) the resizer
+  crashed inside the recovery.
+- Outline. The growth share fell from 26% to 16.5%, so the core is
+  2,706.2 x 1,931.6 um and the die 2,766.7 x 1,992.1 um (5,511,472 um2
+  against 5,763,128), at 53% utilization (specification 7; R21: 53.02%).
 - Code: one routing procedure for both repair stages (`route_edited`), the
   limits stage extracts each layout once and warns at its round bound,
   one placement helper for clock cells (`mean_location`,
@@ -240,7 +243,7 @@ sign-off run.
 To rebuild a release, check its commit out into a clean clone with an empty
 build folder and run `make signoff`. The flow pins its thread count
 (`NUM_CORES` in the Makefile), so the layout repeats exactly. Main's flow
-is release 1.1's and builds R14; release 1.0 stays buildable from 0994529.
+is release 1.1's and builds R24; release 1.0 stays buildable from 0994529.
 
 ## Building and testing
 
