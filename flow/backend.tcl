@@ -146,6 +146,11 @@ set eco_setup_margin     0.16
 # layout and parasitics, a recovery to 0.10 ns resized 1,761 cells, took
 # 7,548 um2 off and left +0.113 ns.
 set recover_setup_margin 0.12
+# Cells that drive this much load (fF, slow corner) keep their size in the
+# recovery (keep_loaded_drivers in eco_procs.tcl): on such nets a size-1
+# cell has slews near 2 ns, and the next route's change of the wire moved
+# one R24 path by 0.33 ns.
+set recover_keep_load    100
 
 # Hold margin of the shift session on the routed layout. Sign-off also times
 # the typical corner, which the flow does not load.

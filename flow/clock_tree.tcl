@@ -670,7 +670,9 @@ proc nearest_upper_net {root iterm} {
 # window of them. Each cluster whose latest register arrives more than the
 # window after the earliest register of the roots is tried on another net
 # of the same level in reach, one that drives only cluster buffers, fewer
-# than the cluster size: the one whose estimated arrival at the cluster
+# than the cluster size with the clusters already moved onto it (R24
+# counted only the loads before its moves and left three nets with 9 to 11
+# loads, over the kit's fanout limit of 8): the one whose estimated arrival at the cluster
 # buffer's input, its driver's output arrival plus retap_wire_delay a
 # micron, lies nearest the median input arrival of all cluster buffers and
 # at least retap_gain before the present one. Nets of the trunk and of the
@@ -694,6 +696,7 @@ proc retap_late_clusters {root_nets window} {
 
   # Upper nets and the arrival at their drivers' outputs
   set upper {}
+  set load_count {}
   foreach net $nets {
     set driver [driver_of $net]
     set loads [lsearch -all -inline -not [$net getITerms] $driver]
@@ -709,6 +712,7 @@ proc retap_late_clusters {root_nets window} {
     if {$cluster_level} {
       lassign [[$driver getInst] getLocation] x y
       lappend upper [list $net $x $y [arrival $driver]]
+      dict set load_count [$net getName] [llength $loads]
     }
   }
 
@@ -743,7 +747,8 @@ proc retap_late_clusters {root_nets window} {
     foreach entry $upper {
       lassign $entry candidate x y time
       set distance [expr {abs($x - $cx) + abs($y - $cy)}]
-      if {$candidate eq $parent || $distance > $reach} {
+      if {$candidate eq $parent || $distance > $reach
+          || [dict get $load_count [$candidate getName]] >= $cts_cluster_size} {
         continue
       }
       set estimate [expr {$time + $retap_wire_delay * $distance / $dbu}]
@@ -754,6 +759,7 @@ proc retap_late_clusters {root_nets window} {
     }
     if {$best ne ""} {
       lappend moves [list $cluster $parent $best $high]
+      dict incr load_count [$best getName]
     }
   }
   if {![llength $moves]} {

@@ -47,7 +47,9 @@ repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $repair_tns_per
 # stage (R23), the resizer crashed inside RecoverPower::recoverPower; here,
 # after the repairs of this session, it ran in R18 and R21.
 if {$name eq "eco"} {
+  set kept [keep_loaded_drivers $block $recover_keep_load]
   repair_timing -setup -recover_power 100 -setup_margin $recover_setup_margin
+  release_kept_drivers $kept
 }
 unset_case_analysis [get_ports $scan_enable]
 

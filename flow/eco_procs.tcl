@@ -380,3 +380,49 @@ proc route_edited {block signatures name scope} {
   check_placement
   return $antenna_nets
 }
+
+# Cells that drive at least recover_keep_load of wire and pins at the slow
+# corner, kept from the power recovery. On R24 the recovery sized a
+# sg13g2_nand2_2 on a 196 fF net in the correlator down to sg13g2_nand2_1,
+# which cost the path 0.75 ns but left it above the recovery's margin; the
+# second route then lengthened the net to 232 fF, and the path ended at
+# +0.054 ns, the layout's worst, with slews near 2 ns. 264 of R24's 1,387
+# downsized cells drove 100 fF or more (1,312 of the 5,868 um2 recovered),
+# and the repair after the recovery put 303 buffers on slew misses.
+# Returns the instances set dont_touch here, for release_kept_drivers; an
+# instance that was dont_touch already is left out.
+proc keep_loaded_drivers {block limit_ff} {
+  set scene [sta::find_scene slow]
+  set kept {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        break
+      }
+    }
+    if {$driver eq "" || [$driver isDoNotTouch] || [[$driver getMaster] isBlock]} {
+      continue
+    }
+    set sta_net [get_nets -quiet [$net getName]]
+    if {$sta_net eq ""} {
+      continue
+    }
+    if {[$sta_net capacitance $scene max] * 1e15 >= $limit_ff} {
+      $driver setDoNotTouch 1
+      lappend kept $driver
+    }
+  }
+  puts "cells kept from the power recovery, driving $limit_ff fF or more: [llength $kept]"
+  return $kept
+}
+
+proc release_kept_drivers {kept} {
+  foreach inst $kept {
+    $inst setDoNotTouch 0
+  }
+}

@@ -16,16 +16,14 @@ source [file dirname [info script]]/settings.tcl
 read_db $::env(BRX_EXTRACT_DB)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-# adjust_rc scales the values in memory, so each corner's factors are taken
-# relative to the last corner's.
-set applied_res 1.0
-set applied_cap 1.0
+# adjust_rc scales the extracted values, not the last scaled ones: with
+# each corner's factors taken relative to the last corner's, R24's fast
+# files held 0.786 of the nominal capacitance instead of 0.88 (the views,
+# scaled once, held 0.88), and the repairs on the routed layout read the
+# fast corner's hold about 0.02 ns better than sign-off did.
 foreach corner {slow fast} {
   lassign [dict get $corner_rc $corner] res_scale cap_scale
-  adjust_rc -res_factor [expr {$res_scale / $applied_res}] \
-    -cc_factor [expr {$cap_scale / $applied_cap}] -gndc_factor [expr {$cap_scale / $applied_cap}]
-  set applied_res $res_scale
-  set applied_cap $cap_scale
+  adjust_rc -res_factor $res_scale -cc_factor $cap_scale -gndc_factor $cap_scale
   write_spef $::env(BRX_EXTRACT_SPEF).$corner.spef.partial
   file rename -force $::env(BRX_EXTRACT_SPEF).$corner.spef.partial $::env(BRX_EXTRACT_SPEF).$corner.spef
 }
