@@ -1,11 +1,11 @@
 =====================================================
-R18 to R24: cell area recovered for release 1.1
+R18 to R25: cell area recovered for release 1.1
 =====================================================
 
 R17 (runs/r17_fourth_1_1.rst) met every target of release 1.0 and every
 goal of release 1.1 but the cell area, 1,499,580 um2 against the goal of
 1,475,000 um2. This record gives what the area was traced to, the trials
-that judged each change before a full run, and the full runs R18 to R24.
+that judged each change before a full run, and the full runs R18 to R25.
 
 1. Where the area was
 =====================
@@ -188,4 +188,129 @@ instead of 0.10 ns, since R21's second pass repaired to 0.10 ns and its
 route left +0.054 ns. Against R21, R24 also carries the trees' net names
 and the tie span of 120 um.
 
-To be completed from the run.
+R24 ran as one ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of
+8a11812 (which changes only documents against e9c8f9a) with an empty build
+folder, 12 threads; the flow took 66 minutes to GDS and the sign-off run
+(S13) 51 minutes more, most of it DRC with the kit's extra rules.
+
+.. list-table:: R24 by stage (the flow's own reports, slow corner)
+   :header-rows: 1
+
+   * - Stage
+     - Cell area (um2)
+     - Setup (ns)
+     - Hold (ns)
+   * - global route (15 clusters hung again, 0 core balance cells)
+     - 1,467,483
+     - +0.056
+     - +0.078
+   * - route, extracted
+     - 1,467,483
+     - -0.483
+     - +0.033
+   * - eco (recovery resized 1,457 cells; 303 buffers on slew misses)
+     - 1,468,122
+     - -0.012 routed
+     - +0.073
+   * - eco2 (setup to 0.16 ns: 9 cells sized up)
+     - 1,468,599
+     - -0.105 routed
+     - +0.064
+   * - limits
+     - 1,468,740
+     - +0.054
+     - +0.064
+
+S13 read SIGNOFF FAIL on two checks: ``electrical`` (three upper core
+clock nets, ``clkbuf_6_7__f``, ``clkbuf_6_13__f`` and ``clkbuf_6_22__f``
+of ``core_clk_upper_0_net``, with 11, 9 and 10 loads against the fanout
+limit of 8, in both modes at every corner) and ``goals`` (setup
++0.0544 ns against +0.088 ns and hold +0.0427 ns against +0.0546 ns). The
+rest passed (27 checks, DRC with the kit's extra rules among them), as did
+the project's own scripts (OWN SIGNOFF PASS: reset X check, scan shift
+through all 16 chains, Gray delay at most 0.975 ns and skew 0.239 ns at
+the slow corner, core insertion 2.509 ns and skew 0.485 ns, lanes 1.301
+to 1.455 ns with skew at most 0.383 ns, utilization 52.99%, lane latency
+145.284 ns) and the views check. Its figures: cell area 1,472,800 um2
+(2,200 under the goal), die 5,511,472 um2, workload power 36.27 mW of
+which the clock network 17.81 mW, routed wire 5.15 m.
+
+The three causes, each read from the layout:
+
+- Fanout. ``retap_late_clusters`` took the candidate nets' load counts
+  once, before its moves, and hung up to four clusters on one net of
+  seven loads. It now counts each move onto a net.
+- Setup. The worst path ends at ``u_sync_corr.corr_entry[8]``, whose
+  register global placement put 563 um south of its driver
+  (``_62732_``); the recovery took that driver from ``sg13g2_nand2_2`` to
+  ``sg13g2_nand2_1`` on a 196 fF net (path +0.98 ns to +0.23 ns, still
+  above its margin), and the second route lengthened the net to 232 fF and
+  the launching register's net from 189 to 233 fF, so the path read
+  -0.10 ns and the limits stage brought it back to +0.054 ns. Of the 1,387
+  cells the recovery sized down, 264 drove 100 fF or more (1,312 of
+  5,868 um2 recovered); such drivers now keep their size.
+- Hold. The worst hold paths (+0.0427 to +0.048 ns, fast corner) run from
+  the control registers into ``u_regs.u_ctrl_xing``, which the flow read at
+  +0.064 ns. The flow's fast SPEF held 0.786 of the nominal capacitance
+  where the views' held 0.88: ``adjust_rc`` scales the extracted values,
+  and ``flow/extract.tcl`` gave the fast corner its factor relative to the
+  slow one's. On R24's final layout the corrected extraction gives the
+  views' values (first nets 0.703 and 0.978 pF against 0.628 and 0.873).
+
+R24's cells by kind (``make measure``) and power by group (``make
+power-groups``, S13's per-instance power):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - Area (um2)
+     - Power (mW)
+   * - Logic
+     - 37,357
+     - 348,978
+     - 2.649
+   * - Scan flops
+     - 14,325
+     - 909,702
+     - 13.246
+   * - Clock gates and clones
+     - 257 and 1,437
+     - 7,927 and 44,324
+     - 0.414 and 2.905
+   * - Clock tree buffers
+     - 874
+     - 31,603
+     - 10.380
+   * - Leaf and branch buffers
+     - 3,294
+     - 29,430
+     - 3.943
+   * - Tree delay cells
+     - 123
+     - 1,147
+     - 0.158
+   * - Repair buffers
+     - 9,727
+     - 79,393
+     - 1.459
+   * - Hold buffers
+     - 614
+     - 9,437
+     - 0.057
+   * - Port buffers, ties, diodes
+     - 228, 575, 742
+     - 2,627, 4,173, 4,039
+     - 0.012
+   * - Without diodes, fill and macros
+     - 68,811
+     - 1,468,741
+     -
+
+9. R25 (42878a1)
+================
+
+Changes against R24: the fast corner's parasitics at 0.88 in the flow's
+extraction, the cluster moves counted per net, and drivers of 100 fF or
+more kept from the power recovery. To be completed from the run.

@@ -304,7 +304,21 @@ are listed after the table.
      - -
      - -
 
-R24_ROW_PLACEHOLDER
+   * - R24
+     - 8a11812, clean clone
+     - ``make signoff --record``, complete (S13): SIGNOFF FAIL on
+       ``electrical`` (three upper core clock nets with 9 to 11 loads) and
+       ``goals`` (setup +0.0544, hold +0.0427 ns); OWN SIGNOFF PASS, views
+       check PASS
+     - +0.054 (S13)
+     - 0.000
+     - +0.0427 (S13)
+     - 0
+     - 0 (S13)
+     - 1,472,800 (S13)
+     - 68,811 (without diodes)
+
+R25_ROW_PLACEHOLDER
 
 .. list-table:: Run records
    :header-rows: 1
@@ -350,7 +364,7 @@ R24_ROW_PLACEHOLDER
    * - :doc:`r21_fifth_1_1`
      - Cell area traced and recovered: ABC script, trees for the widest
        nets, chains by clock leaf, late clusters hung again, power
-       recovery, hold margin and tie span; layouts R18 to R21
+       recovery, hold margin and tie span; layouts R18 to R25
    * - :doc:`r17_fourth_1_1`
      - Release 1.1 candidate: every 1.0 target and 1.1 goal met but the
        cell area (1,499,580 um2 against 1,475,000)
