@@ -442,12 +442,12 @@ following table.
 
 Release 1.1 changes the block's size, clock tree and power, and keeps its
 pins, their order along each edge, its clocks, resets, port budgets and
-scan chains. Its candidate layout R17 (commit f64b5de) meets every target
-of release 1.0 in sign-off run S11 and the project's own scripts, and
-misses one of release 1.1's own goals, the cell area (README, section
-Status), so it is not released and its views are not delivered. The
-figures below are those of R17, S11 and R17's views check, and are to be
-read as provisional until the release.
+scan chains. Its candidate layout R25 (commit 42878a1) meets every target
+of release 1.0 in sign-off run S14 and the project's own scripts, and
+misses one of release 1.1's own goals, the setup slack (+0.0103 ns against
++0.088 ns; README, section Status), so it is not released and its views
+are not delivered. The figures below are those of R25, S14 and R25's
+views check, and are to be read as provisional until the release.
 
 .. list-table:: Release 1.1 against release 1.0
    :header-rows: 1
@@ -455,32 +455,32 @@ read as provisional until the release.
 
    * - Figure
      - Release 1.0 (R8)
-     - Release 1.1 (R17)
+     - Release 1.1 (R25)
    * - Die
      - 2,828.64 x 2,037.42 um
-     - 2,778.2 x 2,003.4 um (5,565,930 um2)
+     - 2,766.7 x 1,992.1 um (5,511,472 um2)
    * - Core
      - 2,768.2 x 1,976.9 um
-     - 2,717.8 x 1,942.9 um
+     - 2,706.2 x 1,931.6 um
    * - Workload power
      - 57.44 mW, of which the clock network 38.80 mW
-     - 36.88 mW, of which the clock network 18.22 mW
+     - 36.27 mW, of which the clock network 17.82 mW
    * - Latest core register, clock report, slow corner
      - 2.397 ns, skew 0.557 ns
-     - 2.511 ns, skew 0.552 ns
+     - 2.542 ns, skew 0.510 ns
    * - Lane trees, latest register, clock report
      - 1.310 to 1.443 ns
-     - 1.334 to 1.483 ns
+     - 1.300 to 1.459 ns
    * - Clock insertion in the timing views, slow / typical / fast
      - as section 3
-     - ``core_clk`` 0.943 to 2.336 / 0.614 to 1.527 / 0.433 to 1.069 ns;
-       ``ctrl_clk`` 1.936 to 2.184 / 1.226 to 1.374 / 0.836 to 0.920 ns;
-       lanes 0.853 to 1.308 / 0.543 to 0.834 / 0.367 to 0.556 ns
+     - ``core_clk`` 1.180 to 2.365 / 0.769 to 1.546 / 0.541 to 1.074 ns;
+       ``ctrl_clk`` 1.857 to 2.114 / 1.173 to 1.331 / 0.794 to 0.888 ns;
+       lanes 0.851 to 1.310 / 0.544 to 0.832 / 0.369 to 0.556 ns
    * - Static IR drop
      - 0.110% (VDD), 0.115% (VSS)
-     - 0.104% (VDD, 1.25 mV), 0.147% (VSS, 1.77 mV)
+     - 0.076% (VDD, 0.91 mV), 0.111% (VSS, 1.33 mV)
 
-The insertion ranges of the views are those that R17's views check read
+The insertion ranges of the views are those that R25's views check read
 from each corner's Liberty model (each written in a session of its own),
 from the clock pin to the register clock pins that the ports see. The pins
 keep their edges, layers and order, and move with the smaller edges: the

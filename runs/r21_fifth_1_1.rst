@@ -313,4 +313,40 @@ power-groups``, S13's per-instance power):
 
 Changes against R24: the fast corner's parasitics at 0.88 in the flow's
 extraction, the cluster moves counted per net, and drivers of 100 fF or
-more kept from the power recovery. To be completed from the run.
+more kept from the power recovery.
+
+R25 ran as one ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of
+42878a1 with an empty build folder, 12 threads (sign-off run S14). The
+recovery kept 1,213 drivers and resized 1,213 cells, and the repair after
+it put 211 buffers on slew misses (R24: 303); the route of that first repair read setup
+at +0.153 ns and hold at +0.060 ns, no clock net was over the fanout limit,
+and the global-route balance hung 14 clusters again with no core delay
+cell (2.003 to 2.482 ns).
+
+S14 passed 28 checks (DRC with the kit's extra rules among them) and
+failed the goals check on the setup slack alone: +0.0103 ns against
++0.088 ns. Its figures: cell area 1,473,510 um2, die 5,511,472 um2, power
+36.27 mW of which the clock network 17.82 mW, hold +0.0677 ns, wire
+5.14 m, static drop 0.076% (VDD, 0.91 mV) and 0.111% (VSS, 1.33 mV). The
+project's scripts gave OWN SIGNOFF PASS (core insertion 2.542 ns, skew
+0.510 ns; lanes 1.300 to 1.459 ns, skew at most 0.376 ns; utilization
+53.00%; Gray delay at most 1.189 ns and skew 0.235 ns at the slow corner;
+lane latency 145.430 ns; scan shift through all 16 chains; reset X check)
+and the views check passed its 23 items.
+
+S14's worst setup path runs from ``g_lane[3].u_lane_rx.u_core_rst_sync``
+through the core reset's fanout tree (four levels, 1.15 ns in its last
+``sg13g2_buf_1``) into the enable of
+``u_frame_asm.u_word_gate.u_cell_clone_2``, and on the way through a
+``sg13g2_dlygate4sd3_1`` of 0.98 ns named as a wire buffer
+(``wire34345``) that the repairs left on it. Its cause was not traced in
+this release. This is the third attempt at the setup goal (R21 +0.053 ns,
+R24 +0.054 ns, R25 +0.0103 ns), so the goal stands in tb/pending with the
+best figure, +0.054 ns.
+
+R25's cells by kind (``make measure``): logic 37,357 (349,023 um2), scan
+flops 14,325 (909,711), gates 257 and clones 1,437 (7,927 and 44,324),
+tree buffers 874 (31,603), leaf and branch buffers 3,294 (29,430), tree
+delay cells 123 (1,147), repair buffers 9,637 (78,995), hold buffers 735
+(11,095), port buffers 228 (2,642), ties 575 (4,173), diodes 631 (3,435);
+68,842 cells and 1,470,070 um2 without diodes, fill and macros.

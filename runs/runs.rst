@@ -318,7 +318,19 @@ are listed after the table.
      - 1,472,800 (S13)
      - 68,811 (without diodes)
 
-R25_ROW_PLACEHOLDER
+   * - R25
+     - 42878a1, clean clone
+     - ``make signoff --record``, complete (S14): SIGNOFF FAIL on ``goals``
+       alone (setup +0.0103 ns against +0.088 ns, in tb/pending); OWN
+       SIGNOFF PASS, views check PASS; release run on R25 at 219d325 in
+       runs/r25_release.txt
+     - +0.0103 (S14)
+     - 0.000
+     - +0.0677 (S14)
+     - 0
+     - 0 (S14)
+     - 1,473,510 (S14)
+     - 68,842 (without diodes)
 
 .. list-table:: Run records
    :header-rows: 1

@@ -17,9 +17,11 @@ and the project's own scripts gave OWN SIGNOFF PASS on the same layout
 (runs/r10_release_r8.txt, runs/r10_own_signoff_r8.txt). R8 was built by one
 `make signoff` from a clean clone with an empty build folder, which gave
 SIGNOFF PASS and OWN SIGNOFF PASS (S8, runs/r10_signoff_s8.txt). Release
-1.1, power and area recovery at 1.0's targets, is built as layout R17 and
-meets every target of 1.0 and every goal of 1.1 but the cell area: see
-section Release 1.1.
+1.1, power and area recovery at 1.0's targets, is built as layout R25 by
+one clean `make signoff` of 42878a1 (sign-off run S14): every target of
+1.0 and every goal of 1.1 is met but the setup slack goal, +0.0103 ns
+against +0.088 ns, which stands in tb/pending after three attempts (see
+sections Release 1.1 and Status).
 
 ![Routed brx_top, layout R8](runs/layout_route.png)
 
@@ -67,40 +69,48 @@ Release 1.1 lowers the workload power and the cell area of release 1.0, and
 with them the outline at 53% utilization, with every target of 1.0 kept.
 Its targets are goals in signoff/brx_top.toml and section 9 of the
 specification. The following table gives them with 1.0's figure and the
-1.1 layouts'. R14 (b329a7d, runs/r14_second_1_1.rst, sign-off run S10) is
-the last layout with 45 fF gate loads; R17 (f64b5de,
-runs/r17_fourth_1_1.rst, sign-off run S11) is the release candidate. Each
-was built by one `make signoff SIGNOFF_ARGS=--record` in a clean clone with
-an empty build folder, with no clone brought forward between stages.
+1.1 layouts'. R17 (f64b5de, runs/r17_fourth_1_1.rst, sign-off run S11) was
+the first candidate; R24 (8a11812, S13) and R25 (42878a1, S14) are in
+runs/r21_fifth_1_1.rst, sections 8 and 9. Each was built by one `make
+signoff SIGNOFF_ARGS=--record` in a clean clone with an empty build
+folder, with no clone brought forward between stages; the own-script
+figures come from the `make own-signoff` inside it.
 
-| Target | 1.1 goal | 1.0 (R8) | R14 (S10) | R17 (S11) |
-|---|---|---|---|---|
-| Workload power `power_mw` | at most 46.0 mW | 57.44 mW | 33.10 mW | 36.88 mW |
-| Clock network `clock_power_mw` | recorded | 38.80 mW | 14.51 mW | 18.22 mW |
-| Cell area `cell_area_um2` | at most 1,475,000 um2 | 1,603,210 | 1,472,529 | 1,499,580 (miss) |
-| Die area `die_area_um2` | below 5,763,128 um2 | 5,763,128 | 5,506,691 | 5,565,930 |
-| Utilization (clock report) | 53% within a point | 53.00% | 53.03% | 52.96% |
-| Setup slack, every mode and corner | at least +0.088 ns | +0.088 ns | +0.077 ns (miss) | +0.213 ns |
-| Hold slack, every mode and corner | at least +0.0546 ns | +0.0547 ns | +0.041 ns (miss) | +0.0742 ns |
-| Core and control skew, clock report | at most 0.557 ns (limit 0.6) | 0.557 ns | 0.759 ns (miss) | 0.552 ns |
-| Core and control insertion, clock report | limit 2.7 ns | 2.397 ns | 2.745 ns (miss) | 2.511 ns |
-| Lane skew, clock report | at most 0.450 ns (limit 0.5) | 0.450 ns | 0.427 ns | 0.454 ns (4 ps over 1.0) |
-| Register clock-pin slew, typical | 150 ps | 138.51 ps | 106.18 ps | 110.32 ps |
-| Static IR drop, worse net | block share 0.25% | 0.115% | 0.118% | 0.147% (VSS) |
-| Routed wire | recorded | 5.07 m | 4.89 m | 4.98 m |
-| Placed cells (`make cell-count`) | recorded | 73,887 | 69,055 | 70,364 without diodes and fill |
-| Clock gate clones, tree buffers, ties | recorded | 3,943, 1,410, 3,728 | 766, 753, 767 | 1,486, 874, 778 |
+| Target | 1.1 goal | 1.0 (R8) | R17 (S11) | R24 (S13) | R25 (S14) |
+|---|---|---|---|---|---|
+| Workload power `power_mw` | at most 46.0 mW | 57.44 mW | 36.88 mW | 36.27 mW | 36.27 mW |
+| Clock network `clock_power_mw` | recorded | 38.80 mW | 18.22 mW | 17.81 mW | 17.82 mW |
+| Cell area `cell_area_um2` | at most 1,475,000 um2 | 1,603,210 | 1,499,580 (miss) | 1,472,800 | 1,473,510 |
+| Die area `die_area_um2` | below 5,763,128 um2 | 5,763,128 | 5,565,930 | 5,511,472 | 5,511,472 |
+| Utilization (clock report) | 53% within a point | 53.00% | 52.96% | 52.99% | 53.00% |
+| Setup slack, every mode and corner | at least +0.088 ns | +0.088 ns | +0.213 ns | +0.054 ns (miss) | +0.0103 ns (miss) |
+| Hold slack, every mode and corner | at least +0.0546 ns | +0.0547 ns | +0.0742 ns | +0.0427 ns (miss) | +0.0677 ns |
+| Electrical rules | pass | pass | pass | fail: 3 clock nets over fanout 8 | pass |
+| Core and control skew, clock report | at most 0.557 ns (limit 0.6) | 0.557 ns | 0.552 ns | 0.485 ns | 0.510 ns |
+| Core and control insertion, clock report | limit 2.7 ns | 2.397 ns | 2.511 ns | 2.509 ns | 2.542 ns |
+| Lane skew, clock report | at most 0.450 ns (limit 0.5) | 0.450 ns | 0.454 ns | 0.383 ns | 0.376 ns |
+| Lane insertion, clock report | limit 3.5 ns | 1.443 ns | 1.483 ns | 1.455 ns | 1.459 ns |
+| Gray pointer buses, slow corner | 4.0 ns delay, 1.0 ns skew | 1.296, 0.143 ns | pass | 0.975, 0.239 ns | 1.189, 0.235 ns |
+| Lane latency | 214.5 ns | 144.862 ns | pass | 145.284 ns | 145.430 ns |
+| Static IR drop, worse net | block share 0.25% | 0.115% | 0.147% (VSS) | pass | 0.111% (VSS, 1.33 mV) |
+| Routed wire | recorded | 5.07 m | 4.98 m | 5.15 m | 5.14 m |
+| Placed cells without diodes and fill (`make measure`) | recorded | 73,887 | 70,364 | 68,811 | 68,842 |
+| Clock gate clones, tree buffers, ties | recorded | 3,943, 1,410, 3,728 | 1,486, 874, 778 | 1,437, 874, 575 | 1,437, 874, 575 |
+| Repair, hold buffers and diodes | recorded | 11,135, 773, - | 10,269, 1,044, 579 | 9,727, 614, 742 | 9,637, 735, 631 |
 
-R17 meets every target of release 1.0 in S11 (28 checks passed, DRC with
+R25 meets every target of release 1.0 in S14 (28 checks passed, DRC with
 the kit's extra rules among them) and in the project's own scripts (OWN
-SIGNOFF PASS), and every goal of release 1.1 except the cell area, which is
-1.7% over its goal (tb/pending). Two figures end worse than 1.0's: the
-cell area is still 6.5% below 1.0's and not the 8% asked, and lane 3's skew
-is 0.454 ns against 1.0's 0.450 ns (limit 0.5 ns; the lane trees were not
-changed, and their routed arrivals moved with the new placement).
+SIGNOFF PASS: reset X check, scan shift through all 16 chains, Gray
+report, clock report, lane latency) and its views check (23 items), and
+every goal of release 1.1 but the setup slack: +0.0103 ns against the
++0.088 ns of 1.0, so S14 reads SIGNOFF FAIL on the goals check alone.
+Figures worse than 1.0's: the setup slack (cause in section Status), and
+the core insertion, 2.542 ns against 2.397 ns (limit 2.7 ns), from the
+two-stage leaf structure that took the clock power from 38.80 to 17.82 mW.
+The release run on R25 is in runs/r25_release.txt.
 
-![Placement of R17 by unit, with its key](runs/layout_place_r17.png)
-![Routed R17](runs/layout_route_r17.png)
+![Placement of R25 by unit, with its key](runs/layout_place_r25.png)
+![Routed R25](runs/layout_route_r25.png)
 
 What changed, each at its cause (runs/r11_measure_1_0.rst measured 1.0,
 runs/r12_clock_trials.rst judged the changes at the clock tree stage,
@@ -166,11 +176,22 @@ runs/r15_gate_load_trial.rst traced the routed skew):
   before the balance: on R18's tree the range became 2.003 to 2.440 ns with
   no balance cell (specification 4.2).
 - Power recovery. The first repair on the routed layout sizes down cells
-  on paths with slack to spare (margin 0.12 ns): 1,466 and 1,445 cells in
-  R18 and R21. It costs setup: R21's second repair, to 0.10 ns, ended at
-  +0.053 ns against the goal of +0.088 ns, so both routed repairs now
-  repair to 0.16 ns (R24). Run earlier in the flow (R22, R23) the resizer
-  crashed inside the recovery.
+  on paths with slack to spare (margin 0.12 ns): 1,466, 1,445 and 1,457
+  cells in R18, R21 and R24 (5,868 um2 in R24). It costs setup: R21's
+  second repair, to 0.10 ns, ended at +0.053 ns, so both routed repairs
+  repair to 0.16 ns from R24; R24's worst path then was a driver that the
+  recovery had taken from `sg13g2_nand2_2` to `sg13g2_nand2_1` on a 196 fF
+  net, so from R25 drivers of 100 fF or more keep their size (1,213 cells
+  resized in R25). Run earlier in the flow (R22, R23) the resizer crashed
+  inside the recovery.
+- Corner parasitics in the flow's extraction. `adjust_rc` scales the
+  extracted values, and the flow gave the fast corner its factor relative
+  to the slow one's, so its fast files held 0.786 of the nominal
+  capacitance instead of 0.88: R24's repairs read hold at +0.064 ns where
+  sign-off read +0.0427 ns. Fixed for R25 (+0.0677 ns in S14).
+- Late clusters hung again now count the clusters already moved onto a
+  net: R24 put up to four onto one net and left three upper core clock
+  nets with 9 to 11 loads, which sign-off's electrical check failed.
 - Outline. The growth share fell from 26% to 16.5%, so the core is
   2,706.2 x 1,931.6 um and the die 2,766.7 x 1,992.1 um (5,511,472 um2
   against 5,763,128), at 53% utilization (specification 7; R21: 53.02%).
@@ -184,23 +205,34 @@ runs/r15_gate_load_trial.rst traced the routed skew):
 
 ## Status
 
-Open: release 1.1 misses one of its own goals, the cell area
-(1,499,580 um2 in S11 against 1,475,000 um2), which stands in tb/pending,
-so S11 reads SIGNOFF FAIL on the goals check alone and a release run cannot
-give SIGNOFF PASS. The cause is the 20 fF gate load that the 0.6 ns skew
-limit needs: its 720 more gate clones and 121 more tree buffers add about
-27,000 um2 (R14, with 45 fF, met the area at 1,472,529 um2 and missed the
-skew limit at 0.759 ns). Attempts to win the area back with the skew met:
-a `sg13g2_buf_8` group buffer behind each gate, so that far fewer clones
-are needed, saved 22,800 um2 at the tree stage, but its extra stage and the
-tree builder's spread over the fewer sinks put the latest register at
-2.78 ns on global-route parasitics, over the 2.7 ns limit (R15 record,
-section 4); the same with 120 fF groups was stopped at the tree stage; and
-downsizing by `repair_timing -recover_power` on R16's routed layout saved
-7,838 um2 (1,645 cells), not enough alone, and was not taken into the flow
-this session. `signoff run --release` on R17 passed 29 checks and failed
-the goals check on the open cell-area item alone (runs/r17_release.txt,
-runs/r17_fourth_1_1.rst, section 7).
+Open: release 1.1 misses one of its own goals, the setup slack: +0.0103 ns
+in S14 on R25 against +0.088 ns (1.0's figure), which stands in tb/pending,
+so S14 reads SIGNOFF FAIL on the goals check alone and a release run cannot
+give SIGNOFF PASS; every other target of 1.0 and goal of 1.1 is met, the
+cell area among them (1,473,510 um2 against 1,475,000 um2). Three
+attempts missed the setup goal, with the best figure +0.054 ns (R21 and
+R24):
+
+- R21 (82048c6) repaired the routed layout to 0.10 ns after the power
+  recovery and ended at +0.053 ns.
+- R24 (8a11812) repaired both routed passes to 0.16 ns and ended at
+  +0.054 ns: its worst path ran through a driver that the recovery had
+  sized down on a 196 fF net, which the second route lengthened to 232 fF.
+- R25 (42878a1) kept drivers of 100 fF or more from the recovery and ended
+  at +0.0103 ns: its worst path runs from the core reset synchronizer of
+  lane 3 through the reset's fanout tree into the enable of
+  `u_frame_asm.u_word_gate.u_cell_clone_2`, through a
+  `sg13g2_dlygate4sd3_1` of 0.98 ns that the repairs left on it; the path
+  was not traced further in this release.
+
+What limits it: the area goal needs the recovery (about 5,900 um2) and
+tight repair margins, and each routed repair and route moves the worst
+path by tenths of a nanosecond; R17, without the recovery, had +0.213 ns
+at 1,499,580 um2. Weaknesses left: the recovery crashes in the resizer
+anywhere but the first routed repair; the repair-buffer name prefixes are
+kept in four places (placement, cell count, power groups, repair roots);
+diodes taken off their nets for the routed repairs are put back by net
+name only.
 
 Closed for release 1.0 (runs/r10_closure.rst): the core and control clock
 tree within its insertion and skew limits, register clock pins within
@@ -238,12 +270,12 @@ sign-off run.
 | Release | Commit | Layout and sign-off |
 |---|---|---|
 | 1.0 | 0994529 | R8; `signoff run --release` SIGNOFF PASS on R8 at aca6f86, whose flow 0994529 keeps (commits after aca6f86 change documents, records and the cell-count script only) |
-| 1.1 | not released; candidate f64b5de | power and area recovery at 1.0's targets; layout R17 (clean `make signoff` of f64b5de): SIGNOFF FAIL on the cell area goal alone, OWN SIGNOFF PASS, views check PASS (section Status); earlier layouts R13 (a781ab4), R14 (b329a7d), R16 (446d317) |
+| 1.1 | not released; candidate 42878a1 (documents and records up to the commit that names it) | power and area recovery at 1.0's targets; layout R25 (clean `make signoff` of 42878a1): SIGNOFF FAIL on the setup slack goal alone, OWN SIGNOFF PASS, views check PASS (section Status); release run in runs/r25_release.txt; earlier layouts R17 (f64b5de), R21 (82048c6), R24 (8a11812) |
 
 To rebuild a release, check its commit out into a clean clone with an empty
 build folder and run `make signoff`. The flow pins its thread count
 (`NUM_CORES` in the Makefile), so the layout repeats exactly. Main's flow
-is release 1.1's and builds R24; release 1.0 stays buildable from 0994529.
+is release 1.1's and builds R25; release 1.0 stays buildable from 0994529.
 
 ## Building and testing
 
