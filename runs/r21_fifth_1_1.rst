@@ -339,8 +339,14 @@ through the core reset's fanout tree (four levels, 1.15 ns in its last
 ``sg13g2_buf_1``) into the enable of
 ``u_frame_asm.u_word_gate.u_cell_clone_2``, and on the way through a
 ``sg13g2_dlygate4sd3_1`` of 0.98 ns named as a wire buffer
-(``wire34345``) that the repairs left on it. Its cause was not traced in
-this release. This is the third attempt at the setup goal (R21 +0.053 ns,
+(``wire34345``). Read stage by stage from R25's databases, that cell was a
+``sg13g2_buf_8`` from the global-route stage to the route, and a
+``sg13g2_dlygate4sd3_1`` from the first routed repair on
+(``5_2_eco_repaired.odb``), where ``wire33191`` on the same path also went
+from ``sg13g2_buf_8`` to ``sg13g2_buf_2``; that stage runs the hold repair
+and the power recovery, and which of the two made the swap was not
+traced. Keeping delay cells out of the recovery's choices is the next
+step; it was not run. This is the third attempt at the setup goal (R21 +0.053 ns,
 R24 +0.054 ns, R25 +0.0103 ns), so the goal stands in tb/pending with the
 best figure, +0.054 ns.
 

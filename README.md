@@ -222,8 +222,12 @@ R24):
   at +0.0103 ns: its worst path runs from the core reset synchronizer of
   lane 3 through the reset's fanout tree into the enable of
   `u_frame_asm.u_word_gate.u_cell_clone_2`, through a
-  `sg13g2_dlygate4sd3_1` of 0.98 ns that the repairs left on it; the path
-  was not traced further in this release.
+  `sg13g2_dlygate4sd3_1` of 0.98 ns (`wire34345`). That cell was a
+  `sg13g2_buf_8` up to the route and became the delay cell in the first
+  routed repair, the stage of the hold repair and the power recovery (the
+  databases of each stage were read; which of the two swapped it was not
+  traced). Keeping delay cells out of the recovery's choices is the next
+  step; it was not run.
 
 What limits it: the area goal needs the recovery (about 5,900 um2) and
 tight repair margins, and each routed repair and route moves the worst
