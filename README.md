@@ -107,7 +107,9 @@ every goal of release 1.1 but the setup slack: +0.0103 ns against the
 Figures worse than 1.0's: the setup slack (cause in section Status), and
 the core insertion, 2.542 ns against 2.397 ns (limit 2.7 ns), from the
 two-stage leaf structure that took the clock power from 38.80 to 17.82 mW.
-The release run on R25 is in runs/r25_release.txt.
+`signoff run --release` on R25 at 219d325 passed 29 checks and failed the
+goals check on the open setup item alone (runs/r25_release.txt); S14's
+log and the own scripts' figures are excerpted in runs/r25_signoff_s14.txt.
 
 ![Placement of R25 by unit, with its key](runs/layout_place_r25.png)
 ![Routed R25](runs/layout_route_r25.png)
