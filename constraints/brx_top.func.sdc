@@ -180,10 +180,12 @@ foreach lane {0 1 2 3} {
   set_max_delay $crossing_limit -ignore_clock_latency -from $core_clock -to $to
   set_false_path -hold -from $core_clock -to $to
 
-  # Buffer entries into the core read port. An entry is written at least one
-  # lane edge before the pointer that exposes it, and the core reads it only
-  # after that pointer has passed two synchronizer stages, so it is stable
-  # whenever it is captured.
+  # Buffer entries into the core read port. An entry and the write pointer
+  # that exposes it change on the same lane edge, and both paths are held to
+  # the crossing limit. The core loads the entry only after that pointer has
+  # passed both stages of u_wr_gray_sync, at least two core edges (17.4 ns)
+  # after the first stage could see it, so the entry is stable whenever it is
+  # captured.
   set from [get_cells "$receiver.g_entry*.stored*"]
   set_max_delay $crossing_limit -ignore_clock_latency -from $from -to $core_clock
   set_false_path -hold -from $from -to $core_clock

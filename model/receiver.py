@@ -20,7 +20,7 @@ class Settings:
     afc_limit: int = 0x5B
     rounding: str = "zero"
     peak_window: int = 80
-    blank_extra: int = 64
+    blank_extra: int = 63
 
 
 # Detector values checked by gen_cases.py --as-written

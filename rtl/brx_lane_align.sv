@@ -33,17 +33,22 @@ module brx_lane_align
   // Marker classification
   // -------------------------------------------------------------------------
   logic [LANES-1:0] taking_part;
+  logic [LANES-1:0] member;
+  logic [LANES-1:0] waited;
   logic [LANES-1:0] head_marker;
   logic [LANES-1:0] held;
   logic [LANES-1:0] passed;
   logic [LANES-1:0] missed;
   logic [LANES-1:0] fresh;
   logic [LANES-1:0] late_now;
+  logic [LANES-1:0] rejoin_now;
   logic [LANES-1:0] joining;
   logic [LANES-1:0] held_now;
   logic [LANES-1:0] absent;
   logic             window_open;
+  logic             started;
   logic             recent;
+  logic             skew_span;
   logic [AGE_W-1:0] age;
   logic             opening;
   logic             window_live;
@@ -52,19 +57,30 @@ module brx_lane_align
 
   assign taking_part = lane_enable & lane_open;
 
+  // A lane that opens after the first window is waited for only from the
+  // marker with which it rejoins. Markers that reach its pins before the
+  // lane side sees the port open are discarded there, and a reset flushes a
+  // held marker, so until then the lane may have no marker to present.
+  assign waited = taking_part & (member | {LANES{~started}});
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_head
     assign head_marker[lane] = rd_valid[lane] & rd_entry[lane][ENTRY_MARKER];
   end
 
+  // A rejoining marker within the window length after the last window
+  // opened belongs to that window's slot
+  assign skew_span = recent & (age < AGE_W'(WINDOW_CYCLES));
+
   // A marker with neither flag has just reached the head
   assign fresh    = taking_part & head_marker & ~held & ~passed;
-  assign late_now = fresh & missed & {LANES{~window_open & recent}};
-  assign joining  = fresh & ~late_now;
+  assign late_now   = fresh & missed & {LANES{~window_open & recent}};
+  assign rejoin_now = fresh & ~member & ~missed & {LANES{~window_open & skew_span}};
+  assign joining    = fresh & ~late_now & ~rejoin_now;
 
   assign opening     = ~window_open & (|joining);
   assign window_live = window_open | opening;
   assign held_now    = (held & taking_part) | joining;
-  assign absent      = taking_part & ~held_now;
+  assign absent      = waited & ~held_now;
   assign timeout     = window_open & (age == AGE_W'(WINDOW_CYCLES - 1));
   assign release_now = window_live & (~(|absent) | timeout);
 
@@ -76,6 +92,8 @@ module brx_lane_align
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_open <= 1'b0;
+      started     <= 1'b0;
+      member      <= '0;
       held        <= '0;
       passed      <= '0;
       missed      <= '0;
@@ -84,6 +102,12 @@ module brx_lane_align
       ev_late     <= '0;
     end else begin
       window_open <= window_live & ~release_now;
+
+      if (release_now) begin
+        started <= 1'b1;
+      end
+
+      member <= taking_part & (member | fresh | (waited & {LANES{release_now}}));
 
       // Only a lane counted missing by the last window can be late
       if (opening) begin
@@ -100,8 +124,9 @@ module brx_lane_align
         held <= held_now;
       end
 
-      // Released and late markers drain like words
-      passed <= (passed & taking_part & ~popped) | late_now | (held_now & {LANES{release_now}});
+      // Released, late and rejoining markers drain like words
+      passed <= (passed & taking_part & ~popped) | late_now | rejoin_now |
+                (held_now & {LANES{release_now}});
 
       slot_marker <= release_now;
       ev_missing  <= absent & {LANES{release_now}};

@@ -92,10 +92,11 @@ module brx_sync_corr
   // peak.
   localparam int PEAK_SPAN = 80;
 
-  // Samples after the peak that a declared burst blanks. The last 64 cover
-  // the trailing edge, where the history still holds the burst while P falls.
-  localparam logic [INDEX_W-1:0] BLANK_M  = INDEX_W'(4 * M_SYMBOLS + 4 + 64);
-  localparam logic [INDEX_W-1:0] BLANK_VD = INDEX_W'(4 * VD_SYMBOLS + 4 + 64);
+  // Last sample after the peak that a declared burst blanks. The burst's last
+  // data symbol, 4N samples after the peak, leaves the tap history 64 samples
+  // later, and that is the first sample that may cross again.
+  localparam logic [INDEX_W-1:0] BLANK_M  = INDEX_W'(4 * M_SYMBOLS + 63);
+  localparam logic [INDEX_W-1:0] BLANK_VD = INDEX_W'(4 * VD_SYMBOLS + 63);
 
   // -------------------------------------------------------------------------
   // Sample queue
