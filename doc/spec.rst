@@ -290,7 +290,10 @@ core clock edge, which closes the read port, so no running core register sees
 an asynchronous change. Each side keeps its port closed until a synchronized
 level shows that the other side is out of reset, so no pointer is compared
 with one from before a reset. ``lane_open`` tells the core that the lane is
-enabled and both sides are open.
+enabled and both sides are open. The lane side opens its port once
+``lane_open`` has passed its own two-stage synchronizer, so a marker that
+reaches the pins in the two or three lane periods after ``lane_open`` rises is
+discarded, and the lane writes nothing before its next marker.
 
 The pins are registered on the next lane edge. The entry is written, and the
 Gray write pointer updated, on the edge after that. In the core the pointer
@@ -323,11 +326,26 @@ marker, the aligner emits one aligned slot marker and releases all lanes. The
 window closes after 50 us (5,750 core cycles) even if a lane is missing. The
 aligned marker is then emitted, and each missing lane is flagged and counted.
 
+Only lanes that take part in alignment are waited for or counted missing.
+After a core reset every enabled and open lane takes part, so the first window
+waits for all of them. A lane that opens after the first window has been
+released (after its lane reset, or when it is enabled) takes part from the
+marker with which it rejoins. That marker joins the open window, opens one, or
+is passed on as the next paragraph describes. A lane that closes or is
+disabled stops taking part at once, and a marker that it held is flushed with
+its buffer. Until it rejoins, the lane is neither waited for nor counted
+missing, because its marker may have been discarded by the lane side (section
+3.1) or flushed by the reset.
+
 A marker is late when its lane was counted missing by the last window, no
 window is open, and the marker reaches the head of the buffer within 2 ms
 (230,000 core cycles) after that window opened. A late marker is passed on
-without holding, flagged and counted. Any other marker opens a window. Lanes
-that are disabled or not open are neither waited for nor counted missing.
+without holding, flagged and counted. A rejoining marker that reaches the head
+with no window open, within 50 us after the last window opened, comes from a
+lane that lags the others by less than the window length and belongs to that
+window's slot. It is passed on without holding and is neither flagged nor
+counted. Any other marker opens a window. Lanes that are disabled or not open
+are neither waited for nor counted missing.
 ``slot_marker`` is a registered one-cycle pulse in the cycle after the
 release decision, and ``ev_missing`` pulses in the same cycle. Released
 markers drain round robin from the next cycle. The late interval is far
@@ -443,9 +461,11 @@ when Re(C2) < 0. This holds while the phase step from frequency offset
 stays within 90 degrees per symbol; at 700 Hz it is 24 degrees.
 
 After a declaration the channel is blanked until the burst's last data symbol
-has left the tap history: 4 x 16 + 64 samples after the peak for an M burst
-and 4 x 200 + 64 for a V/D burst. A shorter blank lets the burst's own data
-cross the threshold and hide the next burst.
+has left the tap history. The last data symbol is sample n_p + 4N, which
+leaves the power sum and the taps at n_p + 4N + 64, so that is the first
+sample that may cross: n_p + 128 after an M burst and n_p + 864 after a V/D
+burst. A shorter blank lets the burst's own data cross the threshold and hide
+the next burst.
 
 3.6 Burst demodulator
 ---------------------
