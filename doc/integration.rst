@@ -311,11 +311,14 @@ clock balancing aligns with its own registers. Inputs are timed with a
      - 16.0 ns (40%)
      - 16.0 ns (40%)
 
-The lane inputs may change as early as the lane clock edge itself, since the
-capture registers hold against the full lane-tree insertion inside the
-block. The AXI4-Lite ports are registered next to their pins, the stream
-outputs come straight from registers, and ``m_axis_tready`` goes into a skid
-register.
+The lane inputs may change as early as the lane clock edge itself. Hold at
+the capture registers is timed with the data changing 0.0 ns after the lane
+clock edge at the pins, against the lane trees as built, which reach their
+registers in 0.33 to 0.55 ns at the fast corner (section 3). A lane clock
+that reaches the pins later than its data comes off that hold slack, so each
+lane's clock and data must be routed to the block pins as a matched group.
+The AXI4-Lite ports are registered next to their pins, the stream outputs
+come straight from registers, and ``m_axis_tready`` goes into a skid register.
 
 6. Operation
 ============

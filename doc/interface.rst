@@ -224,12 +224,16 @@ word 0.
        was combined into this V/D burst's estimate.
    * - [23:16]
      - Slot count: the number of aligned slot markers, modulo 256, at the
-       channel's last marker before the burst. The first slot after a core
-       reset has count 1.
+       channel's last marker before the burst is declared, which is up to 80
+       samples after its sync peak. The first slot after a core reset has
+       count 1.
    * - [15:0]
      - Position: the sample index of the sync correlation peak, counted from
-       the channel's first sample after its slot marker, which is sample 0
-       (modulo 65,536).
+       the channel's first sample after that marker, which is sample 0
+       (modulo 65,536). When the marker comes between the peak and the
+       declaration, the position is negative, as a 16-bit two's complement
+       value (65,496 for a peak 40 samples before the marker). A marker that
+       arrives as the burst is declared may fall on either side.
 
 The following table gives word 1.
 
@@ -379,7 +383,8 @@ read as zero and ignore writes. The following table lists them.
      - ``BURST_COUNT``
      - RO
      - 0
-     - Bursts detected.
+     - Bursts detected, refused ones included (see :doc:`spec`, burst
+       demodulator).
    * - 0x44
      - ``RECORD_COUNT``
      - RO

@@ -340,12 +340,13 @@ missing, because its marker may have been discarded by the lane side (section
 A marker is late when its lane was counted missing by the last window, no
 window is open, and the marker reaches the head of the buffer within 2 ms
 (230,000 core cycles) after that window opened. A late marker is passed on
-without holding, flagged and counted. A rejoining marker that reaches the head
-with no window open, within 50 us after the last window opened, comes from a
-lane that lags the others by less than the window length and belongs to that
-window's slot. It is passed on without holding and is neither flagged nor
-counted. Any other marker opens a window. Lanes that are disabled or not open
-are neither waited for nor counted missing.
+without holding, flagged and counted. It also ends its lane's missing state,
+and the lane's next marker then opens or joins a window. A rejoining marker
+that reaches the head with no window open, within 50 us after the last window
+opened, comes from a lane that lags the others by less than the window length
+and belongs to that window's slot. It is passed on without holding and is
+neither flagged nor counted. Any other marker opens a window. Lanes that are
+disabled or not open are neither waited for nor counted missing.
 ``slot_marker`` is a registered one-cycle pulse in the cycle after the
 release decision, and ``ev_missing`` pulses in the same cycle. Released
 markers drain round robin from the next cycle. The late interval is far
@@ -359,10 +360,11 @@ leave too, so the writer sees every lane's slot start.
 -----------------
 
 The writer pairs I and Q for each channel (channel = 2 x lane + tag). The first
-word of a channel at or after a marker is I. A marker with the gap flag, a
-lane that is closed or disabled, or a disabled channel restarts the channel's
-pairing at the lane's next marker, and the channel's words are discarded until
-then.
+word of a channel at or after a marker is I. A marker with the gap flag
+restarts the channel's pairing at that marker, and the words after it are
+kept. A lane that is closed or disabled, or a disabled channel, restarts the
+channel's pairing at the lane's next marker, and the channel's words are
+discarded until then.
 
 Each channel has an 8-bit gain with five fraction bits, latched from the
 working configuration at the channel's marker, so it is constant during a
@@ -481,22 +483,27 @@ stopped lane never blocks other channels.
 *Frequency.* The CORDIC turns the correlation value into its phase theta_c,
 the phase step per symbol (for S1* and S2* the phase of -C). Phases have 12
 bits, 4,096 units per turn. An M burst starts from theta_c. A V/D burst starts
-from its own theta_c. When the same channel's M burst of the same slot left an
-estimate theta_m and |theta_c - theta_m| <= ``AFC_CFG``, the start is the mean
+from its own theta_c. When the same channel's M burst of the same slot (the
+latest, when there are several) left an estimate theta_m and
+|theta_c - theta_m| <= ``AFC_CFG``, the start is the mean
 theta_m + ((theta_c - theta_m) >> 1), with the difference wrapped to 12 bits,
-and the record's flag is set. A management burst from another
-aircraft in the same slot therefore cannot pull the V/D burst away from its
-own sync.
+and the record's flag is set. A management burst from another aircraft in the
+same slot therefore cannot pull the V/D burst away from its own sync.
 
 *Timing.* The strobe tau counts quarter samples (1/16 symbol). The sync's last
 symbol lies at tau_ref = 4 n_p. Data symbol k lies at tau_k = tau_ref + 16 (k
 + 1) + a, where the adjustment a starts at 0 and stays within +/-8. The
 interpolator forms y(tau) = x(i) + u (x(i+1) - x(i)) / 4, with i = tau >> 2
-and u = tau & 3, from the stored samples. For each symbol the CORDIC gives the
-phase and magnitude of y(tau_k) and the magnitudes of y(tau_k - 2) (early) and
-y(tau_k + 2) (late). After every 8 symbols (the integrate-and-dump period) a
-moves one step towards the larger of the summed early and late magnitudes,
-if it exceeds the other by more than one eighth.
+and u = tau & 3, from the stored samples. The CORDIC takes
+4 y(tau) = 4 x(i) + u (x(i+1) - x(i)), formed without rounding as 14-bit
+components, for the reference, symbol, early and late points. For each symbol
+it gives the phase and magnitude of y(tau_k) and the magnitudes of
+y(tau_k - 2) (early) and y(tau_k + 2) (late). Its magnitude output has 12
+bits, in units of 8 input LSBs, and carries the CORDIC gain of 1.647. Over
+every 8 symbols (the integrate-and-dump period) the early magnitudes are
+summed into E and the late ones into L. The adjustment a then moves one step
+later when L > E + floor(E / 8), and one step earlier when
+E > L + floor(L / 8).
 
 *Decisions.* The reference phase is that of y(tau_ref). For each symbol the
 phase change is Delta = phi_k - phi_(k-1) - theta, the decision m is Delta /
@@ -628,9 +635,11 @@ which load on the core edges that coincide with a control edge, so counters
 and status count every event, however close together, one control cycle
 later.
 
-The AXI4-Lite inputs are registered. ``awready`` and ``wready`` rise two edges
-after both valids are registered, and the response follows on the handshake
-edge. ``bready`` and ``rready`` reach the response registers through one gate,
+The AXI4-Lite inputs are registered. A write starts at the first ``ctrl_clk``
+edge that samples ``awvalid`` and ``wvalid`` both high while no write response
+is pending. ``awready`` and ``wready`` are high for one cycle from the next
+edge, and the handshake completes and ``bvalid`` rises on the edge after
+that. ``bready`` and ``rready`` reach the response registers through one gate,
 which keeps the response registered without a duplicate beat. ``COMMIT`` and
 ``COUNT_CLEAR`` take effect with ``wstrb[0]`` set. The missing bits of
 ``LANE_STATUS`` take the missing lanes at each window's end. A late bit is
@@ -1055,11 +1064,14 @@ registered in the north band next to the pins. The stream leaves 4.78 ns, so
 the ``m_axis_*`` outputs come straight from registers and ``m_axis_tready``
 goes into a skid register.
 
-Lane data may change right after the lane clock edge. The capture registers
-therefore take their inputs through enough delay to hold against the full
-3.5 ns lane-tree insertion at the fast corner. Setup has 41 ns of margin, so
-that delay costs nothing. The latency from the latest marker at the pins to
-the aligned marker is at most 3 x 54.107 + 6 x 8.695 = 214.5 ns.
+Lane data may change right after the lane clock edge. Sign-off times hold at
+the capture registers with the data changing 0.0 ns after the lane clock edge
+at the pins, against the lane trees as built (:doc:`integration`, section 3).
+The flow's hold repair treats the lane inputs like every other endpoint. A
+lane clock that reaches the pins later than its data comes off that hold
+slack, so the SoC must keep each lane's clock and data matched at the pins.
+The latency from the latest marker at the pins to the aligned marker is at
+most 3 x 54.107 + 6 x 8.695 = 214.5 ns.
 
 7. Floorplan
 ============
