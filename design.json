@@ -116,7 +116,8 @@
       "+test=ctrl_reset",
       "+test=regs",
       "+test=queue_full",
-      "+test=iq_pairing"
+      "+test=iq_pairing",
+      "+test=rejoin_blank"
     ]
   },
   "spec": "doc/spec.rst",

@@ -20,8 +20,10 @@ FULL_SCALE = 2047
 
 @dataclass
 class Burst:
-    """One transmitted burst.  start is the sample of its first ramp symbol
-    within the slot, timing a fraction of a sample added to it."""
+    """One transmitted burst.  start is the sample of its first symbol within
+    the slot, timing a fraction of a sample added to it.  A burst sent without
+    its ramp-up starts with the sync, and one without its ramp-down ends with
+    its last data symbol."""
     channel: int
     slot: int
     burst_class: int
@@ -34,6 +36,14 @@ class Burst:
     octets: list = field(default_factory=list)
     bit_flips: list = field(default_factory=list)
     phase_nudges: list = field(default_factory=list)
+    ramp_up: bool = True
+    ramp_down: bool = True
+
+    def ramp_up_levels(self):
+        return RAMP_UP if self.ramp_up else ()
+
+    def ramp_down_levels(self):
+        return RAMP_DOWN if self.ramp_down else ()
 
     def data_bits(self):
         """Unscrambled bits after the sync."""
@@ -52,25 +62,27 @@ class Burst:
         return coding.bits_to_triplets(bits)
 
     def peak_offset(self):
-        """Samples from the first ramp symbol to the sync's last symbol."""
-        return SAMPLES_PER_SYMBOL * (len(RAMP_UP) + 15)
+        """Samples from the first symbol sent to the sync's last symbol."""
+        return SAMPLES_PER_SYMBOL * (len(self.ramp_up_levels()) + 15)
 
     def symbols(self):
         """Complex symbol values, ramp-up to ramp-down."""
-        steps = [0] * len(RAMP_UP)
+        ramp_up = self.ramp_up_levels()
+        ramp_down = self.ramp_down_levels()
+        steps = [0] * len(ramp_up)
         steps += coding.sync_steps(coding.SYNC_OF_CLASS[self.burst_class])
         steps += [coding.GRAY_TO_STEP[t] for t in self.data_triplets()]
-        steps += [0] * len(RAMP_DOWN)
+        steps += [0] * len(ramp_down)
         angles = np.cumsum(np.array(steps, dtype=float) * math.pi / 4)
 
         # A nudge turns one data symbol's phase change by pi/8
-        first_data = len(RAMP_UP) + 16
+        first_data = len(ramp_up) + 16
         for symbol in self.phase_nudges:
             angles[first_data + symbol:] += math.pi / 8
 
         envelope = np.ones(len(steps))
-        envelope[:len(RAMP_UP)] = RAMP_UP
-        envelope[len(steps) - len(RAMP_DOWN):] = RAMP_DOWN
+        envelope[:len(ramp_up)] = ramp_up
+        envelope[len(steps) - len(ramp_down):] = ramp_down
         return self.amplitude * envelope * np.exp(1j * (angles + self.phase))
 
 
