@@ -439,7 +439,9 @@ address or resource.
    * - ``COMMIT`` while bursts are in flight
      - New lane and channel enables, gains and the detection gain take effect
        at once in the core, except that a channel's gain changes only at its
-       next marker. Decoder settings take effect for the next burst.
+       next marker. Decoder settings take effect for the next burst. A lane
+       that ``COMMIT`` enables discards words up to its next marker and takes
+       part in alignment from that marker.
    * - Ring port: sample write, correlator read and demodulator read in one
      cycle
      - The write is served first, then the correlator, then the demodulator.
@@ -474,11 +476,11 @@ traffic running.
        and the core closes its read port for the lane at a core clock edge.
        Pending bursts of the lane's two channels are cancelled. While it is
        closed the lane takes no part in alignment windows: it is neither
-       waited for nor counted missing. Words arriving while
-       the lane is in reset are lost. After release, each side waits until it
-       sees the other side out of reset, and the lane then discards words up
-       to its next marker. Other lanes and the register file are not
-       affected.
+       waited for nor counted missing. Words arriving while the lane is in
+       reset are lost. After release, each side waits until it sees the other
+       side out of reset, and the lane then discards words up to its next
+       marker, with which it takes part in alignment again. Other lanes and
+       the register file are not affected.
    * - ``core_rst_n``
      - Every core register is cleared, including the aligner state, the
        per-channel sample counters, the correlator history and power sums,
