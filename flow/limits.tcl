@@ -22,7 +22,12 @@
 # until no pin is over a limit with the margin, and says so when the bound
 # ends the rounds with pins still over. Each layout is extracted once: the
 # final one is that of the last round, or the input's when no round ran.
-# Timing is not repaired here; the stage reports it before and after.
+#
+# A buffer at a limit also speeds its path up. On R26 one sg13g2_buf_8 on a
+# 196 fF address net of ring 3 took the worst hold slack from +0.073 ns to
+# +0.043 ns (goal +0.0546 ns), so each round repairs hold to the routed
+# repair's margin before it routes. Setup is not repaired here; the stage
+# reports timing before and after.
 
 source [file dirname [info script]]/common.tcl
 source $flow_dir/backend.tcl
@@ -69,6 +74,7 @@ while 1 {
   remove_fillers
   global_route -start_incremental
   buffer_limit_pins $block $name
+  repair_hold_clear_of_synchronizers $block $eco_hold_margin
   legalize_changed_cells $block $cells_before
   filler_placement $fill_cells
   check_placement
