@@ -25,9 +25,12 @@
 #
 # A buffer at a limit also speeds its path up. On R26 one sg13g2_buf_8 on a
 # 196 fF address net of ring 3 took the worst hold slack from +0.073 ns to
-# +0.043 ns (goal +0.0546 ns), so each round repairs hold to the routed
-# repair's margin before it routes. Setup is not repaired here; the stage
-# reports timing before and after.
+# +0.043 ns (goal +0.0546 ns). Each round therefore repairs hold to the
+# routed repair's margin before it routes, and a layout whose hold is under
+# that margin gets a round of its own. The repair of the round that adds a
+# buffer still reads the old wire on the driver's side, so the speed-up
+# shows only in the next round's extraction. Setup is not repaired here; the
+# stage reports timing before and after.
 
 source [file dirname [info script]]/common.tcl
 source $flow_dir/backend.tcl
@@ -62,10 +65,11 @@ set left 0
 while 1 {
   set name limits[expr {$rounds + 1}]
   read_scaled_parasitics $parasitics $limit_margin
-  report_eco $block $build_dir/${name}_margin.txt \
-    "Layout before round [expr {$rounds + 1}] of the last electrical repair, resistance and capacitance x$limit_margin"
+  set figures [report_eco $block $build_dir/${name}_margin.txt \
+    "Layout before round [expr {$rounds + 1}] of the last electrical repair, resistance and capacitance x$limit_margin"]
   set left [llength [limit_pins $build_dir/${name}_margin_limits.txt]]
-  if {$left == 0 || $rounds == $limit_rounds} {
+  set hold [dict get $figures hold]
+  if {($left == 0 && $hold >= $eco_hold_margin) || $rounds == $limit_rounds} {
     break
   }
   incr rounds
@@ -90,6 +94,9 @@ puts "rounds of the last electrical repair: $rounds"
 set bound_note ""
 if {$left > 0} {
   set bound_note "round bound of $limit_rounds reached with $left pins still over a limit with the margin x$limit_margin, listed in $build_dir/limits[expr {$rounds + 1}]_margin_limits.txt"
+  puts "WARNING: limits stage: $bound_note"
+} elseif {$hold < $eco_hold_margin} {
+  set bound_note "round bound of $limit_rounds reached with hold at $hold ns, under the margin of $eco_hold_margin ns"
   puts "WARNING: limits stage: $bound_note"
 }
 
