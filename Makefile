@@ -100,7 +100,7 @@ eco2: eco
 	       $(OPENROAD) flow/eco.tcl
 
 limits: eco2
-	@$(STAGE) limits -i $(BRX_BUILD)/eco2.stamp flow/limits.tcl flow/eco_procs.tcl flow/extract.tcl \
+	@$(STAGE) limits -i $(BRX_BUILD)/eco2.stamp flow/limits.tcl flow/eco_procs.tcl flow/extract.tcl flow/clock_tree.tcl \
 	    flow/shift_hold.tcl $(BACKEND_TCL) $(BRX_FUNC_SDC) $(BRX_SHIFT_SDC) \
 	  -o $(BRX_BUILD)/5_4_limits.odb $(BRX_BUILD)/limits_drc.rpt $(BRX_BUILD)/limits_after.txt \
 	    $(BRX_BUILD)/limits_shift_routed.txt \

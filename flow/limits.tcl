@@ -35,9 +35,37 @@
 source [file dirname [info script]]/common.tcl
 source $flow_dir/backend.tcl
 source $flow_dir/eco_procs.tcl
+source $flow_dir/clock_tree.tcl
 
 set limit_margin 1.05
 set limit_rounds 4
+
+# ===========================================================================
+# Core and control clock spread
+# ===========================================================================
+# Detailed routing can take a clock branch well past the global router's
+# estimate. On R26 the cluster buffer clkbuf_leaf_25 hung 628 um from its
+# driver, and its registers came out at 2.571 ns routed against at most
+# 2.390 ns at global route, so the core and control registers spread over
+# 0.716 ns (limit 0.6 ns). While the spread, read on the extracted layout
+# with the margin, is over clock_spread_target, a round hangs the late
+# clusters again (retap_late_clusters, with that target as its window) and
+# repairs the setup misses that the earlier clocks make. The parasitics are
+# not refreshed after a move, since the round's route and extraction show
+# its effect to the next round.
+set ::clock_tree_refresh {}
+set clock_spread_target     0.54
+set clock_edit_rounds       2
+set clock_edit_setup_margin 0.09
+
+proc clock_spread {block} {
+  set sinks {}
+  foreach port {core_clk ctrl_clk} {
+    lappend sinks {*}[tree_sinks [tree_root_net $block $port]]
+  }
+  lassign [arrival_range $sinks] low mean high
+  return [list $low $high]
+}
 
 # SPEF files of PREFIX with their resistance and capacitance units scaled by
 # FACTOR, read for both corners. The header must hold the units as
@@ -69,7 +97,12 @@ while 1 {
     "Layout before round [expr {$rounds + 1}] of the last electrical repair, resistance and capacitance x$limit_margin"]
   set left [llength [limit_pins $build_dir/${name}_margin_limits.txt]]
   set hold [dict get $figures hold]
-  if {($left == 0 && $hold >= $eco_hold_margin) || $rounds == $limit_rounds} {
+  lassign [clock_spread $block] clock_low clock_high
+  set spread [expr {$clock_high - $clock_low}]
+  puts [format "core and control registers before round %d: %.3f to %.3f ns, spread %.3f ns" \
+    [expr {$rounds + 1}] $clock_low $clock_high $spread]
+  set clock_edit [expr {$spread > $clock_spread_target && $rounds < $clock_edit_rounds}]
+  if {($left == 0 && $hold >= $eco_hold_margin && !$clock_edit) || $rounds == $limit_rounds} {
     break
   }
   incr rounds
@@ -77,7 +110,18 @@ while 1 {
   set cells_before [cell_signatures $block]
   remove_fillers
   global_route -start_incremental
+  if {$clock_edit} {
+    set roots [lmap port {core_clk ctrl_clk} {tree_root_net $block $port}]
+    lassign [retap_late_clusters $roots $clock_spread_target] moved undone
+    puts "$name: $moved clusters hung again, $undone moves undone"
+  }
   buffer_limit_pins $block $name
+  if {$clock_edit} {
+    set_case_analysis 0 [get_ports $scan_enable]
+    repair_timing -setup -setup_margin $clock_edit_setup_margin -repair_tns $repair_tns_percent \
+      -max_passes $repair_passes
+    unset_case_analysis [get_ports $scan_enable]
+  }
   repair_hold_clear_of_synchronizers $block $eco_hold_margin
   legalize_changed_cells $block $cells_before
   filler_placement $fill_cells
@@ -97,6 +141,10 @@ if {$left > 0} {
   puts "WARNING: limits stage: $bound_note"
 } elseif {$hold < $eco_hold_margin} {
   set bound_note "round bound of $limit_rounds reached with hold at $hold ns, under the margin of $eco_hold_margin ns"
+  puts "WARNING: limits stage: $bound_note"
+} elseif {$spread > $clock_spread_target} {
+  set bound_note [format "core and control registers spread over %.3f ns after %d rounds, over the target of %.3f ns" \
+    $spread $rounds $clock_spread_target]
   puts "WARNING: limits stage: $bound_note"
 }
 
