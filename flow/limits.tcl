@@ -49,10 +49,15 @@ set limit_rounds 4
 # 2.390 ns at global route, so the core and control registers spread over
 # 0.716 ns (limit 0.6 ns). While the spread, read on the extracted layout
 # with the margin, is over clock_spread_target, a round hangs the late
-# clusters again (retap_late_clusters, with that target as its window) and
-# repairs the setup misses that the earlier clocks make. The parasitics are
-# not refreshed after a move, since the round's route and extraction show
-# its effect to the next round.
+# clusters again (retap_late_clusters, with that target as its window),
+# puts delay cells in front of the leaves that arrive more than the target
+# before the latest register (balance_leaves), and repairs the setup misses
+# that the changed clocks make. The parasitics are not refreshed after an
+# edit, since the round's route and extraction show its effect to the next
+# round. Hanging clusters alone (86d4e85) took R27 from 0.716 ns to
+# 0.653 ns: two of the moved clusters loaded the net of clkbuf_leaf_372,
+# whose registers then came last, and the control registers stayed the
+# earliest at 1.854 ns.
 set ::clock_tree_refresh {}
 set clock_spread_target     0.54
 set clock_edit_rounds       2
@@ -113,7 +118,8 @@ while 1 {
   if {$clock_edit} {
     set roots [lmap port {core_clk ctrl_clk} {tree_root_net $block $port}]
     lassign [retap_late_clusters $roots $clock_spread_target] moved undone
-    puts "$name: $moved clusters hung again, $undone moves undone"
+    set cells [balance_leaves $roots $clock_spread_target ${name}_clock_leaf 2]
+    puts "$name: $moved clusters hung again, $undone moves undone, $cells delay cells in early leaves"
   }
   buffer_limit_pins $block $name
   if {$clock_edit} {
