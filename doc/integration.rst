@@ -16,9 +16,10 @@ layout R8 or from its sign-off run S8, made by one ``make signoff`` in a
 clean clone (runs/runs.rst and runs/r10_closure.rst), and from the
 release run REL on R8, which gave SIGNOFF PASS (release 1.0).
 
-The block delivered is release 1.0. Release 1.1 lowers its power and area
-and shrinks its outline, but is not yet signed off; what changes for
-integration with it is given in section 11.
+The block delivered is release 1.0. Release 1.1 lowers its power and area,
+shrinks its outline and mends two faults of release 1.0's lane aligner and
+detector, but is not yet released; what changes for integration with it is
+given in section 11.
 
 1. Hand-off views
 =================
@@ -440,17 +441,20 @@ following table.
    * - ``make cell-count CHECK_DB=...``
      - Placed cells of a database by kind, with their area
 
-11. Release 1.1, not yet released
-=================================
+11. Release 1.1
+===============
 
 Release 1.1 changes the block's size, clock tree and power, and keeps its
 pins, their order along each edge, its clocks, resets, port budgets and
-scan chains. Its candidate layout R25 (commit 42878a1) meets every target
-of release 1.0 in sign-off run S14 and the project's own scripts, and
-misses one of release 1.1's own goals, the setup slack (+0.0103 ns against
-+0.088 ns; README, section Status), so it is not released and its views
-are not delivered. The figures below are those of R25, S14 and R25's
-views check, and are to be read as provisional until the release.
+scan chains. It also mends two faults of release 1.0's RTL: the lane
+aligner waited for a lane whose marker had been discarded as the lane
+opened or flushed by its lane reset (section 4), and the detection blank
+after a burst was five samples long. Its layout R27 (commit a7fbbfe) gave
+SIGNOFF PASS in sign-off run S16 and meets every target of release 1.0 and
+every goal of release 1.1, and ``signoff run --release`` on it gave SIGNOFF
+PASS. It is not yet released, since one clean build of one commit is still
+to be made, and its views are not yet delivered. The figures below are those of R27,
+S16 and R27's views check.
 
 .. list-table:: Release 1.1 against release 1.0
    :header-rows: 1
@@ -458,36 +462,36 @@ views check, and are to be read as provisional until the release.
 
    * - Figure
      - Release 1.0 (R8)
-     - Release 1.1 (R25)
+     - Release 1.1 (R27)
    * - Die
      - 2,828.64 x 2,037.42 um
-     - 2,766.7 x 1,992.1 um (5,511,472 um2)
+     - 2,766.24 x 1,992.06 um (5,510,516 um2)
    * - Core
      - 2,768.2 x 1,976.9 um
-     - 2,706.2 x 1,931.6 um
+     - 2,705.76 x 1,931.58 um
    * - Workload power
      - 57.44 mW, of which the clock network 38.80 mW
-     - 36.27 mW, of which the clock network 17.82 mW
+     - 36.37 mW, of which the clock network 17.93 mW
    * - Latest core register, clock report, slow corner
      - 2.397 ns, skew 0.557 ns
-     - 2.542 ns, skew 0.510 ns
+     - 2.488 ns, skew 0.562 ns
    * - Lane trees, latest register, clock report
      - 1.310 to 1.443 ns
-     - 1.300 to 1.459 ns
+     - 1.317 to 1.416 ns
    * - Clock insertion in the timing views, slow / typical / fast
      - as section 3
-     - ``core_clk`` 1.180 to 2.365 / 0.769 to 1.546 / 0.541 to 1.074 ns;
-       ``ctrl_clk`` 1.857 to 2.114 / 1.173 to 1.331 / 0.794 to 0.888 ns;
-       lanes 0.851 to 1.310 / 0.544 to 0.832 / 0.369 to 0.556 ns
+     - ``core_clk`` 1.162 to 2.314 / 0.753 to 1.512 / 0.527 to 1.050 ns;
+       ``ctrl_clk`` 1.742 to 1.951 / 1.103 to 1.239 / 0.745 to 0.835 ns;
+       lanes 0.791 to 1.270 / 0.505 to 0.812 / 0.342 to 0.544 ns
    * - Static IR drop
      - 0.110% (VDD), 0.115% (VSS)
-     - 0.076% (VDD, 0.91 mV), 0.111% (VSS, 1.33 mV)
+     - 0.077% (VDD, 0.92 mV), 0.113% (VSS, 1.35 mV)
 
-The insertion ranges of the views are those that R25's views check read
+The insertion ranges of the views are those that R27's views check read
 from each corner's Liberty model (each written in a session of its own),
 from the clock pin to the register clock pins that the ports see. The pins
 keep their edges, layers and order, and move with the smaller edges: the
 SoC's floorplan must take the new outline and pin positions from release
-1.1's LEF when it is released. The block's grid keeps its straps and
-pitch, fed from the same 468 points on each net as release 1.0; the drop
-stays within the block's 0.25% share.
+1.1's LEF. The block's grid keeps its straps and pitch, fed from the same
+468 points on each net as release 1.0; the drop stays within the block's
+0.25% share.

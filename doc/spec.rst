@@ -1098,23 +1098,23 @@ outline from the gated RTL's synthesis (``make synth``) and that growth.
      - Value
      - Basis
    * - Synthesized logic
-     - 1,058,472 um2
-     - 51,939 cells, ABC without ORFS's buffering and upsizing
+     - 1,057,394 um2
+     - 51,682 cells, ABC without ORFS's buffering and upsizing
    * - Scan twins
-     - 207,930 um2
-     - 14,325 flops
+     - 208,003 um2
+     - 14,330 flops
    * - Growth to the routed layout
      - 16.5%
      - R21: 16.4%
    * - Cells, routed
-     - 1,475,358 um2
-     - goal at most 1,475,000 um2 (section 9); R21 1,474,487 um2
+     - 1,474,188 um2
+     - goal at most 1,475,000 um2 (section 9); R27 1,471,653 um2
    * - Core at 53%
-     - 5,227,319 um2
-     - 2,706.2 x 1,931.6 um, 1.40:1
+     - 5,226,392 um2
+     - 2,705.76 x 1,931.58 um on the row and site grid, 1.40:1
    * - Die
-     - 5,511,472 um2
-     - 2,766.7 x 1,992.1 um with a 30.24 um margin; limit 6,000,000 um2,
+     - 5,510,516 um2
+     - 2,766.24 x 1,992.06 um with a 30.24 um margin; limit 6,000,000 um2,
        release 1.0 5,763,128 um2
 
 The margin between core and die edge is 30.24 um on each side, as in

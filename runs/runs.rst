@@ -331,6 +331,30 @@ are listed after the table.
      - 0 (S14)
      - 1,473,510 (S14)
      - 68,842 (without diodes)
+   * - R26
+     - e550db0, clean clone, signed off at 3d90a09
+     - ``make gds``, then ``make signoff --record`` (S15): SIGNOFF FAIL on
+       ``goals`` (hold +0.0429 ns against +0.0546 ns); OWN SIGNOFF FAIL on
+       the core skew, 0.716 ns against 0.6 ns
+     - +0.112 (S15)
+     - 0.000
+     - +0.0429 (S15)
+     - 0
+     - 0 (S15)
+     - 1,470,938 (S15)
+     - 68,407 (without diodes)
+   * - R27
+     - a7fbbfe (R26 to ``eco2``, limits stage of 37675ff)
+     - limits stage again, ``make signoff --record`` (S16): SIGNOFF PASS, OWN
+       SIGNOFF PASS, views check PASS; core skew 0.562 ns; ``signoff run
+       --release`` at d832a6b SIGNOFF PASS (runs/r27_release.txt)
+     - +0.2076 (S16)
+     - 0.000
+     - +0.0720 (S16)
+     - 0
+     - 0 (S16)
+     - 1,471,653 (S16)
+     - 68,477 (without diodes)
 
 .. list-table:: Run records
    :header-rows: 1
@@ -373,6 +397,10 @@ are listed after the table.
    * - :doc:`r11_measure_1_0`
      - Release 1.0 rebuilt and its power split by group, unit and repair,
        ahead of release 1.1's recovery
+   * - :doc:`r26_rejoin_blank`
+     - Lane aligner rejoin and detection blank mended, run
+       ``rejoin_blank``; limits stage repairs hold and the clock spread;
+       layouts R26 and R27, sign-off runs S15 and S16
    * - :doc:`r21_fifth_1_1`
      - Cell area traced and recovered: ABC script, trees for the widest
        nets, chains by clock leaf, late clusters hung again, power

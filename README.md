@@ -10,18 +10,27 @@ burst to the MAC over AXI4-Stream. Registers sit on AXI4-Lite. The block,
 `brx_top`, is hardened flat on IHP SG13G2 with eight ring SRAMs and one queue
 SRAM, and 84% of its flops sit behind clock gates.
 
-**Release 1.0 is signed off; release 1.1 is not.** `signoff run
+**Release 1.0 is signed off; release 1.1 passes sign-off but is not yet
+declared.** `signoff run
 signoff/brx_top.toml --release` on layout R8 at commit aca6f86 gave SIGNOFF
 PASS (30 checks passed; frozen, rebuilt, levels and faults not applicable),
 and the project's own scripts gave OWN SIGNOFF PASS on the same layout
 (runs/r10_release_r8.txt, runs/r10_own_signoff_r8.txt). R8 was built by one
 `make signoff` from a clean clone with an empty build folder, which gave
 SIGNOFF PASS and OWN SIGNOFF PASS (S8, runs/r10_signoff_s8.txt). Release
-1.1, power and area recovery at 1.0's targets, is built as layout R25 by
-one clean `make signoff` of 42878a1 (sign-off run S14): every target of
-1.0 and every goal of 1.1 is met but the setup slack goal, +0.0103 ns
-against +0.088 ns, which stands in tb/pending after three attempts (see
-sections Release 1.1 and Status).
+1.1, power and area recovery at 1.0's targets, is built as layout R27 on
+the RTL of e550db0, which mends two faults found in the laid-out block:
+the lane aligner waited for a lane whose marker had been discarded as the
+lane opened or flushed by its reset, and the detection blank after a burst
+was five samples long. Release 1.0 and the 1.1 layouts up to R25 carry both
+faults (section Status). `make signoff
+SIGNOFF_ARGS=--record` of a7fbbfe on R27 gave SIGNOFF PASS (sign-off run
+S16, 29 checks passed, DRC with the kit's extra rules among them) and OWN
+SIGNOFF PASS, and meets every goal of release 1.1; `signoff run
+--release` on R27 at d832a6b gave SIGNOFF PASS (30 checks passed,
+runs/r27_release.txt). R27 was built from R26's clean run with its limits
+stage run again, not by one clean `make signoff` of one commit, so release
+1.1 is not yet declared (section Status).
 
 ![Routed brx_top, layout R8](runs/layout_route.png)
 
@@ -74,45 +83,55 @@ the first candidate; R24 (8a11812, S13) and R25 (42878a1, S14) are in
 runs/r21_fifth_1_1.rst, sections 8 and 9. Each was built by one `make
 signoff SIGNOFF_ARGS=--record` in a clean clone with an empty build
 folder, with no clone brought forward between stages; the own-script
-figures come from the `make own-signoff` inside it.
+figures come from the `make own-signoff` inside it. R27 (a7fbbfe, S16) is
+the layout of the mended RTL (runs/r26_rejoin_blank.rst): R26 was built by
+`make gds` in a clean clone of e550db0, and R27 reran its limits stage at
+37675ff on R26's database. Every earlier stage is up to date by content at
+a7fbbfe, so `make signoff` of a7fbbfe in a clean clone should build R27
+(not run); S16 is
+`make signoff SIGNOFF_ARGS=--record` of a7fbbfe on it.
 
-| Target | 1.1 goal | 1.0 (R8) | R17 (S11) | R24 (S13) | R25 (S14) |
-|---|---|---|---|---|---|
-| Workload power `power_mw` | at most 46.0 mW | 57.44 mW | 36.88 mW | 36.27 mW | 36.27 mW |
-| Clock network `clock_power_mw` | recorded | 38.80 mW | 18.22 mW | 17.81 mW | 17.82 mW |
-| Cell area `cell_area_um2` | at most 1,475,000 um2 | 1,603,210 | 1,499,580 (miss) | 1,472,800 | 1,473,510 |
-| Die area `die_area_um2` | below 5,763,128 um2 | 5,763,128 | 5,565,930 | 5,511,472 | 5,511,472 |
-| Utilization (clock report) | 53% within a point | 53.00% | 52.96% | 52.99% | 53.00% |
-| Setup slack, every mode and corner | at least +0.088 ns | +0.088 ns | +0.213 ns | +0.054 ns (miss) | +0.0103 ns (miss) |
-| Hold slack, every mode and corner | at least +0.0546 ns | +0.0547 ns | +0.0742 ns | +0.0427 ns (miss) | +0.0677 ns |
-| Electrical rules | pass | pass | pass | fail: 3 clock nets over fanout 8 | pass |
-| Core and control skew, clock report | at most 0.557 ns (limit 0.6) | 0.557 ns | 0.552 ns | 0.485 ns | 0.510 ns |
-| Core and control insertion, clock report | limit 2.7 ns | 2.397 ns | 2.511 ns | 2.509 ns | 2.542 ns |
-| Lane skew, clock report | at most 0.450 ns (limit 0.5) | 0.450 ns | 0.454 ns | 0.383 ns | 0.376 ns |
-| Lane insertion, clock report | limit 3.5 ns | 1.443 ns | 1.483 ns | 1.455 ns | 1.459 ns |
-| Gray pointer buses, slow corner | 4.0 ns delay, 1.0 ns skew | 1.296, 0.143 ns | pass | 0.975, 0.239 ns | 1.189, 0.235 ns |
-| Lane latency | 214.5 ns | 144.862 ns | pass | 145.284 ns | 145.430 ns |
-| Static IR drop, worse net | block share 0.25% | 0.115% | 0.147% (VSS) | pass | 0.111% (VSS, 1.33 mV) |
-| Routed wire | recorded | 5.07 m | 4.98 m | 5.15 m | 5.14 m |
-| Placed cells without diodes and fill (`make measure`) | recorded | 73,887 | 70,364 | 68,811 | 68,842 |
-| Clock gate clones, tree buffers, ties | recorded | 3,943, 1,410, 3,728 | 1,486, 874, 778 | 1,437, 874, 575 | 1,437, 874, 575 |
-| Repair, hold buffers and diodes | recorded | 11,135, 773, - | 10,269, 1,044, 579 | 9,727, 614, 742 | 9,637, 735, 631 |
+| Target | 1.1 goal | 1.0 (R8) | R17 (S11) | R24 (S13) | R25 (S14) | R27 (S16) |
+|---|---|---|---|---|---|---|
+| Workload power `power_mw` | at most 46.0 mW | 57.44 mW | 36.88 mW | 36.27 mW | 36.27 mW | 36.37 mW |
+| Clock network `clock_power_mw` | recorded | 38.80 mW | 18.22 mW | 17.81 mW | 17.82 mW | 17.93 mW |
+| Cell area `cell_area_um2` | at most 1,475,000 um2 | 1,603,210 | 1,499,580 (miss) | 1,472,800 | 1,473,510 | 1,471,653 |
+| Die area `die_area_um2` | below 5,763,128 um2 | 5,763,128 | 5,565,930 | 5,511,472 | 5,511,472 | 5,510,516 |
+| Utilization (clock report) | 53% within a point | 53.00% | 52.96% | 52.99% | 53.00% | 52.98% |
+| Setup slack, every mode and corner | at least +0.088 ns | +0.088 ns | +0.213 ns | +0.054 ns (miss) | +0.0103 ns (miss) | +0.208 ns |
+| Hold slack, every mode and corner | at least +0.0546 ns | +0.0547 ns | +0.0742 ns | +0.0427 ns (miss) | +0.0677 ns | +0.0720 ns |
+| Electrical rules | pass | pass | pass | fail: 3 clock nets over fanout 8 | pass | pass |
+| Core and control skew, clock report | at most 0.557 ns (limit 0.6) | 0.557 ns | 0.552 ns | 0.485 ns | 0.510 ns | 0.562 ns (miss by 5 ps) |
+| Core and control insertion, clock report | limit 2.7 ns | 2.397 ns | 2.511 ns | 2.509 ns | 2.542 ns | 2.488 ns |
+| Lane skew, clock report | at most 0.450 ns (limit 0.5) | 0.450 ns | 0.454 ns | 0.383 ns | 0.376 ns | 0.452 ns (miss by 2 ps) |
+| Lane insertion, clock report | limit 3.5 ns | 1.443 ns | 1.483 ns | 1.455 ns | 1.459 ns | 1.416 ns |
+| Gray pointer buses, slow corner | 4.0 ns delay, 1.0 ns skew | 1.296, 0.143 ns | pass | 0.975, 0.239 ns | 1.189, 0.235 ns | 1.125, 0.226 ns |
+| Lane latency | 214.5 ns | 144.862 ns | pass | 145.284 ns | 145.430 ns | 145.421 ns |
+| Static IR drop, worse net | block share 0.25% | 0.115% | 0.147% (VSS) | pass | 0.111% (VSS, 1.33 mV) | 0.113% (VSS, 1.35 mV) |
+| Routed wire | recorded | 5.07 m | 4.98 m | 5.15 m | 5.14 m | 5.10 m |
+| Placed cells without diodes and fill (`make measure`) | recorded | 73,887 | 70,364 | 68,811 | 68,842 | 68,477 |
+| Clock gate clones, tree buffers, ties | recorded | 3,943, 1,410, 3,728 | 1,486, 874, 778 | 1,437, 874, 575 | 1,437, 874, 575 | 1,490, 871, 567 |
+| Repair, hold buffers and diodes | recorded | 11,135, 773, - | 10,269, 1,044, 579 | 9,727, 614, 742 | 9,637, 735, 631 | 9,598, 576, 671 |
 
-R25 meets every target of release 1.0 in S14 (28 checks passed, DRC with
-the kit's extra rules among them) and in the project's own scripts (OWN
-SIGNOFF PASS: reset X check, scan shift through all 16 chains, Gray
-report, clock report, lane latency) and its views check (23 items), and
-every goal of release 1.1 but the setup slack: +0.0103 ns against the
-+0.088 ns of 1.0, so S14 reads SIGNOFF FAIL on the goals check alone.
-Figures worse than 1.0's: the setup slack (cause in section Status), and
-the core insertion, 2.542 ns against 2.397 ns (limit 2.7 ns), from the
-two-stage leaf structure that took the clock power from 38.80 to 17.82 mW.
-`signoff run --release` on R25 at 219d325 passed 29 checks and failed the
-goals check on the open setup item alone (runs/r25_release.txt); S14's
-log and the own scripts' figures are excerpted in runs/r25_signoff_s14.txt.
+R27 meets every target of release 1.0 in S16 (SIGNOFF PASS, 29 checks
+passed, DRC with the kit's extra rules among them), in the project's own
+scripts (OWN SIGNOFF PASS: reset X check, scan shift through all 16 chains,
+Gray report, clock report, lane latency) and in its views check (23
+items), and every goal of release 1.1 in signoff/brx_top.toml. Figures
+worse than 1.0's: the core and control skew, 0.562 ns against 0.557 ns
+(limit 0.6 ns), where the limits stage's clock rounds stopped at their
+bound (runs/r26_rejoin_blank.rst, section 4); and the lane skew, 0.452 ns
+against 0.450 ns (limit 0.5 ns), lane 3's tree as the clock tree stage
+built it for the mended RTL's placement. S16's log and the own scripts'
+figures are excerpted in runs/r27_signoff_s16.txt.
 
-![Placement of R25 by unit, with its key](runs/layout_place_r25.png)
-![Routed R25](runs/layout_route_r25.png)
+![Placement of R27 by unit, with its key](runs/layout_place_r27.png)
+![Routed R27](runs/layout_route_r27.png)
+
+R25 met every target of release 1.0 in S14 and every goal of release 1.1
+but the setup slack (+0.0103 ns); `signoff run --release` on R25 at 219d325
+failed the goals check on that item alone (runs/r25_release.txt,
+runs/r25_signoff_s14.txt). Its RTL has the two faults that e550db0 mends.
 
 What changed, each at its cause (runs/r11_measure_1_0.rst measured 1.0,
 runs/r12_clock_trials.rst judged the changes at the clock tree stage,
@@ -195,8 +214,17 @@ runs/r15_gate_load_trial.rst traced the routed skew):
   net: R24 put up to four onto one net and left three upper core clock
   nets with 9 to 11 loads, which sign-off's electrical check failed.
 - Outline. The growth share fell from 26% to 16.5%, so the core is
-  2,706.2 x 1,931.6 um and the die 2,766.7 x 1,992.1 um (5,511,472 um2
-  against 5,763,128), at 53% utilization (specification 7; R21: 53.02%).
+  2,705.8 x 1,931.6 um and the die 2,766.2 x 1,992.1 um (5,510,516 um2 in
+  R27 against 5,763,128), at 53% utilization (specification 7; R27:
+  52.98%).
+- Last electrical repair (limits stage). Each round now repairs hold
+  before it routes, and gets a round of its own while hold is under the
+  routed repair's margin: on R26 one buffer at a slew limit took hold from
+  +0.073 to +0.043 ns. While the core and control registers spread over
+  0.54 ns on the extracted layout, up to two rounds hang late clusters
+  again and delay the early leaves: R26's routed spread was 0.716 ns, from
+  a cluster hung 628 um from its driver, and R27's is 0.562 ns
+  (runs/r26_rejoin_blank.rst).
 - Code: one routing procedure for both repair stages (`route_edited`), the
   limits stage extracts each layout once and warns at its round bound,
   one placement helper for clock cells (`mean_location`,
@@ -207,38 +235,45 @@ runs/r15_gate_load_trial.rst traced the routed skew):
 
 ## Status
 
-Open: release 1.1 misses one of its own goals, the setup slack: +0.0103 ns
-in S14 on R25 against +0.088 ns (1.0's figure), which stands in tb/pending,
-so S14 reads SIGNOFF FAIL on the goals check alone and a release run cannot
-give SIGNOFF PASS; every other target of 1.0 and goal of 1.1 is met, the
-cell area among them (1,473,510 um2 against 1,475,000 um2). Three
-attempts missed the setup goal, with the best figure +0.054 ns (R21 and
-R24):
+Faults mended in the RTL at e550db0, each shown by the bench run
+`rejoin_blank`, which fails on the earlier RTL (runs/r26_rejoin_blank.rst):
 
-- R21 (82048c6) repaired the routed layout to 0.10 ns after the power
-  recovery and ended at +0.053 ns.
-- R24 (8a11812) repaired both routed passes to 0.16 ns and ended at
-  +0.054 ns: its worst path ran through a driver that the recovery had
-  sized down on a 196 fF net, which the second route lengthened to 232 fF.
-- R25 (42878a1) kept drivers of 100 fF or more from the recovery and ended
-  at +0.0103 ns: its worst path runs from the core reset synchronizer of
-  lane 3 through the reset's fanout tree into the enable of
-  `u_frame_asm.u_word_gate.u_cell_clone_2`, through a
-  `sg13g2_dlygate4sd3_1` of 0.98 ns (`wire34345`). That cell was a
-  `sg13g2_buf_8` up to the route and became the delay cell in the first
-  routed repair, the stage of the hold repair and the power recovery (the
-  databases of each stage were read; which of the two swapped it was not
-  traced). Keeping delay cells out of the recovery's choices is the next
-  step; it was not run.
+- Lane aligner. A lane was waited for as soon as the core saw it open, but
+  the lane side accepts entries only once the open level has passed its own
+  synchronizer, and a lane reset flushes a held marker. A lane released or
+  enabled just before the slot markers, or reset while its marker was held,
+  was counted missing after the full 50 us window, and the other lanes lost
+  their words behind their held markers. A lane now takes part from the
+  marker with which it rejoins (specification 3.2).
+- Detection blank. The first sample that could cross after a declaration
+  was n_p + 4N + 69 instead of n_p + 4N + 64, so a burst that followed at
+  once was not detected (specification 3.5).
+- The written reason for the buffer entries' hold cut was false; the
+  constraint is unchanged and its reason is corrected
+  (constraints/README.rst, section 4).
 
-What limits it: the area goal needs the recovery (about 5,900 um2) and
-tight repair margins, and each routed repair and route moves the worst
-path by tenths of a nanosecond; R17, without the recovery, had +0.213 ns
-at 1,499,580 um2. Weaknesses left: the recovery crashes in the resizer
-anywhere but the first routed repair; the repair-buffer name prefixes are
-kept in four places (placement, cell count, power groups, repair roots);
-diodes taken off their nets for the routed repairs are put back by net
-name only.
+Release 1.0 (0994529) and the 1.1 layouts up to R25 carry both RTL faults.
+
+Open: release 1.1 is not declared. Its layout R27 gives SIGNOFF PASS in
+S16 and in `signoff run --release` at d832a6b, OWN SIGNOFF PASS and views
+check PASS, but it was built from R26's clean `make gds` of e550db0 with the
+limits stage of 37675ff run again in a copy of R26's build folder. Every
+stage before the limits stage is up to date by content at a7fbbfe, so a
+clean `make signoff` of a7fbbfe should build the same layout (threads
+pinned), but that run, about 2 hours 10 minutes, was not made. Two 1.1
+targets end a few picoseconds worse than 1.0's, within their limits: the
+core and control skew (0.562 ns against 0.557 ns, limit 0.6 ns) and the lane
+skew (0.452 ns against 0.450 ns, limit 0.5 ns); their causes are given in
+section Release 1.1.
+
+Weaknesses left: the bench's twelve runs take 47 to 58 s together, over
+the 40 s that signoff advises for gate simulation and mutants (about 50 s
+before the new run); the limits stage reads the clock spread with its 5%
+margin and ended R27 at 0.610 ns there against its 0.54 ns target; the
+power recovery crashes in the resizer anywhere but the first routed
+repair; the repair-buffer name prefixes are kept in four places
+(placement, cell count, power groups, repair roots); diodes taken off
+their nets for the routed repairs are put back by net name only.
 
 Closed for release 1.0 (runs/r10_closure.rst): the core and control clock
 tree within its insertion and skew limits, register clock pins within
@@ -276,17 +311,18 @@ sign-off run.
 | Release | Commit | Layout and sign-off |
 |---|---|---|
 | 1.0 | 0994529 | R8; `signoff run --release` SIGNOFF PASS on R8 at aca6f86, whose flow 0994529 keeps (commits after aca6f86 change documents, records and the cell-count script only) |
-| 1.1 | not released; candidate 42878a1 (documents and records up to the commit that names it) | power and area recovery at 1.0's targets; layout R25 (clean `make signoff` of 42878a1): SIGNOFF FAIL on the setup slack goal alone, OWN SIGNOFF PASS, views check PASS (section Status); release run in runs/r25_release.txt; earlier layouts R17 (f64b5de), R21 (82048c6), R24 (8a11812) |
+| 1.1 | not released; candidate a7fbbfe (documents and records up to the commit that names it) | power and area recovery at 1.0's targets, with the aligner and blank mended (e550db0); layout R27 (R26 by clean `make gds` of e550db0, limits stage of 37675ff; `make signoff --record` of a7fbbfe, S16): SIGNOFF PASS, OWN SIGNOFF PASS, views check PASS; `signoff run --release` SIGNOFF PASS on R27 at d832a6b (runs/r27_release.txt); not declared until one clean `make signoff` of one commit builds it; earlier layouts R17 (f64b5de), R21 (82048c6), R24 (8a11812), R25 (42878a1) |
 
 To rebuild a release, check its commit out into a clean clone with an empty
 build folder and run `make signoff`. The flow pins its thread count
 (`NUM_CORES` in the Makefile), so the layout repeats exactly. Main's flow
-is release 1.1's and builds R25; release 1.0 stays buildable from 0994529.
+is release 1.1's and builds R27; release 1.0 stays buildable from 0994529.
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls (620 s on a clean
-clone of 82ec9f7 with an empty HOME). It runs `signoff run
+The test command is `make ci`, which `.ci/run` calls (934 s on a clean
+clone of d832a6b with an empty HOME, beside a sign-off run; 642 s on
+3d90a09 with the machine less loaded). It runs `signoff run
 signoff/brx_top.toml --only lock,design,bench,coverage,mutants` beside the
 flow from synthesis through global placement with its checks (`make
 ci-flow`), then the floorplan and scan rule check, `signoff run --early` on
