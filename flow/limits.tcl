@@ -29,8 +29,8 @@
 # routed repair's margin before it routes, and a layout whose hold is under
 # that margin gets a round of its own. The repair of the round that adds a
 # buffer still reads the old wire on the driver's side, so the speed-up
-# shows only in the next round's extraction. Setup is not repaired here; the
-# stage reports timing before and after.
+# shows only in the next round's extraction. Setup is repaired only in the
+# clock rounds below; the stage reports timing before and after.
 
 source [file dirname [info script]]/common.tcl
 source $flow_dir/backend.tcl
@@ -52,21 +52,20 @@ set limit_rounds 4
 # clusters again (retap_late_clusters, with that target as its window),
 # puts delay cells in front of the leaves that arrive more than the target
 # before the latest register (balance_leaves), and repairs the setup misses
-# that the changed clocks make. The parasitics are not refreshed after an
+# that the changed clocks make. A cluster hung again loads its new net, so
+# hanging clusters alone can make another cluster the latest, and the early
+# leaves are delayed as well. The parasitics are not refreshed after an
 # edit, since the round's route and extraction show its effect to the next
-# round. Hanging clusters alone (86d4e85) took R27 from 0.716 ns to
-# 0.653 ns: two of the moved clusters loaded the net of clkbuf_leaf_372,
-# whose registers then came last, and the control registers stayed the
-# earliest at 1.854 ns.
+# round.
 set ::clock_tree_refresh {}
 set clock_spread_target     0.54
 set clock_edit_rounds       2
 set clock_edit_setup_margin 0.09
 
-proc clock_spread {block} {
+proc clock_spread {roots} {
   set sinks {}
-  foreach port {core_clk ctrl_clk} {
-    lappend sinks {*}[tree_sinks [tree_root_net $block $port]]
+  foreach root $roots {
+    lappend sinks {*}[tree_sinks $root]
   }
   lassign [arrival_range $sinks] low mean high
   return [list $low $high]
@@ -92,6 +91,7 @@ set block [load_routing_stage $build_dir/5_3_eco.odb]
 extract_layout $build_dir/5_3_eco.odb limits_before
 report_eco $block $build_dir/limits_before.txt "Routed layout before the last electrical repair, extracted"
 
+set clock_roots [lmap port {core_clk ctrl_clk} {tree_root_net $block $port}]
 set parasitics $build_dir/limits_before
 set rounds 0
 set left 0
@@ -102,7 +102,7 @@ while 1 {
     "Layout before round [expr {$rounds + 1}] of the last electrical repair, resistance and capacitance x$limit_margin"]
   set left [llength [limit_pins $build_dir/${name}_margin_limits.txt]]
   set hold [dict get $figures hold]
-  lassign [clock_spread $block] clock_low clock_high
+  lassign [clock_spread $clock_roots] clock_low clock_high
   set spread [expr {$clock_high - $clock_low}]
   puts [format "core and control registers before round %d: %.3f to %.3f ns, spread %.3f ns" \
     [expr {$rounds + 1}] $clock_low $clock_high $spread]
@@ -116,9 +116,8 @@ while 1 {
   remove_fillers
   global_route -start_incremental
   if {$clock_edit} {
-    set roots [lmap port {core_clk ctrl_clk} {tree_root_net $block $port}]
-    lassign [retap_late_clusters $roots $clock_spread_target] moved undone
-    set cells [balance_leaves $roots $clock_spread_target ${name}_clock_leaf 2]
+    lassign [retap_late_clusters $clock_roots $clock_spread_target] moved undone
+    set cells [balance_leaves $clock_roots $clock_spread_target ${name}_clock_leaf 2]
     puts "$name: $moved clusters hung again, $undone moves undone, $cells delay cells in early leaves"
   }
   buffer_limit_pins $block $name
