@@ -152,7 +152,9 @@ R27 ran the limits stage of 37675ff on R26's database up to ``eco2``, in a
 copy of R26's build folder (16 minutes). At 37675ff and at a7fbbfe every
 stage before it is up to date by content, so ``make signoff`` of a7fbbfe in
 a clean clone should build the same layout (threads pinned); that clean run
-was not made. The sign-off run
+was not made. 9d29ae3 rewrote the stage's code without changing its
+commands; its limits stage, run again on the same database, wrote the same
+DEF (date lines aside) and the same reports. The sign-off run
 S16 is ``make signoff SIGNOFF_ARGS=--record`` of a7fbbfe on it.
 
 .. list-table:: R27's limits rounds (5% margin)
