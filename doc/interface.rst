@@ -486,8 +486,11 @@ traffic running.
        per-channel sample counters, the correlator history and power sums,
        the burst queue and the output queue pointers. Records in the queue
        are lost, and ``m_axis_tvalid`` falls. Both sides of every lane buffer
-       are flushed, and each lane restarts at its next marker. After release
-       the core reloads its working configuration from the register file, so
+       are flushed, and each lane restarts at its next marker. The first
+       alignment window after release waits only for the enabled lanes that
+       open within 128 core cycles (1.11 us) of the release and stay open. A
+       lane that opens later takes part from the marker with which it
+       rejoins. After release the core reloads its working configuration from the register file, so
        no software action is needed. The register file keeps its contents; its
        counters count nothing during the reset. A pulse shorter than one lane
        period has the same effect.

@@ -327,10 +327,13 @@ window closes after 50 us (5,750 core cycles) even if a lane is missing. The
 aligned marker is then emitted, and each missing lane is flagged and counted.
 
 Only lanes that take part in alignment are waited for or counted missing.
-After a core reset every enabled and open lane takes part, so the first window
-waits for all of them. A lane that opens after the first window has been
-released (after its lane reset, or when it is enabled) takes part from the
-marker with which it rejoins. That marker joins the open window, opens one, or
+The first window after a core reset waits for the lanes that the core reset
+reopened, which are the enabled lanes that open within 128 core cycles
+(1.11 us) after the reset ends and stay open. A lane with a running clock
+opens at most three lane periods and five core cycles (206 ns) after the
+reset. Any other lane that opens, after its lane reset or when it is
+enabled, takes part from the marker with which it rejoins, before the first
+window as after it. That marker joins the open window, opens one, or
 is passed on as the next paragraph describes. A lane that closes or is
 disabled stops taking part at once, and a marker that it held is flushed with
 its buffer. Until it rejoins, the lane is neither waited for nor counted

@@ -29,11 +29,18 @@ module brx_lane_align
   localparam int LATE_CYCLES   = 230000;
   localparam int AGE_W         = $clog2(LATE_CYCLES);
 
+  // A lane with a running clock opens at most three lane periods and five
+  // core cycles (206 ns) after the core reset ends. A lane that opens within
+  // 128 core cycles (1.11 us) of it was reopened by the core reset.
+  localparam int REOPEN_CYCLES = 128;
+  localparam int REOPEN_W      = $clog2(REOPEN_CYCLES) + 1;
+
   // -------------------------------------------------------------------------
   // Marker classification
   // -------------------------------------------------------------------------
   logic [LANES-1:0] taking_part;
   logic [LANES-1:0] member;
+  logic [LANES-1:0] reopened;
   logic [LANES-1:0] waited;
   logic [LANES-1:0] head_marker;
   logic [LANES-1:0] held;
@@ -47,6 +54,8 @@ module brx_lane_align
   logic [LANES-1:0] absent;
   logic             window_open;
   logic             started;
+  logic [REOPEN_W-1:0] reopen_count;
+  logic             reopen_span;
   logic             recent;
   logic             skew_span;
   logic [AGE_W-1:0] age;
@@ -57,11 +66,14 @@ module brx_lane_align
 
   assign taking_part = lane_enable & lane_open;
 
-  // A lane that opens after the first window is waited for only from the
-  // marker with which it rejoins. Markers that reach its pins before the
-  // lane side sees the port open are discarded there, and a reset flushes a
-  // held marker, so until then the lane may have no marker to present.
-  assign waited = taking_part & (member | {LANES{~started}});
+  // Until the first window is released, a lane is waited for if the core
+  // reset reopened it and it has not closed since. Any other lane that opens
+  // is waited for only from the marker with which it rejoins. Markers that
+  // reach its pins before the lane side sees the port open are discarded
+  // there, and a reset flushes a held marker, so until then the lane may
+  // have no marker to present.
+  assign reopen_span = ~reopen_count[REOPEN_W-1] & ~started;
+  assign waited      = taking_part & (member | reopened);
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_head
     assign head_marker[lane] = rd_valid[lane] & rd_entry[lane][ENTRY_MARKER];
@@ -94,6 +106,7 @@ module brx_lane_align
       window_open <= 1'b0;
       started     <= 1'b0;
       member      <= '0;
+      reopened    <= '0;
       held        <= '0;
       passed      <= '0;
       missed      <= '0;
@@ -107,7 +120,8 @@ module brx_lane_align
         started <= 1'b1;
       end
 
-      member <= taking_part & (member | fresh | (waited & {LANES{release_now}}));
+      member   <= taking_part & (member | fresh | (waited & {LANES{release_now}}));
+      reopened <= taking_part & (reopened | {LANES{reopen_span}});
 
       // Only a lane counted missing by the last window can be late
       if (opening) begin
@@ -131,6 +145,15 @@ module brx_lane_align
       slot_marker <= release_now;
       ev_missing  <= absent & {LANES{release_now}};
       ev_late     <= late_now;
+    end
+  end
+
+  // Core cycles since the core reset, up to the reopening span
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reopen_count <= '0;
+    end else if (!reopen_count[REOPEN_W-1]) begin
+      reopen_count <= reopen_count + REOPEN_W'(1);
     end
   end
 
