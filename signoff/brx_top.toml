@@ -63,6 +63,15 @@ what = "constant_output"
 names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
 reason = "the slave answers only OKAY (00) and SLVERR (10), so bit 0 of each response is always 0"
 
+# The bench's twelve runs are signoff's maximum, so the first window after a
+# core reset is tested by a thirteenth run of the same bench, which the
+# coverage and mutants checks run and which must pass there with no mutant.
+[[extra_bench]]
+top = "brx_tb"
+files = ["tb/brx_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=first_window"]
+
 # Release 1.1 targets (specification, section 9): power and area recovered
 # at 1.0's targets, with no timing margin given away. 1.0's figures:
 # power_mw 57.44, cell_area_um2 1,603,210, die_area_um2 5,763,128,
