@@ -1111,7 +1111,7 @@ outline from the gated RTL's synthesis (``make synth``) and that growth.
      - R21: 16.4%
    * - Cells, routed
      - 1,474,188 um2
-     - goal at most 1,475,000 um2 (section 9); R27 1,471,653 um2
+     - goal at most 1,475,000 um2 (section 9); R28 1,472,910 um2
    * - Core at 53%
      - 5,226,392 um2
      - 2,705.76 x 1,931.58 um on the row and site grid, 1.40:1
