@@ -11,15 +11,17 @@ Laramie-BRX integration notes
 block on IHP SG13G2. It takes four converter lanes on the west edge, has its
 register slave and clocks on the north edge and its record stream on the east
 edge, and is supplied through vertical TopMetal1 straps that the SoC's
-TopMetal2 grid crosses. Every figure below comes from the final routed
-layout R8 or from its sign-off run S8, made by one ``make signoff`` in a
-clean clone (runs/runs.rst and runs/r10_closure.rst), and from the
-release run REL on R8, which gave SIGNOFF PASS (release 1.0).
+TopMetal2 grid crosses.
 
-The block delivered is release 1.0. Release 1.1 lowers its power and area,
-shrinks its outline and mends two faults of release 1.0's lane aligner and
-detector, but is not yet released; what changes for integration with it is
-given in section 11.
+The block delivered is release 1.1. Its layout R28 was built from commit
+cb77104 by one ``make signoff`` in a clean clone with an empty build folder.
+The sign-off run of that build, S17, gave SIGNOFF PASS with 29 checks passed,
+the project's own sign-off scripts passed, and the views check passed
+(runs/runs.rst and runs/r28_first_window.rst). The release run on R28 at
+e9391b0, a commit that adds only the record of S17's figures, gave
+SIGNOFF PASS with 30 checks passed (runs/r28_release.txt). Every figure in
+sections 1 to 10 comes from R28, from S17 or from R28's views. Section 11
+compares release 1.1 with release 1.0.
 
 1. Hand-off views
 =================
@@ -28,9 +30,9 @@ given in section 11.
 database (``build/flow/6_final.odb``). The Liberty and SPEF are written in one
 OpenROAD session for each corner, so that no view takes another corner's
 delays. None of the views is committed. The views are listed in the following
-table with what each was read against on R8.
+table with what each was read against on R28.
 
-.. list-table:: Views and their readings on R8
+.. list-table:: Views and their readings on R28
    :header-rows: 1
    :widths: 16 20 12 40 12
 
@@ -42,7 +44,7 @@ table with what each was read against on R8.
    * - GDS
      - ``brx_top.gds``
      - all
-     - The GDS that sign-off read (``build/flow/6_final.gds``), by SHA-256
+     - The GDS that S17 read (``build/flow/6_final.gds``), by SHA-256
      - equal
    * - LEF abstract
      - ``brx_top.lef``
@@ -54,63 +56,68 @@ table with what each was read against on R8.
    * - Liberty
      - ``brx_top.slow.lib``, ``.typ.lib``, ``.fast.lib``
      - slow, typical, fast
-     - The corner's nominal voltage and temperature. S8's functional timing
-       at the same corner: an arc for every port that S8 times, and the
-       setup and hold slack of each lane input against S8's.
+     - The corner's nominal voltage and temperature. S17's functional timing
+       at the same corner: an arc for every port that S17 times, and the
+       setup and hold slack of each lane input against S17's.
      - within the differences below
    * - Netlist
      - ``brx_top.v``
      - all
-     - The routed database's instances without fill, and S8's final netlist
+     - The routed database's instances without fill, and S17's final netlist
      - equal, fill cells left out
    * - SPEF
      - ``brx_top.slow.spef``, ``.typ.spef``, ``.fast.spef``
      - slow, typical, fast
-     - S8's parasitics: the number of nets and the total capacitance
-     - within the RC scale below
+     - S17's parasitics at the same corner: the number of nets and each
+       net's total capacitance
+     - equal
    * - SDC
      - ``brx_top.func.sdc``, ``brx_top.shift.sdc``
      - functional, shift
-     - The constraints that S8 timed, by SHA-256
+     - The constraints that S17 timed, by SHA-256
      - equal
 
 ``scripts/check_views.tcl`` makes these readings, except for the SPEF's and
-the comparison with S8's netlist, and fails on a view that differs. It runs
-in OpenROAD on the database, the views folder and a sign-off run's folder::
+the comparison with S17's netlist, and fails on a view that differs. It runs
+in OpenROAD on the database, the views folder and a sign-off run's folder,
+and ``make check-views`` runs it on the build's own sign-off run::
 
   env BRX_CHECK_DB=build/flow/6_final.odb BRX_VIEWS=build/views \
       BRX_SIGNOFF=build/signoff/brx_top openroad -exit scripts/check_views.tcl
 
 It fails on the two bad inputs in ``tests/cases/`` (``views_fast_arcs_from_slow.tcl``
 and ``views_pin_on_wrong_edge.tcl``, given as ``BRX_VIEWS_EDIT``). The
-readings on R8, against REL's folder (``BRX_SIGNOFF=build/signoff/release``,
-excerpt in runs/r10_views_r8.txt), are these:
+readings on R28, made against S17's folder at the end of the
+``make signoff`` that built R28 (``build/flow/logs/check_views.log``, excerpt
+in runs/r28_signoff_s17.txt), are these:
 
-- The LEF is 2,828.64 by 2,037.42 um, the die of the routed database. Its
+- The LEF is 2,766.24 by 1,992.06 um, the die of the routed database. Its
   240 signal pins equal the database's ports in direction, edge, layer and
-  rectangle. Its 36 VDD and 37 VSS TopMetal1 straps are those of the
+  rectangle. Its 36 VDD and 36 VSS TopMetal1 straps are those of the
   database. Metal1 to TopMetal1 are obstructed over the whole block, and no
   pin or obstruction lies on TopMetal2.
 - The timing model leaves out the 5% OCV derate and the input driver
   (``sg13g2_buf_4``) that sign-off applies, so its slack is the higher. For
-  the 60 lane inputs it exceeds REL's by at most 0.096 ns in setup and
-  0.214 ns in hold at the slow corner, 0.060 and 0.129 ns at the typical and
-  0.042 and 0.081 ns at the fast corner, and each view's setup comes nearest
-  REL's at its own corner. Every one of the 222 ports that REL times for setup
-  has an arc in each view.
+  the 60 lane inputs it exceeds S17's by at most 0.117 ns in setup and
+  0.222 ns in hold at the slow corner, 0.074 and 0.131 ns at the typical and
+  0.050 and 0.080 ns at the fast corner, and each view's setup comes nearest
+  S17's at its own corner. Every one of the 222 ports that S17 times for
+  setup has an arc in each view.
 - The clock tree paths in the Liberty are the timer's latency without the
-  derate. At the slow corner the latest core register is 2.227 ns in the
-  model, and 2.397 ns with the derate and the pin driver of the
+  derate. At the slow corner the latest core register is 2.298 ns in the
+  model, and 2.472 ns with the derate and the pin driver of the
   constraints, which is the clock report's figure.
-- The netlist leaves out the fill cells, which carry no signal. Its 74,403
-  instances are the database's 292,838 less its 218,435 fill cells, and the
-  file is the same, byte for byte, as the final netlist that S8 wrote from
+- The netlist leaves out the fill cells, which carry no signal. Its 69,147
+  instances are the database's 275,016 less its 205,869 fill cells, and the
+  file is the same, byte for byte, as the final netlist that S17 wrote from
   the database (``layout/final.v``, compared with ``cmp``).
-- Each SPEF holds 74,447 nets, the number that S8's SPEF files hold. Its
-  total capacitance is 786.8 pF at the typical corner, equal to S8's. The
-  slow and fast files scale the extraction by 1.11 and 0.89 (873.3 and
-  700.2 pF), and S8 by 1.12 and 0.88 (881.2 and 692.3 pF). These counts and
-  sums were read from the files' ``*D_NET`` lines with ``awk``.
+- Each SPEF holds 69,045 nets, the number that S17's SPEF files hold. Its
+  total capacitance is 796.3 pF at the typical corner, 891.8 pF at the slow
+  corner and 700.7 pF at the fast corner. The slow and fast files hold the
+  extraction scaled by 1.12 and 0.88, the factors that S17 applies through
+  the capacitance unit of its own files, so every net's capacitance equals
+  S17's at each corner. These counts, sums and net-by-net comparisons were
+  made on the files' ``*D_NET`` lines with ``awk``.
 - ``brx_top.views.sdc`` is the functional SDC less its ``set_driving_cell``
   line, and is what the Liberty was written with.
 
@@ -119,14 +126,14 @@ of ports whose budget refers to the clock at the registers (AXI4-Lite, the
 stream and scan), were checked for presence only. No timing model is written
 for the shift mode. The LEF carries no antenna data and the Liberty no
 supply pins. The GDS is compared as a file, not shape by shape with the
-LEF. The GDS view equals the GDS that REL read, by SHA-256.
+LEF.
 
 2. Pins
 =======
 
 All signal pins lie on the block's edges, on Metal2 along the north and south
 edges and on Metal3 along the west and east edges. The following table gives
-their number and order along each edge (R8).
+their number and order along each edge (R28).
 
 .. list-table:: Pin order
    :header-rows: 1
@@ -198,10 +205,10 @@ divider as a matched pair.
 
 The block's insertion delays, for the SoC's clock balancing, are given in the
 following table. They are the Liberty's shortest and longest clock tree
-paths from the pin (R8, extracted, without OCV derate, from an ideal edge at
-the pin).
+paths from the pin (R28, extracted, without OCV derate, from an ideal edge
+at the pin).
 
-.. list-table:: Clock tree paths in the Liberty, R8 (ns)
+.. list-table:: Clock tree paths in the Liberty, R28 (ns)
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -210,36 +217,36 @@ the pin).
      - Typical
      - Fast
    * - ``core_clk``
-     - 1.120 to 2.227
-     - 0.723 to 1.467
-     - 0.497 to 1.013
+     - 1.131 to 2.298
+     - 0.742 to 1.526
+     - 0.524 to 1.087
    * - ``ctrl_clk``
-     - 1.740 to 2.022
-     - 1.118 to 1.298
-     - 0.763 to 0.882
+     - 1.849 to 2.126
+     - 1.168 to 1.339
+     - 0.791 to 0.894
    * - ``lane_clk0``
-     - 0.763 to 1.226
-     - 0.485 to 0.790
-     - 0.327 to 0.531
+     - 0.844 to 1.238
+     - 0.537 to 0.794
+     - 0.364 to 0.533
    * - ``lane_clk1``
-     - 0.785 to 1.256
-     - 0.498 to 0.804
-     - 0.336 to 0.537
+     - 0.895 to 1.273
+     - 0.565 to 0.812
+     - 0.381 to 0.540
    * - ``lane_clk2``
-     - 0.842 to 1.303
-     - 0.532 to 0.831
-     - 0.357 to 0.553
+     - 0.969 to 1.322
+     - 0.610 to 0.843
+     - 0.410 to 0.566
    * - ``lane_clk3``
-     - 0.806 to 1.251
-     - 0.511 to 0.805
-     - 0.344 to 0.537
+     - 0.888 to 1.250
+     - 0.565 to 0.806
+     - 0.383 to 0.543
 
-The project's clock report on R8 (``scripts/clock_report.sh``) counts the
+The project's clock report on R28 (``scripts/clock_report.sh``) counts the
 registers alone and includes the pin driver and the 5% derate at the slow
-corner. It gives 1.840 to 2.397 ns for core and control together, a skew of
-0.557 ns, which meets the specification's 2.7 ns insertion and 0.6 ns skew
-(section 4.2). The lane trees' latest registers are at 1.310 to 1.443 ns,
-with a skew of 0.416 to 0.450 ns in each tree.
+corner. It gives 1.957 to 2.472 ns for core and control together, a skew of
+0.515 ns, which meets the specification's 2.7 ns insertion and 0.6 ns skew
+(section 4.2). The lane trees' latest registers are at 1.317 to 1.468 ns,
+with a skew of 0.345 to 0.386 ns in each tree.
 
 4. Resets
 =========
@@ -315,7 +322,7 @@ clock balancing aligns with its own registers. Inputs are timed with a
 The lane inputs may change as early as the lane clock edge itself. Hold at
 the capture registers is timed with the data changing 0.0 ns after the lane
 clock edge at the pins, against the lane trees as built, which reach their
-registers in 0.33 to 0.55 ns at the fast corner (section 3). A lane clock
+registers in 0.364 to 0.566 ns at the fast corner (section 3). A lane clock
 that reaches the pins later than its data comes off that hold slack, so each
 lane's clock and data must be routed to the block pins as a matched group.
 The AXI4-Lite ports are registered next to their pins, the stream outputs
@@ -343,9 +350,9 @@ In scan test ``test_mode`` is held at 1 throughout. Every domain is then
 clocked from ``core_clk``, and the reset pins reach the registers directly.
 With ``scan_en`` at 1 the chains shift at up to 25 MHz and every clock gate
 is open. Every register is a scan flop. The chains are given in the
-following table (R8).
+following table (R28).
 
-.. list-table:: Scan chains, R8
+.. list-table:: Scan chains, R28
    :header-rows: 1
    :widths: 20 30 50
 
@@ -360,12 +367,12 @@ following table (R8).
      - 418
    * - 5 to 15
      - ``core_clk``
-     - 1,156 or 1,157
+     - 1,157 or 1,158
 
-The shift through all 16 chains was simulated on R8's netlist and passes.
-Capture cycles were not simulated, and no test patterns are delivered. S8
-meets shift-mode hold at every corner, with 0.056 ns of slack at the fast
-corner and 0.157 ns at the typical one.
+The shift through all 16 chains was simulated on R28's netlist and passes.
+Capture cycles were not simulated, and no test patterns are delivered. S17
+meets shift-mode hold at every corner, with 0.075 ns of slack at the fast
+corner and 0.140 ns at the typical one.
 
 8. Power
 ========
@@ -382,12 +389,14 @@ Static IR drop is limited to 3% of the supply on each rail, and because the
 SoC grid's drop and the block's add, the limit is shared. The block's share
 is 0.25% (3.0 mV) on each rail, and the SoC grid has 2.75% (33.0 mV) from
 the supply pads to the block's feed points (the specification, section 7).
-S8 measured the block's own drop at the typical corner on the workload's
-power (57.44 mW), fed from 468 points on each net. These are the crossings
-with 13 VDD and 13 VSS TopMetal2 straps, 4.0 um wide at a pitch of 151.2 um.
-The results are given in the following table against the block's share.
+S17 measured the block's own drop at the typical corner on the workload's
+power (36.48 mW), fed from 468 points on each net. These are the crossings
+of the 36 TopMetal1 straps of each net with 13 TopMetal2 straps of the same
+net, 4.0 um wide at a pitch of 151.2 um, and are listed in
+``signoff/brx_top.power.toml``. The results are given in the following table
+against the block's share.
 
-.. list-table:: Static IR drop inside the block, S8 on R8
+.. list-table:: Static IR drop inside the block, S17 on R28
    :header-rows: 1
    :widths: 20 40 40
 
@@ -395,11 +404,11 @@ The results are given in the following table against the block's share.
      - Drop
      - Part of the block's share
    * - VDD
-     - 0.110% (1.32 mV)
-     - 44%
+     - 0.076% (0.911 mV)
+     - 30%
    * - VSS
-     - 0.115% (1.38 mV)
-     - 46%
+     - 0.102% (1.22 mV)
+     - 41%
 
 The SoC grid must keep its own drop within its share. A coarser TopMetal2
 pitch feeds the block at fewer points and raises its drop, which then needs
@@ -436,62 +445,91 @@ following table.
    * - ``make views``
      - The views of section 1 in ``build/views/``
    * - ``make signoff``
-     - The views, ``signoff run`` into ``build/signoff/brx_top``, and the
-       project's own sign-off scripts
+     - The flow to GDS, then the views, ``signoff run`` into
+       ``build/signoff/brx_top`` and the project's own sign-off scripts,
+       then the views check
+   * - ``make check-views``
+     - The readings of section 1, against ``build/signoff/brx_top``
    * - ``make cell-count CHECK_DB=...``
      - Placed cells of a database by kind, with their area
 
-11. Release 1.1
-===============
+11. Changes from release 1.0
+============================
 
-Release 1.1 changes the block's size, clock tree and power, and keeps its
-pins, their order along each edge, its clocks, resets, port budgets and
-scan chains. It also mends two faults of release 1.0's RTL: the lane
-aligner waited for a lane whose marker had been discarded as the lane
-opened or flushed by its lane reset (section 4), and the detection blank
-after a burst was five samples long. Its layout R27 (commit a7fbbfe) gave
-SIGNOFF PASS in sign-off run S16 and meets every target of release 1.0 and
-every goal of release 1.1, and ``signoff run --release`` on it gave SIGNOFF
-PASS. It is not yet released, since one clean build of one commit is still
-to be made, and its views are not yet delivered. The figures below are those of R27,
-S16 and R27's views check.
+Release 1.0 is the layout R8 of commit 0994529, and release 1.1 replaces
+it. Release 1.1 keeps the signal pins with their edges, layers and order
+along each edge, and the clocks, resets, port budgets and the domains of the
+16 scan chains. Its outline and power are smaller, and its lane aligner and
+detection blank behave as stated below. The figures that change for
+integration are given in the following table. Those of release 1.0 come from
+R8 and its sign-off runs, and those of release 1.1 from R28 and S17.
 
-.. list-table:: Release 1.1 against release 1.0
+.. list-table:: Release 1.1 (R28) against release 1.0 (R8)
    :header-rows: 1
    :widths: 34 33 33
 
    * - Figure
      - Release 1.0 (R8)
-     - Release 1.1 (R27)
+     - Release 1.1 (R28)
    * - Die
-     - 2,828.64 x 2,037.42 um
+     - 2,828.64 x 2,037.42 um (5,763,128 um2)
      - 2,766.24 x 1,992.06 um (5,510,516 um2)
    * - Core
      - 2,768.2 x 1,976.9 um
      - 2,705.76 x 1,931.58 um
+   * - TopMetal1 straps, VDD and VSS
+     - 36 and 37
+     - 36 and 36
    * - Workload power
      - 57.44 mW, of which the clock network 38.80 mW
-     - 36.37 mW, of which the clock network 17.93 mW
+     - 36.48 mW, of which the clock network 17.95 mW
    * - Latest core register, clock report, slow corner
      - 2.397 ns, skew 0.557 ns
-     - 2.488 ns, skew 0.562 ns
+     - 2.472 ns, skew 0.515 ns
    * - Lane trees, latest register, clock report
      - 1.310 to 1.443 ns
-     - 1.317 to 1.416 ns
-   * - Clock insertion in the timing views, slow / typical / fast
-     - as section 3
-     - ``core_clk`` 1.162 to 2.314 / 0.753 to 1.512 / 0.527 to 1.050 ns;
-       ``ctrl_clk`` 1.742 to 1.951 / 1.103 to 1.239 / 0.745 to 0.835 ns;
-       lanes 0.791 to 1.270 / 0.505 to 0.812 / 0.342 to 0.544 ns
-   * - Static IR drop
-     - 0.110% (VDD), 0.115% (VSS)
-     - 0.077% (VDD, 0.92 mV), 0.113% (VSS, 1.35 mV)
+     - 1.317 to 1.468 ns
+   * - ``core_clk`` tree paths in the Liberty, slow / typical / fast
+     - 1.120 to 2.227 / 0.723 to 1.467 / 0.497 to 1.013 ns
+     - 1.131 to 2.298 / 0.742 to 1.526 / 0.524 to 1.087 ns
+   * - ``ctrl_clk`` tree paths in the Liberty, slow / typical / fast
+     - 1.740 to 2.022 / 1.118 to 1.298 / 0.763 to 0.882 ns
+     - 1.849 to 2.126 / 1.168 to 1.339 / 0.791 to 0.894 ns
+   * - Lane tree paths in the Liberty, lanes 0 to 3, slow / typical / fast
+     - 0.763 to 1.303 / 0.485 to 0.831 / 0.327 to 0.553 ns
+     - 0.844 to 1.322 / 0.537 to 0.843 / 0.364 to 0.566 ns
+   * - Slow and fast SPEF, scale on the extraction
+     - 1.11 and 0.89
+     - 1.12 and 0.88, as in sign-off
+   * - Netlist instances
+     - 74,403
+     - 69,147
+   * - Registers in each core scan chain (chains 5 to 15)
+     - 1,156 or 1,157
+     - 1,157 or 1,158
+   * - Static IR drop inside the block
+     - 0.110% (VDD, 1.32 mV), 0.115% (VSS, 1.38 mV)
+     - 0.076% (VDD, 0.911 mV), 0.102% (VSS, 1.22 mV)
 
-The insertion ranges of the views are those that R27's views check read
-from each corner's Liberty model (each written in a session of its own),
-from the clock pin to the register clock pins that the ports see. The pins
-keep their edges, layers and order, and move with the smaller edges: the
-SoC's floorplan must take the new outline and pin positions from release
-1.1's LEF. The block's grid keeps its straps and pitch, fed from the same
-468 points on each net as release 1.0; the drop stays within the block's
-0.25% share.
+The SoC's floorplan must take the new outline and the pin positions from
+release 1.1's LEF. The pins keep their order, but ``flow/floorplan.tcl``
+places them from the outline's dimensions, so their positions along each
+edge move with it. The TopMetal1 straps keep their 4.0 um width and 75.6 um
+pitch, and the narrower outline holds one VSS strap fewer. Sign-off feeds the
+block at the same 468 points on each net as in release 1.0
+(``signoff/brx_top.power.toml``), so the SoC's TopMetal2 straps keep their
+positions relative to the block's origin, and the drop stays within the
+block's 0.25% share.
+
+The SoC's clock balancing must use the insertion delays of release 1.1's
+Liberty (section 3), and timing with its SPEF now sees the same corner
+parasitics as sign-off.
+
+The lane aligner waits only for lanes that take part in alignment, so a lane
+that opens after its own reset, after a ``COMMIT`` enable, or more than 128
+core cycles after a core reset ends takes part from the marker with which it
+rejoins and is not counted missing before that marker (the specification,
+section 3.2, and :doc:`interface`, sections 4 and 5). After a declared burst
+a channel may detect again from sample n_p + 4N + 64, where the burst's last
+data symbol leaves the correlator, five samples earlier than in release 1.0
+(the specification, section 3.5).

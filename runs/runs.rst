@@ -355,6 +355,19 @@ are listed after the table.
      - 0 (S16)
      - 1,471,653 (S16)
      - 68,477 (without diodes)
+   * - R28
+     - cb77104, clean clone
+     - ``make signoff --record``, complete (S17): SIGNOFF PASS, OWN SIGNOFF
+       PASS, views check PASS; core skew 0.515 ns, lane skew 0.386 ns;
+       ``signoff run --release`` at e9391b0 SIGNOFF PASS
+       (runs/r28_release.txt); release 1.1
+     - +0.1297 (S17)
+     - 0.000
+     - +0.0754 (S17)
+     - 0
+     - 0 (S17)
+     - 1,472,910 (S17)
+     - 69,138 (S17 placed cells)
 
 .. list-table:: Run records
    :header-rows: 1
@@ -401,6 +414,10 @@ are listed after the table.
      - Lane aligner rejoin and detection blank mended, run
        ``rejoin_blank``; limits stage repairs hold and the clock spread;
        layouts R26 and R27, sign-off runs S15 and S16
+   * - :doc:`r28_first_window`
+     - First window after a core reset waits only for lanes that the core
+       reset reopened, run ``first_window``; layout R28 by one clean
+       ``make signoff``, sign-off run S17, release 1.1
    * - :doc:`r21_fifth_1_1`
      - Cell area traced and recovered: ABC script, trees for the widest
        nets, chains by clock leaf, late clusters hung again, power
