@@ -224,6 +224,90 @@ set antenna_iterations   5
 set antenna_margin       30
 set antenna_route_rounds 5
 
+# Diodes at the SRAM pins
+# The router's antenna check reads an SRAM only through its LEF, and
+# sign-off's checks do not see the metal and gates inside it. The SRAM LEFs
+# give the ratio inside the macro behind an input as up to 82.4
+# (ANTENNAMAXAREACAR), 41% of the limit of 200, and check_antennas passed
+# SRAM address nets that the GDS reads over the limit. The strict reading of
+# the kit's antenna rules (scripts/antenna_strict.sh) counts a driver or
+# diode on a net only from the metal layer that joins it.
+# Every SRAM input pin and every gate that an SRAM output drives therefore
+# gets a diode of its own, named pin_diode_ with the pin's name, placed
+# beside it and connected to its net. The pass runs again after each repair
+# that edits nets, since a buffer put next to an SRAM input or behind an
+# SRAM output moves the pin to a new net or gives the output a new gate.
+# Returns {created reconnected}; the caller makes the new cells legal.
+set pin_diode_prefix pin_diode_
+
+proc guarded_macro_pins {block} {
+  global antenna_cell
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] ||
+          ([$net getSigType] ne "SIGNAL" && [$net getSigType] ne "CLOCK")} {
+        continue
+      }
+      if {[$iterm isInputSignal]} {
+        lappend pins $iterm
+      } elseif {[$iterm isOutputSignal]} {
+        foreach load [$net getITerms] {
+          set master [[$load getInst] getMaster]
+          if {[$load isInputSignal] && ![$master isBlock] && [$master getName] ne $antenna_cell} {
+            lappend pins $load
+          }
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+proc guard_macro_pins {block} {
+  global antenna_cell pin_diode_prefix
+  set master [[ord::get_db] findMaster $antenna_cell]
+  set created 0
+  set reconnected 0
+  set names [dict create]
+  foreach iterm [guarded_macro_pins $block] {
+    set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set name $pin_diode_prefix[regsub -all {[^A-Za-z0-9]} $pin_name _]
+    if {[dict exists $names $name]} {
+      error "guard_macro_pins: $pin_name and [dict get $names $name] give one diode name, $name"
+    }
+    dict set names $name $pin_name
+    set net [$iterm getNet]
+    set diode [$block findInst $name]
+    if {$diode eq "NULL"} {
+      set diode [odb::dbInst_create $block $master $name]
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      $diode setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+      $diode setPlacementStatus PLACED
+      [$diode findITerm A] connect $net
+      incr created
+    } else {
+      set diode_pin [$diode findITerm A]
+      if {[$diode_pin getNet] ne $net} {
+        if {[$diode_pin getNet] ne "NULL"} {
+          $diode_pin disconnect
+        }
+        $diode_pin connect $net
+        incr reconnected
+      }
+    }
+  }
+  puts "diodes at SRAM pins: [dict size $names] pins, $created new, $reconnected moved to the pin's net"
+  return [list $created $reconnected]
+}
+
 # Plain fill only. Decap cells next to signal wires break M1.b.
 set fill_cells           {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 

@@ -86,6 +86,7 @@ shift_session $build_dir/${output}_repaired.odb $build_dir/${name}_before $build
   $build_dir/${name}_shift_edits.txt
 set cells_repaired [cell_signatures $block]
 apply_edits $block $build_dir/${name}_shift_edits.txt
+guard_macro_pins $block
 legalize_changed_cells $block $cells_repaired
 set repaired [report_eco $block $build_dir/${name}_repaired.txt \
   "Functional mode after both repairs, new nets without parasitics"]

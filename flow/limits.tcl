@@ -128,6 +128,7 @@ while 1 {
     unset_case_analysis [get_ports $scan_enable]
   }
   repair_hold_clear_of_synchronizers $block $eco_hold_margin
+  guard_macro_pins $block
   legalize_changed_cells $block $cells_before
   filler_placement $fill_cells
   check_placement

@@ -91,6 +91,7 @@ if {$step eq "global"} {
   repair_electrical
 
   global_route -start_incremental
+  guard_macro_pins $block
   detailed_placement
   global_route -end_incremental -allow_congestion \
     -congestion_report_file $build_dir/groute_congestion_repair.rpt
