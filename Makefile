@@ -260,7 +260,7 @@ ci:
 	cat build/signoff/ci_function.log; \
 	exit $$(( flow || function_status ))
 	signoff run signoff/brx_top.toml --early $(BRX_BUILD)/3_1_global_place.odb --out build/signoff/ci_early
-	$(MAKE) --no-print-directory reset-xcheck reset-xcheck-selftest
+	$(MAKE) --no-print-directory reset-xcheck reset-xcheck-selftest antenna-strict-selftest
 
 # ===========================================================================
 # Reference model and layout picture
@@ -286,11 +286,12 @@ clean-flow:
 # ===========================================================================
 .PHONY: own-signoff own-selftest reset-xcheck scan-shift gray-report clock-report lane-latency \
         reset-xcheck-selftest scan-shift-selftest gray-report-selftest clock-report-selftest \
-        lane-latency-selftest
+        lane-latency-selftest antenna-strict antenna-strict-selftest
 
 # Database for the scan, Gray and clock scripts
 OWN_DB     ?= $(BRX_BUILD)/6_final.odb
-OWN_CHECKS := reset-xcheck scan-shift gray-report clock-report lane-latency
+OWN_GDS    ?= $(BRX_BUILD)/6_final.gds
+OWN_CHECKS := reset-xcheck scan-shift gray-report clock-report lane-latency antenna-strict
 
 reset-xcheck:
 	scripts/reset_xcheck.sh
@@ -307,6 +308,10 @@ clock-report:
 # Takes the layout figures from the last clock and Gray reports
 lane-latency:
 	scripts/lane_latency.sh
+
+# The kit's antenna rules read strictly on the GDS, SRAM layouts included
+antenna-strict:
+	scripts/antenna_strict.sh --gds $(OWN_GDS) --def $(BRX_BUILD)/6_final.def
 
 # Every script runs, and the target fails at the end if any of them failed.
 own-signoff:
@@ -360,6 +365,17 @@ lane-latency-selftest:
 	$(EXPECT_FAILURE) lane_latency tests/cases/lane_latency_late_release.patch build/selftest/latency_bad.log \
 	  --reference build/selftest/latency_good.log \
 	  -- scripts/lane_latency.sh --patch tests/cases/lane_latency_late_release.patch --work build/selftest/latency_bad
+
+# The good input carries a diode on the gate's Metal1, the bad one not.
+antenna-strict-selftest:
+	@mkdir -p build/selftest
+	@$(PYTHON_EXE) tests/cases/antenna_bare_gate.py build/selftest/antenna_good.gds --diode
+	@$(PYTHON_EXE) tests/cases/antenna_bare_gate.py build/selftest/antenna_bad.gds
+	@scripts/antenna_strict.sh --gds build/selftest/antenna_good.gds --def none --work build/selftest/antenna_good \
+	  > build/selftest/antenna_good.log 2>&1 || true
+	$(EXPECT_FAILURE) antenna_strict tests/cases/antenna_bare_gate.py build/selftest/antenna_bad.log \
+	  --reference build/selftest/antenna_good.log \
+	  -- scripts/antenna_strict.sh --gds build/selftest/antenna_bad.gds --def none --work build/selftest/antenna_bad
 
 own-selftest:
 	@failed=""; \

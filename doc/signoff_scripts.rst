@@ -8,10 +8,10 @@ Laramie-BRX own sign-off scripts
 ==================================
 
 The installed ``signoff`` command does not measure everything that the
-specification targets. Five short scripts in ``scripts/`` cover the rest: a
+specification targets. Six short scripts in ``scripts/`` cover the rest: a
 four-state reset run, a scan shift through every chain, the Gray pointer
-report, the clock insertion, skew and utilization report, and the lane marker
-latency. Each is a make target that prints its figures as ``FIGURE name
+report, the clock insertion, skew and utilization report, the lane marker
+latency, and a strict reading of the kit's antenna rules on the GDS. Each is a make target that prints its figures as ``FIGURE name
 value`` lines and ends on ``PASS name`` or ``FAIL name``. A script exits
 non-zero on a missed limit, a missing input, a tool that stops, or a line of
 its tool's output that it does not recognize, so a check that cannot run
@@ -59,6 +59,12 @@ of them failed. The scripts are listed in the following table.
      - ``rtl/*.sv``, the clock and Gray reports
      - ``lane_latency_ns``
      - 214.5 ns
+   * - ``antenna-strict``
+     - ``antenna_strict.sh``, ``antenna_strict.py``
+     - ``OWN_GDS`` (``build/flow/6_final.gds``), ``6_final.def``
+     - ``antenna_strict_failing``, ``antenna_strict_standing``,
+       ``antenna_strict_worst_metal_ratio``
+     - 0 failing; a metal ratio up to 220 against the rule of 200 stands
 
 Every script uses at most three threads. Its outputs go to its own folder
 under ``build/``, which is never committed.
@@ -196,7 +202,32 @@ The last two come from ``build/clock/clock_report.txt`` and
 ``build/gray/gray_report.txt`` (the larger corner). Without those reports the
 figure is the RTL sweep's alone, and the script says so.
 
-7. Self-tests
+7. Strict antenna reading
+=========================
+
+``antenna_strict.sh`` runs a copy of the kit's KLayout antenna deck on the
+whole GDS, SRAM layouts included. The router's ``check_antennas`` reads an
+SRAM only through its LEF, and sign-off's checks do not see the metal and
+gates inside it. The kit's deck as shipped takes a net as protected on every
+layer once any diffusion is on it. The copy, written into the work folder at
+run time with three ``sed`` edits, counts each layer's metal against a gate
+unless a diffusion (a driver or a diode) joins the gate by that layer or a
+lower one, and it sets no net's diode flag, so that every net is held to the
+ratios without a diode: 200 for the cumulative metal (Ant.b) and 20 for the
+cumulative vias (Ant.d). The script checks that each edit took before it
+runs the copy.
+
+``antenna_strict.py`` reads the report. It fails on a missing category, a
+value it does not parse or an item without a shape. It prints one
+``ANTENNA`` line for each gate over a rule. The line gives the instance of
+the top cell over the gate, named from the DEF, the layer from which the
+gate is over, the highest cumulative ratio, the ratio of each metal layer
+and a verdict. The copy reads a little above the rule where a net's
+drivers join on the layer of its metal, so a gate whose metal ratio is at
+most 220 stands and is listed. Every other gate or marker fails the check.
+The copy took about half an hour on the full GDS.
+
+8. Self-tests
 =============
 
 Each script is shown to fail on a bad input committed under ``tests/cases/``.
@@ -232,10 +263,16 @@ cases are listed in the following table.
      - Patch to a copy of ``rtl/``: the aligned marker is held back ten core
        cycles
      - ``LATENCY lane 0 last over the limit``
+   * - ``antenna_bare_gate.py``
+     - Writes a GDS of one gate behind 300 um of Metal2 (ratio 925.5); the
+       good input, written by the same script with ``--diode``, joins an n+
+       diffusion to the gate on Metal1
+     - ``ANTENNA Ant.b gate at (0.435 0.000) in the top cell's own shapes:
+       over 200 from Metal2 at 925.5``
 
 A patch that no longer applies to the RTL makes its self-test fail.
 
-8. Results
+9. Results
 ==========
 
 ``make own-signoff`` was run on ``build/flow/6_final.odb`` from the finish
