@@ -291,6 +291,7 @@ clean-flow:
 # Database for the scan, Gray and clock scripts
 OWN_DB     ?= $(BRX_BUILD)/6_final.odb
 OWN_GDS    ?= $(BRX_BUILD)/6_final.gds
+PYTHON_EXE ?= python3
 OWN_CHECKS := reset-xcheck scan-shift gray-report clock-report lane-latency antenna-strict
 
 reset-xcheck:

@@ -51,7 +51,8 @@ fail() {
 decks=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 [[ -f $decks/antenna.drc ]] || fail "the kit's deck $decks/antenna.drc is missing"
 [[ -f $gds ]] || fail "GDS $gds is missing"
-[[ -n ${PYTHON_EXE:-} ]] || fail "PYTHON_EXE is not set"
+python=${PYTHON_EXE:-python3}
+"$python" -c "import klayout.db" 2> /dev/null || fail "$python has no klayout module"
 command -v klayout > /dev/null || fail "klayout is not on PATH"
 mkdir -p "$work"
 # KLayout takes a relative report path from elsewhere, so every path given
@@ -89,7 +90,7 @@ grep -q 'Executing rule Ant.i' "$log" || fail "the deck did not reach its last r
 echo "antenna_strict: deck ran in $(( $(date +%s) - start )) s on $gds"
 
 status=0
-"$PYTHON_EXE" scripts/antenna_strict.py "$report" "$gds" "$top" "$def" > "$work/antenna_strict.txt" || status=$?
+"$python" scripts/antenna_strict.py "$report" "$gds" "$top" "$def" > "$work/antenna_strict.txt" || status=$?
 cat "$work/antenna_strict.txt"
 [[ $status -eq 0 || $status -eq 1 ]] || fail "the report reader stopped with status $status"
 grep -q -E '^(PASS|FAIL) antenna_strict$' "$work/antenna_strict.txt" || fail "the report reader gave no verdict"
