@@ -23,6 +23,14 @@ SIGNOFF PASS with 30 checks passed (runs/r28_release.txt). Every figure in
 sections 1 to 10 comes from R28, from S17 or from R28's views. Section 11
 compares release 1.1 with release 1.0.
 
+R28's GDS breaks the kit's antenna rules behind two SRAM address pins, which
+neither the router's antenna check nor sign-off sees. The current layout,
+R29, mends that with a diode at every SRAM input and at every gate behind an
+SRAM output, and is built from commit a835cb6 by one clean ``make
+signoff``. R29 is not a release: its sign-off run S18 is SIGNOFF OPEN on
+release 1.1's cell area goal alone. Section 12 gives the figures of R29 that
+differ from those of sections 1 to 10.
+
 1. Hand-off views
 =================
 
@@ -533,3 +541,66 @@ section 3.2, and :doc:`interface`, sections 4 and 5). After a declared burst
 a channel may detect again from sample n_p + 4N + 64, where the burst's last
 data symbol leaves the correlator, five samples earlier than in release 1.0
 (the specification, section 3.5).
+
+12. Layout R29
+==============
+
+R29 keeps R28's outline, pins, supply straps, clocks, port budgets and scan
+chains, and its RTL. It adds 3,000 ``sg13g2_antennanp`` diodes, one at each
+SRAM input and at each gate behind an SRAM output (runs/r29_sram_diodes.rst),
+and it was placed and routed anew. The figures that differ are given in the
+following table, from S18, from R29's own scripts and from the views check
+in the same ``make signoff`` (runs/r29_signoff_s18.txt).
+
+.. list-table:: Layout R29 against R28
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - R28
+     - R29
+   * - Sign-off
+     - SIGNOFF PASS (S17), release 1.1
+     - SIGNOFF OPEN (S18): cell area 1,489,978 um2 against the goal of
+       1,475,000 um2; not a release
+   * - The kit's antenna deck read strictly on the GDS
+     - 4 gates over 200 (243.5 and 227.2) behind two SRAM address pins
+     - no gate over 220; 4 standard-cell gates at 200.2 and 200.9
+   * - Netlist instances
+     - 69,147
+     - 72,136
+   * - Workload power
+     - 36.48 mW, of which the clock network 17.95 mW
+     - 36.49 mW, of which the clock network 17.94 mW
+   * - Latest core register, clock report, slow corner
+     - 2.472 ns, skew 0.515 ns
+     - 2.473 ns, skew 0.514 ns
+   * - Lane trees, latest register, clock report
+     - 1.317 to 1.468 ns
+     - 1.326 to 1.469 ns
+   * - ``core_clk`` tree paths in the Liberty, slow / typical / fast
+     - 1.131 to 2.298 / 0.742 to 1.526 / 0.524 to 1.087 ns
+     - 1.127 to 2.299 / 0.737 to 1.542 / 0.522 to 1.099 ns
+   * - ``ctrl_clk`` tree paths in the Liberty, slow / typical / fast
+     - 1.849 to 2.126 / 1.168 to 1.339 / 0.791 to 0.894 ns
+     - 1.850 to 2.133 / 1.169 to 1.344 / 0.791 to 0.897 ns
+   * - Lane tree paths in the Liberty, lanes 0 to 3, slow / typical / fast
+     - 0.844 to 1.322 / 0.537 to 0.843 / 0.364 to 0.566 ns
+     - 0.844 to 1.324 / 0.537 to 0.845 / 0.364 to 0.567 ns
+   * - Liberty port arcs less sign-off slack, slow corner, at most
+     - +0.117 ns setup, +0.222 ns hold
+     - +0.116 ns setup, +0.231 ns hold
+   * - Static IR drop inside the block
+     - 0.076% (VDD, 0.911 mV), 0.102% (VSS, 1.22 mV)
+     - 0.077% (VDD, 0.922 mV), 0.100% (VSS, 1.20 mV)
+
+The views check passed on R29 as on R28: the LEF's size, pins and straps
+agree with the layout, every timed port has an arc in each corner's
+Liberty, the netlist has the layout's instances, and the GDS and SDC files
+are those that S18 read. The figures of sections 1 to 10 not listed above
+were not read again on R29.
+
+The LEF carries no antenna data for the block's own pins. The diodes of R29
+guard the SRAMs inside the block; the SoC's own nets into and out of
+``brx_top`` are the SoC's to guard, for example by a diode beside each of
+the block's inputs.

@@ -225,7 +225,8 @@ gate is over, the highest cumulative ratio, the ratio of each metal layer
 and a verdict. The copy reads a little above the rule where a net's
 drivers join on the layer of its metal, so a gate whose metal ratio is at
 most 220 stands and is listed. Every other gate or marker fails the check.
-The copy took about half an hour on the full GDS.
+The copy ran in 1,103 s on R28's GDS and in 1,413 s on R29's, beside
+sign-off, with three threads.
 
 8. Self-tests
 =============
@@ -316,6 +317,12 @@ control tree arrives 0.08 ns late and spreads 0.27 ns too far, every lane
 tree spreads 0.03 to 0.07 ns too far, and the tree and repair buffers took
 utilization 2.5 points past the 53% that placement left. Lane insertion has
 more than 2 ns in hand.
+
+``antenna_strict`` is newer than that database and was not run on it. On
+R29's GDS, in the ``make signoff`` that built R29, it passed with no gate
+failing and four standing at 200.2 and 200.9 (runs/r29_signoff_s18.txt).
+On R28's GDS, rebuilt from 67dc897, it failed on four gates behind two SRAM
+address pins, at 243.5 and 227.2 (runs/r29_antenna_strict_r28.txt).
 
 Some things are not covered by these scripts. The reset run simulates the
 RTL as Yosys reads it, not the netlist. The scan run shifts only, with zero

@@ -1111,7 +1111,9 @@ outline from the gated RTL's synthesis (``make synth``) and that growth.
      - R21: 16.4%
    * - Cells, routed
      - 1,474,188 um2
-     - goal at most 1,475,000 um2 (section 9); R28 1,472,910 um2
+     - goal at most 1,475,000 um2 (section 9); R28 1,472,910 um2; R29,
+       with 16,330 um2 of diodes at the SRAM pins, 1,489,978 um2, over the
+       goal
    * - Core at 53%
      - 5,226,392 um2
      - 2,705.76 x 1,931.58 um on the row and site grid, 1.40:1

@@ -368,6 +368,18 @@ are listed after the table.
      - 0 (S17)
      - 1,472,910 (S17)
      - 69,138 (S17 placed cells)
+   * - R29
+     - a835cb6, clean clone (82755b6 taken before sign-off)
+     - ``make signoff --record``, complete (S18): SIGNOFF OPEN, goals open
+       on cell area (3,000 SRAM pin diodes); OWN SIGNOFF PASS with the
+       strict antenna reading, views check PASS; not released
+     - +0.2547 (S18)
+     - 0.000
+     - +0.0796 (S18)
+     - 0
+     - 0 (S18)
+     - 1,489,978 (S18)
+     - 72,127 (S18 placed cells)
 
 .. list-table:: Run records
    :header-rows: 1
@@ -418,6 +430,10 @@ are listed after the table.
      - First window after a core reset waits only for lanes that the core
        reset reopened, run ``first_window``; layout R28 by one clean
        ``make signoff``, sign-off run S17, release 1.1
+   * - :doc:`r29_sram_diodes`
+     - A diode at every SRAM input and at every gate behind an SRAM output,
+       and the kit's antenna rules read strictly on the GDS; layout R29,
+       sign-off run S18, cell area goal open
    * - :doc:`r21_fifth_1_1`
      - Cell area traced and recovered: ABC script, trees for the widest
        nets, chains by clock leaf, late clusters hung again, power
