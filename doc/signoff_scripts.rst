@@ -222,9 +222,9 @@ value it does not parse or an item without a shape. It prints one
 ``ANTENNA`` line for each gate over a rule. The line gives the instance of
 the top cell over the gate, named from the DEF, the layer from which the
 gate is over, the highest cumulative ratio, the ratio of each metal layer
-and a verdict. The copy reads a little above the rule where a net's
-drivers join on the layer of its metal, so a gate whose metal ratio is at
-most 220 stands and is listed. Every other gate or marker fails the check.
+and a verdict. A gate whose metal ratio is at most 220 stands and is listed,
+as signoff's notes on this kit allow for this strict copy (``signoff help
+closing``, ihp-sg13g2). Every other gate or marker fails the check.
 The copy ran in 1,103 s on R28's GDS and in 1,413 s on R29's, beside
 sign-off, with three threads.
 

@@ -19,8 +19,8 @@
 # SRAM layouts included, and reads the report.
 #
 # Verdict: a gate whose cumulative metal ratio (Ant.b) is at most 220
-# against the limit of 200 stands, since the copy reads a little above the
-# rule where a net's drivers join on the layer of its metal; it is listed.
+# against the limit of 200 stands and is listed, as signoff's notes on this
+# kit allow for this strict copy ('signoff help closing', ihp-sg13g2).
 # Every other marker of any rule fails the check.
 
 set -euo pipefail
