@@ -186,8 +186,8 @@ build folder and run `make signoff`. The flow pins its thread count
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls (897 s on a clean
-clone of e9391b0 with an empty HOME, beside the release run on R28). It runs `signoff run
+The test command is `make ci`, which `.ci/run` calls (595 s on a clean
+clone of f277080 with an empty HOME). It runs `signoff run
 signoff/brx_top.toml --only lock,design,bench,coverage,mutants` beside the
 flow from synthesis through global placement with its checks (`make
 ci-flow`), then the floorplan and scan rule check, `signoff run --early` on
