@@ -16,7 +16,9 @@ output drives, since R28's GDS breaks the kit's antenna rules on two SRAM
 address nets, which neither the router's antenna check nor sign-off sees
 (runs/r29_sram_diodes.rst). R29 was built by one `make signoff
 SIGNOFF_ARGS=--record` in a clean clone of a835cb6 with an empty build
-folder. Its sign-off run S18 passed 28 checks, and the goals check is open
+folder; before its sign-off run began, the clone took 82755b6, which moves
+the open item into tb/pending and changes no input of the flow. Its
+sign-off run S18 passed 28 checks, and the goals check is open
 on the cell area alone, 1,489,978 um2 against release 1.1's goal of
 1,475,000 um2, listed in tb/pending. The project's own scripts gave OWN
 SIGNOFF PASS, with the strict antenna reading among them, and the views
