@@ -368,6 +368,30 @@ are listed after the table.
      - 0 (S17)
      - 1,472,910 (S17)
      - 69,138 (S17 placed cells)
+   * - R28b
+     - 67dc897 (stages to placement from R29d's build, same inputs)
+     - ``make gds``, R28 rebuilt; ``make antenna-strict`` on its GDS FAIL:
+       4 gates behind ``g_ring[6]`` ``A_ADDR[0]`` (243.5) and ``g_ring[0]``
+       ``A_ADDR[6]`` (227.2) over 200 (runs/r29_antenna_strict_r28.txt)
+     - +0.130 (limits stage)
+     - 0.000
+     - +0.075 (limits stage)
+     - 0
+     - 0
+     - 1,469,356 (limits stage, without diodes)
+     - 68,485 (without diodes)
+   * - R29d
+     - the flow of d2a108c, uncommitted at the start
+     - ``make gds`` stopped by hand in the eco stage once R29 started; the
+       route stage's GDS read by ``make antenna-strict``: PASS, no SRAM net
+       over 200, 4 standard-cell gates at 200.3
+     - -0.085 (route stage)
+     - -0.221 (route stage)
+     - -0.241 (route stage, before the repairs on the routed layout)
+     - 0
+     - 0
+     - 1,468,283 (route stage, without diodes)
+     - 68,050 (without diodes)
    * - R29
      - a835cb6, clean clone (82755b6 taken before sign-off)
      - ``make signoff --record``, complete (S18): SIGNOFF OPEN, goals open
